@@ -1,0 +1,374 @@
+Pienza-STW specification
+========================
+
+Pienza-STW is the digital side of a multi-disk servo track writer. It takes
+clock-head and interferometer samples from a board ADC, locks a pattern
+timebase to the spindle, holds the push-pin actuator on the target track
+through a serial DAC, and writes a servo pattern through eight head
+channels. It is one flat chip on IHP SG13G2 with a 92-pad ring, clocked at
+120 MHz. The pins and registers are in interface.rst.
+
+Hierarchy
+---------
+
+``pienza_stw`` holds the pad ring, the supply pads and the two test clock
+muxes. ``stw_core`` holds the units below; its parameter ``HEADS`` (6 to 8)
+sets the number of head channels and is 8.
+
+.. list-table::
+   :header-rows: 1
+
+   * - module
+     - clock
+     - job
+   * - adc_capture
+     - adc_clk, clk
+     - captures the ADC bus into an 8-entry FIFO, reads it on a fixed schedule
+   * - demodulator
+     - clk
+     - gain and offset correction, CORDIC, unwrap into a 32-bit position
+   * - cordic_stage
+     - clk
+     - four micro-rotations over four cycles, one of four stages
+   * - timebase
+     - clk
+     - mixer, PI loop, NCO, phase code, bit count, slot phase
+   * - actuator_loop
+     - clk
+     - correction interpolation, PID, DAC code, once per 120 cycles
+   * - correction_banks
+     - clk
+     - two 512x64 banks, ping-pong
+   * - dac_serializer
+     - clk
+     - 16-bit frames at dac_sclk
+   * - head_channel
+     - clk
+     - wedge scheduling, template sequencer, pattern bit
+   * - head_output
+     - clk
+     - packs two cycles into 60 MHz words, head_clk divider
+   * - spi_slave
+     - spi_sclk
+     - 48-bit frames, request toggle
+   * - register_file
+     - clk
+     - registers, table and template load path
+   * - memory_bist
+     - clk
+     - March C- over all ten macros
+   * - reset_control
+     - clk, adc_clk
+     - reset synchronizers and the test-mode reset bypass
+
+Wrappers hold every kit cell and macro: ``sram_512x32``, ``sram_512x64``,
+``clock_gate`` (sg13g2_slgcp_1), ``clock_mux``, ``reset_mux``,
+``sync_2ff`` and the pad wrappers.
+
+Data formats
+------------
+
+Signed values are two's complement. ``sat_n(x)`` clamps x to the range of an
+n-bit signed number, ``>>>`` is an arithmetic right shift that rounds toward
+minus infinity, and all other arithmetic wraps at the stated width.
+
+ADC capture
+-----------
+
+Every rising edge of adc_clk writes the 21-bit word {adc_sel, adc_head,
+adc_fringe} and a valid bit into the FIFO entry that the write pointer names,
+and advances the Gray-coded write pointer. There is no register ahead of the
+entries. While the ADC domain is in reset (rst_n, or CONTROL.adc_reset
+synchronized into adc_clk) the entries are written with valid low, so that
+the pointer keeps its rate and the read side keeps its schedule.
+
+The read side starts when the synchronized write pointer first shows one
+entry, and from then on reads one entry every second clk cycle into a
+register, without waiting on the pointer again. Because adc_clk runs at
+exactly clk / 2, the occupancy, and so the latency from the pins, stays
+constant. The synchronized pointers only flag errors: an entry that is not yet
+visible when its read comes (two behind) sets fifo_underflow and stops the
+read side, which restarts as after reset. A write into an entry that the
+read side has not yet passed sets fifo_overflow. Either sets IRQ_STATUS[3].
+An invalid entry is read like any other but delivers no sample.
+
+A delivered sample carries the clock-head value h = adc_head - 128 (8-bit
+signed) and the interferometer value f = adc_fringe - 2048 (12-bit signed).
+Samples alternate sine (adc_sel low) and cosine (adc_sel high); a pair is a
+sine followed directly by a cosine. A cosine without its sine is dropped,
+which realigns the pairing after any gap.
+
+Demodulator
+-----------
+
+Per pair, with offsets o and gains g from DEMOD_OFFSET and DEMOD_GAIN::
+
+   s = sat_16(((f_sin - o_sin) * g_sin) >>> 10)
+   c = sat_16(((f_cos - o_cos) * g_cos) >>> 10)
+
+The differences are 13-bit signed, the gains 16-bit unsigned (0x4000 is 1.0,
+which scales a sample by 16). One 13x16 multiplier serves both samples.
+
+The CORDIC works in vectoring mode on x = c, y = s, with 18-bit x and y and a
+16-bit angle z in units of a turn (65,536 is a full turn)::
+
+   if x < 0: x, y, z = -x, -y, 0x8000  else: z = 0
+   for i in 0..15:
+       if y >= 0: x, y, z = x + (y >>> i), y - (x >>> i), z + A[i]
+       else:      x, y, z = x - (y >>> i), y + (x >>> i), z - A[i]
+   theta = z
+
+with A[i] = round(65536 * atan(2^-i) / (2 pi)). It runs as four stages of four
+micro-rotations, one micro-rotation per cycle, so a pair leaves the CORDIC
+every fourth cycle at most. Each stage is clock-gated while it has no pair.
+
+The position is 32 bits, a 16-bit fringe count over a 16-bit fraction. With
+each theta::
+
+   position = position + sext_32(theta - position[15:0])   (16-bit difference)
+
+The datapath reset clears position to zero.
+
+Timebase
+--------
+
+The timebase runs every clk cycle. Its state is the 32-bit accumulator
+``acc``, the increment ``inc``, the 32-bit signed integrator, the 24-bit bit
+count and the 32-bit slot phase.
+
+Mixer. Each clock-head sample h is multiplied by the reference sine::
+
+   p = ({bit_count[7:0], acc[31:24]} >> k)[7:0]
+   product = h * SIN[p]           (16-bit signed)
+   SIN[p] = round(127 * sin(2 pi p / 256))
+
+where acc and bit_count are the register values at the clk edge that loads
+the product, and k is TB_GAINS.k. The reference phase so turns once per
+clock-head period of 2^k pattern bits.
+
+Loop filter. One cycle after each product::
+
+   integ = sat_32(integ + (product << ki))        (only with CONTROL.tb_loop)
+   raw   = TB_NOMINAL + (product << kp) + integ   (35-bit signed)
+   inc   = min(max(raw, 0), 2^31)
+
+With the loop open, integ is zero and raw = TB_NOMINAL. Whenever raw lies
+outside 0 to 2^31, clamped is high and lock_lost is set, which also sets
+IRQ_STATUS[1]. The clamp keeps the pattern bit rate at or below half the core
+rate, so at most one bit edge falls in a 60 MHz word.
+
+NCO. Each cycle ``{carry, acc} = acc + inc``. A carry is a strobe: a pattern
+bit edge falls in this cycle. On a strobe the bit count advances, and wraps
+to zero after TB_REV_BITS - 1 with a revolution-start pulse. The slot phase
+adds TB_SLOT_INC on each strobe and clears on revolution start.
+
+Phase code. On a strobe the remainder r = acc (after the add) is below inc,
+and the phase code is::
+
+   code = floor(8 * r / inc)        (0 to 7)
+
+the fraction of a core cycle that has passed since the bit edge. It is
+computed in the register stage after the NCO from seven comparisons of 8r
+against j * inc.
+
+Distribution. Strobe, revolution start and phase code leave the timebase
+through one register and reach every head through the same number of
+registers. The slot (slot phase bits 31:23) and the fraction (bits 22:7) go to
+the correction banks.
+
+The datapath reset clears acc, inc, integ, the bit count and the slot phase.
+On its release inc takes TB_NOMINAL in the first cycle.
+
+Head channel
+------------
+
+Each head has its own copy of the bit count, updated from the distributed
+strobe and revolution start, and its own wedge scheduler. Both run on the
+free clock, so a head that was idle still knows the true bit count. On a
+revolution start the copy and the sector number clear and the next start is
+HEAD_OFFSET h; on a strobe whose new bit count equals the next start, and the
+sector number is below WEDGE_COUNT, a wedge starts: the sector number for
+that wedge is latched, then the sector number advances and the next start
+adds WEDGE_PERIOD. The write-gate compare is done in one cycle.
+
+A wedge start opens the window of an enabled head that has no window open.
+The template sequencer then walks the head's 512x32 template from word 0.
+Each word is a field:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits 31:28
+     - field
+     - bit i of the field (i from 0)
+   * - 0 (END)
+     - closes the window
+     - --
+   * - 1 (LITERAL)
+     - fixed pattern
+     - arg[15 - (i mod 16)]
+   * - 2 (TRACK)
+     - Gray-coded TRACK_ID
+     - g[L - 1 - i], g = t ^ (t >> 1), zero for L - 1 - i above 15
+   * - 3 (SECTOR)
+     - Gray-coded sector number
+     - as TRACK, on the sector number
+   * - 4 (BURST)
+     - position burst
+     - 1 for even i and 0 for odd i if arg[TRACK_ID[1:0]] is 1, else 0
+   * - 5 to 15
+     - closes the window, as END
+     - --
+
+Bits 27:16 hold the field length L in pattern bits (2 to 4,095; a field of
+length 0 or 1 is taken as 2), and bits 15:0 the argument. The window's first
+bit starts at the strobe of the wedge start, and every strobe moves to the
+next bit. Between strobes the head emits the level of its current bit in every
+core cycle. The window closes at the strobe that ends the last field before
+an END. The sequencer keeps word 0 read while idle and reads the next word as
+soon as a field starts, so the two-cycle SRAM read never stalls a field.
+
+The template, field and pattern logic is clock-gated while the head is
+disabled. Clearing the enable closes the window at once.
+
+Head output
+-----------
+
+The head_clk divider toggles every clk cycle once the clk domain leaves
+reset. The word registers load at the clk edge at which head_clk rises and
+hold the two core cycles that precede it: the earlier in head_data[2h], the
+later in head_data[2h+1]. The gate and data rule of a word at a window edge is
+in interface.rst.
+
+Correction banks
+----------------
+
+Bank b holds, at slot s, the radial offset of that slot in bits 63:32 (32-bit
+signed, the position format) and the change across the slot in bits 15:0
+(16-bit signed). At each actuator update the active bank is read at the
+current slot and::
+
+   correction = offset + ((slope * fraction) >>> 16)
+
+with fraction the 16-bit unsigned slot fraction. A swap request waits for the
+next revolution start, then toggles active_bank. The inactive bank is the one
+that SPI loads and reads.
+
+Actuator loop
+-------------
+
+An update comes every 120 clk cycles, counted from the release of the
+datapath reset. At an update it samples position and the correction of the
+current slot and computes::
+
+   e     = sat_24(TARGET + correction - position)        (34-bit signed)
+   I     = sat_24(I + e)
+   d     = sat_24(e - e_prev)
+   u     = e * Kp + I * Ki + d * Kd                     (42-bit signed)
+   code  = sat_16(u >>> ACT_SHIFT) + 0x8000             (16-bit)
+   e_prev = e
+
+With CONTROL.act_loop low, I and e_prev are zero and the code is 0x8000. One
+pipelined 24x16 multiplier serves the three products over the 120 cycles.
+
+DAC serializer
+--------------
+
+dac_sclk is a divide-by-4 register, high in two cycles of each four. A frame
+starts at the first rising edge of dac_sclk after its code is ready, and its
+bits change only in the cycle at which dac_sclk rises.
+
+SPI slave and register file
+---------------------------
+
+The shift register and bit counter of the SPI domain clear asynchronously
+while spi_cs_n is high. At the 48th rising edge the frame is copied into the
+received-word register and a request toggle flips; both reset with rst_n
+only. A two-stage synchronizer on spi_sclk carries the register file's
+out-of-reset level into the SPI domain, and a frame whose second edge saw it
+low loads no word and flips no toggle.
+
+The register file synchronizes the toggle with two flip-flops, takes the
+received word on each change, and performs the request. A read loads the read
+buffer, within 20 clk cycles for registers and macros alike.
+
+Memory BIST
+-----------
+
+A rise of bist_en (through a synchronizer) starts one March C- pass over all
+ten macros in parallel, on their BIST ports, at 120 MHz::
+
+   up(w0); up(r0, w1); up(r1, w0); down(r0, w1); down(r1, w0); up(r0)
+
+with all-zero and all-one words. A read is compared with its expected word
+one cycle after the registered macro output. When the pass ends, done rises
+and fail tells whether any macro failed; BIST_RESULT holds each macro's flag.
+The pass takes about 5,150 cycles.
+
+Latency from a clock-head sample to the head pins
+-------------------------------------------------
+
+A sample that is valid at the pins 7.0 ns after its adc_clk edge waits at
+most 9.67 ns (1.16 cycles) for the capturing edge. After that edge:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - clk edges
+   * - write pointer seen through the synchronizer, then the registered read
+     - 3 to 4
+   * - mixer product
+     - 1
+   * - loop filter and increment
+     - 1
+   * - NCO accumulate
+     - 1
+   * - phase code and distribution register
+     - 1
+   * - write-gate compare and head register
+     - 1
+   * - word register at the next head_clk rise
+     - 1 to 2
+
+That is 9 to 11 edges, or at most 12.2 cycles from the pins, measured by the
+testbench in zero-delay simulation against a limit of 13. The output path
+from the launching clk edge through the pad into 5 pF is below one cycle and
+takes the fourteenth.
+
+Resets
+------
+
+rst_n is released into clk and adc_clk by two-flip-flop reset synchronizers.
+The datapath reset is the clk reset combined with CONTROL.dp_reset and
+bist_en, through its own synchronizer. In test_mode every internal
+asynchronous reset, the SPI clear included, is driven from rst_n through a
+``reset_mux``, so that scan shift and capture never reset a chain.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - source
+     - period
+   * - clk
+     - pin
+     - 8.333 ns, 50 ns in shift
+   * - adc_clk
+     - pin, clk in test_mode
+     - 16.667 ns
+   * - spi_sclk
+     - pin, clk in test_mode
+     - 50 ns
+   * - head_clk, adc_enc_clk
+     - clk / 2 on their pins
+     - 16.667 ns
+   * - dac_sclk
+     - clk / 4 on its pin
+     - 33.333 ns
+
+The modes are func, shift (test_mode 1, scan_en free, 20 MHz) and bist
+(bist_en 1).
