@@ -1,0 +1,12 @@
+// Output pad cell with 16 mA drive.
+module pad_out (
+    input  wire core,
+    output wire pad
+);
+
+    sg13g2_IOPadOut16mA u_cell (
+        .c2p (core),
+        .pad (pad)
+    );
+
+endmodule
