@@ -118,7 +118,9 @@ The CORDIC works in vectoring mode on x = c, y = s, with 18-bit x and y and a
        else:      x, y, z = x - (y >>> i), y + (x >>> i), z - A[i]
    theta = z
 
-with A[i] = round(65536 * atan(2^-i) / (2 pi)). It runs as four stages of four
+with A[i] = round(65536 * atan(2^-i) / (2 pi)). The rounded table and the
+finite word lengths leave the angle within 4 LSB of the exact value at full
+scale (about 1.1 LSB RMS), and c = s = 0 gives 0x4706, the sum of the table. It runs as four stages of four
 micro-rotations, one micro-rotation per cycle, so a pair leaves the CORDIC
 every fourth cycle at most. Each stage is clock-gated while it has no pair.
 
@@ -152,8 +154,12 @@ Loop filter. One cycle after each product::
    raw   = TB_NOMINAL + (product << kp) + integ   (35-bit signed)
    inc   = min(max(raw, 0), 2^31)
 
-With the loop open, integ is zero and raw = TB_NOMINAL. Whenever raw lies
-outside 0 to 2^31, clamped is high and lock_lost is set, which also sets
+The product register holds its value between samples, and inc is formed
+again in every cycle from TB_NOMINAL, the held product term and the
+integrator, which moves only in the cycle after a new product. A write to
+TB_NOMINAL so takes effect in the next cycle. TB_NOMINAL is unsigned, and raw
+wraps at 35 bits. With the loop open, integ is zero and raw = TB_NOMINAL. Whenever raw lies
+outside 0 to 2^31 (both ends allowed), clamped is high and lock_lost is set, which also sets
 IRQ_STATUS[1]. The clamp keeps the pattern bit rate at or below half the core
 rate, so at most one bit edge falls in a 60 MHz word.
 
@@ -167,7 +173,8 @@ and the phase code is::
 
    code = floor(8 * r / inc)        (0 to 7)
 
-the fraction of a core cycle that has passed since the bit edge. It is
+the fraction of a core cycle that has passed since the bit edge, with inc the
+increment added in that same cycle. It is
 computed in the register stage after the NCO from seven comparisons of 8r
 against j * inc.
 
@@ -189,9 +196,16 @@ revolution start the copy and the sector number clear and the next start is
 HEAD_OFFSET h; on a strobe whose new bit count equals the next start, and the
 sector number is below WEDGE_COUNT, a wedge starts: the sector number for
 that wedge is latched, then the sector number advances and the next start
-adds WEDGE_PERIOD. The write-gate compare is done in one cycle.
+adds WEDGE_PERIOD. The write-gate compare is done in one cycle. A revolution start is itself a
+strobe with a new bit count of zero, so a HEAD_OFFSET of zero starts a wedge at
+bit 0. While the datapath is in reset the scheduler is held as at a revolution
+start (copy and sector zero, next start following HEAD_OFFSET), so the first
+revolution after the release has its wedges too.
 
-A wedge start opens the window of an enabled head that has no window open.
+A wedge start opens the window of an enabled head that has no window open,
+and only then latches the sector number for the template. A wedge start at the
+strobe that closes a window is ignored, because the window is still open
+before that strobe. A template whose word 0 is END opens no window.
 The template sequencer then walks the head's 512x32 template from word 0.
 Each word is a field:
 
@@ -237,7 +251,8 @@ Head output
 The head_clk divider toggles every clk cycle once the clk domain leaves
 reset. The word registers load at the clk edge at which head_clk rises and
 hold the two core cycles that precede it: the earlier in head_data[2h], the
-later in head_data[2h+1]. The gate and data rule of a word at a window edge is
+later in head_data[2h+1]. head_phase carries the code of a strobe in the word
+whether or not any window is open. The gate and data rule of a word at a window edge is
 in interface.rst.
 
 Correction banks
@@ -261,7 +276,7 @@ An update comes every 120 clk cycles, counted from the release of the
 datapath reset. At an update it samples position and the correction of the
 current slot and computes::
 
-   e     = sat_24(TARGET + correction - position)        (34-bit signed)
+   e     = sat_24(TARGET + correction - position)        (exact, then saturated)
    I     = sat_24(I + e)
    d     = sat_24(e - e_prev)
    u     = e * Kp + I * Ki + d * Kd                     (42-bit signed)
