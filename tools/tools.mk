@@ -1,17 +1,16 @@
 # SYNTHESIS
 SYNTH         := gatesyn
 SYNTH_SCRIPT  := tools/synth.tcl
-SYNTH_RUN      = $(SYNTH) $(SYNTH_SCRIPT) $(1) $(2) $(3)
+SYNTH_RUN      = $(SYNTH) tools/synth.tcl $(1) $(2) $(3) > $(1)/synth.log
 
 # LAYOUT
 PNR           := laypnr
 PNR_THREADS   := 8
-PNR_RUN        = $(PNR) -exit -no_splash -threads $(PNR_THREADS) -log $(2) $(1)
+PNR_RUN        = $(PNR) -exit -no_splash -threads $(PNR_THREADS) -log $(2) $(1) > /dev/null
 
 # SIMULATION
 SIM           := poppy
 
 # EQUIVALENCE
 EQUIV         := eqcheck
-EQUIV_REF      = $(SYNTH) ref --top $(1) -o $(2) $(3)
-EQUIV_RUN      = $(EQUIV) --config $(1)
+EQUIV_RUN      = tools/equiv.sh $(1) $(2) $(3)
