@@ -1,0 +1,56 @@
+include tools/tools.mk
+
+RTL        ?= $(sort $(wildcard rtl/*.v))
+SDC_FUNC   := constraints/pienza_stw_func.sdc
+SDC_ALL    := $(wildcard constraints/*.sdc)
+SIGNOFF    ?= signoff/pienza_stw.toml
+SYNTH_DIR  := build/synth
+FLOW_DIR   := build/flow
+NETLIST    := $(SYNTH_DIR)/pienza_stw.v
+FLOW_SETUP := flow/setup.tcl
+
+.PHONY: synth floorplan macros scan grid place flow early equiv check-floorplan clean-flow
+
+# SYNTHESIS
+synth: $(NETLIST)
+
+$(NETLIST): $(RTL) $(SYNTH_SCRIPT) $(SDC_ALL)
+	mkdir -p $(SYNTH_DIR)
+	$(call SYNTH_RUN,$(SYNTH_DIR),$(SDC_FUNC),$(RTL))
+
+# LAYOUT STAGES
+floorplan: $(FLOW_DIR)/1_floorplan.odb
+macros: $(FLOW_DIR)/2_macros.odb
+scan: $(FLOW_DIR)/3_scan.odb
+grid: $(FLOW_DIR)/4_grid.odb
+place: $(FLOW_DIR)/5_place.def
+flow: place
+
+$(FLOW_DIR)/1_floorplan.odb: $(NETLIST) $(FLOW_SETUP) flow/floorplan.tcl flow/pads.tcl
+	mkdir -p $(FLOW_DIR)
+	NETLIST=$(NETLIST) $(call PNR_RUN,flow/floorplan.tcl,$(FLOW_DIR)/1_floorplan.log)
+
+$(FLOW_DIR)/2_macros.odb: $(FLOW_DIR)/1_floorplan.odb flow/macros.tcl
+	$(call PNR_RUN,flow/macros.tcl,$(FLOW_DIR)/2_macros.log)
+
+$(FLOW_DIR)/3_scan.odb: $(FLOW_DIR)/2_macros.odb flow/scan.tcl
+	$(call PNR_RUN,flow/scan.tcl,$(FLOW_DIR)/3_scan.log)
+
+$(FLOW_DIR)/4_grid.odb: $(FLOW_DIR)/3_scan.odb flow/grid.tcl
+	$(call PNR_RUN,flow/grid.tcl,$(FLOW_DIR)/4_grid.log)
+
+$(FLOW_DIR)/5_place.def: $(FLOW_DIR)/4_grid.odb flow/place.tcl $(SDC_ALL)
+	SDC=$(SDC_FUNC) $(call PNR_RUN,flow/place.tcl,$(FLOW_DIR)/5_place.log)
+
+# CHECKS
+early: $(FLOW_DIR)/5_place.def
+	signoff run $(SIGNOFF) --early $<
+
+equiv: $(FLOW_DIR)/5_place.def
+	$(call EQUIV_RUN,$(FLOW_DIR)/5_place.v,$(SYNTH_DIR)/stages,$(RTL))
+
+check-floorplan: $(FLOW_DIR)/5_place.def
+	DEF=$< openroad -exit -no_splash scripts/check_floorplan.tcl
+
+clean-flow:
+	rm -rf $(FLOW_DIR)
