@@ -1,0 +1,123 @@
+// Reset synchronizers of the clk and adc_clk domains with their scan bypass.
+module reset_control (
+    input  wire clk,
+    input  wire adc_clk,
+    input  wire rst_n,
+    input  wire test_mode,
+    input  wire bist_en,
+    input  wire adc_reset,
+    input  wire dp_reset,
+    input  wire spi_cs_n,
+    output wire bist_active,
+    output wire clk_rst_n,
+    output wire adc_ptr_rst_n,
+    output wire adc_rst_n,
+    output wire dp_rst_n,
+    output wire spi_clear_n
+);
+
+    wire clk_sync_rst_n;
+    wire adc_ptr_sync_rst_n;
+    wire adc_request_rst_n;
+    wire adc_source_rst_n;
+    wire adc_sync_rst_n;
+    wire dp_request_rst_n;
+    wire dp_source_rst_n;
+    wire dp_sync_rst_n;
+    wire spi_idle_n;
+
+    // CLK DOMAIN
+    reset_sync u_clk_sync (
+        .clk       (clk),
+        .rst_n_in  (rst_n),
+        .rst_n_out (clk_sync_rst_n)
+    );
+
+    reset_mux u_clk_mux (
+        .test_mode  (test_mode),
+        .func_rst_n (clk_sync_rst_n),
+        .test_rst_n (rst_n),
+        .rst_n_out  (clk_rst_n)
+    );
+
+    // BIST ENABLE SYNCHRONIZER
+    sync_2ff u_bist_sync (
+        .clk   (clk),
+        .rst_n (clk_rst_n),
+        .d     (bist_en),
+        .q     (bist_active)
+    );
+
+    // FIFO POINTERS
+    reset_sync u_adc_ptr_sync (
+        .clk       (adc_clk),
+        .rst_n_in  (rst_n),
+        .rst_n_out (adc_ptr_sync_rst_n)
+    );
+
+    reset_mux u_adc_ptr_mux (
+        .test_mode  (test_mode),
+        .func_rst_n (adc_ptr_sync_rst_n),
+        .test_rst_n (rst_n),
+        .rst_n_out  (adc_ptr_rst_n)
+    );
+
+    // ADC CAPTURE
+    // Combined sources also pass a reset_mux ahead of their synchronizer, so
+    // that a register bit shifting through a chain never resets its flops.
+    assign adc_request_rst_n = rst_n & ~adc_reset;
+
+    reset_mux u_adc_source_mux (
+        .test_mode  (test_mode),
+        .func_rst_n (adc_request_rst_n),
+        .test_rst_n (rst_n),
+        .rst_n_out  (adc_source_rst_n)
+    );
+
+    reset_sync u_adc_sync (
+        .clk       (adc_clk),
+        .rst_n_in  (adc_source_rst_n),
+        .rst_n_out (adc_sync_rst_n)
+    );
+
+    reset_mux u_adc_mux (
+        .test_mode  (test_mode),
+        .func_rst_n (adc_sync_rst_n),
+        .test_rst_n (rst_n),
+        .rst_n_out  (adc_rst_n)
+    );
+
+    // DATAPATH
+    assign dp_request_rst_n = clk_rst_n & ~dp_reset & ~bist_active;
+
+    reset_mux u_dp_source_mux (
+        .test_mode  (test_mode),
+        .func_rst_n (dp_request_rst_n),
+        .test_rst_n (rst_n),
+        .rst_n_out  (dp_source_rst_n)
+    );
+
+    reset_sync u_dp_sync (
+        .clk       (clk),
+        .rst_n_in  (dp_source_rst_n),
+        .rst_n_out (dp_sync_rst_n)
+    );
+
+    reset_mux u_dp_mux (
+        .test_mode  (test_mode),
+        .func_rst_n (dp_sync_rst_n),
+        .test_rst_n (rst_n),
+        .rst_n_out  (dp_rst_n)
+    );
+
+    // SPI FRAME CLEAR
+    assign spi_idle_n = ~spi_cs_n;
+
+    reset_mux u_spi_mux (
+        .test_mode  (test_mode),
+        .func_rst_n (spi_idle_n),
+        .test_rst_n (rst_n),
+        .rst_n_out  (spi_clear_n)
+    );
+
+endmodule

@@ -1,0 +1,79 @@
+// SPI mode 0 slave that passes 48-bit frames to the core clock by a request toggle.
+module spi_slave (
+    input  wire        spi_sclk,
+    input  wire        rst_n,
+    input  wire        spi_clear_n,
+    input  wire        spi_mosi,
+    output reg         spi_miso,
+    input  wire        ready,
+    input  wire [31:0] read_buffer,
+    output reg  [47:0] received_word,
+    output reg         request_toggle
+);
+
+    reg  [5:0]  bit_count;      // rising edges of this frame, stops at 48
+    reg  [46:0] receive_shift;
+    reg  [31:0] response_shift;
+    reg         accepted;
+    wire        ready_sync;
+
+    // The accept flag and the response also clear with rst_n, so that a frame
+    // which meets a chip reset loads nothing and reads zero.
+    wire        frame_rst_n = spi_clear_n & rst_n;
+
+    // READY SYNCHRONIZER
+    sync_2ff u_ready_sync (
+        .clk   (spi_sclk),
+        .rst_n (rst_n),
+        .d     (ready),
+        .q     (ready_sync)
+    );
+
+    // BIT COUNTER AND RECEIVE SHIFT
+    always @(posedge spi_sclk or negedge spi_clear_n) begin
+        if (!spi_clear_n) begin
+            bit_count <= 6'd0;
+            receive_shift <= {47{1'b0}};
+        end else begin
+            if (bit_count != 6'd48)
+                bit_count <= bit_count + 6'd1;
+            receive_shift <= {receive_shift[45:0], spi_mosi};
+        end
+    end
+
+    // ACCEPTANCE
+    // Taken at the third edge: the synchronizer output then holds what its
+    // second stage loaded at the second edge of the frame.
+    always @(posedge spi_sclk or negedge frame_rst_n) begin
+        if (!frame_rst_n)
+            accepted <= 1'b0;
+        else if (bit_count == 6'd2)
+            accepted <= ready_sync;
+    end
+
+    // RESPONSE
+    always @(posedge spi_sclk or negedge frame_rst_n) begin
+        if (!frame_rst_n) begin
+            response_shift <= {32{1'b0}};
+            spi_miso <= 1'b0;
+        end else if (bit_count == 6'd0) begin
+            response_shift <= read_buffer;
+            spi_miso <= 1'b0;
+        end else if (bit_count >= 6'd15) begin
+            response_shift <= {response_shift[30:0], 1'b0};
+            spi_miso <= response_shift[31];
+        end
+    end
+
+    // RECEIVED WORD AND REQUEST TOGGLE
+    always @(posedge spi_sclk or negedge rst_n) begin
+        if (!rst_n) begin
+            received_word <= {48{1'b0}};
+            request_toggle <= 1'b0;
+        end else if (bit_count == 6'd47 && accepted) begin
+            received_word <= {receive_shift, spi_mosi};
+            request_toggle <= ~request_toggle;
+        end
+    end
+
+endmodule
