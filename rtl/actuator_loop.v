@@ -27,4 +27,190 @@ module actuator_loop (
     output reg         code_valid
 );
 
+    // UPDATE SCHEDULE
+    // Phase 0 is the first cycle after reset. Position, slot and fraction
+    // are sampled at its end, and every later step sits at a fixed phase.
+    localparam [6:0] PHASE_SAMPLE     = 7'd0;
+    localparam [6:0] PHASE_TABLE      = 7'd3;
+    localparam [6:0] PHASE_CORRECTION = 7'd6;
+    localparam [6:0] PHASE_ERROR_SUM  = 7'd7;
+    localparam [6:0] PHASE_ERROR      = 7'd8;
+    localparam [6:0] PHASE_STATE      = 7'd9;
+    localparam [6:0] PHASE_INTEGRAL   = 7'd10;
+    localparam [6:0] PHASE_DERIVATIVE = 7'd11;
+    localparam [6:0] PHASE_FIRST_TERM = 7'd12;
+    localparam [6:0] PHASE_LAST_TERM  = 7'd14;
+    localparam [6:0] PHASE_SHIFT      = 7'd15;
+    localparam [6:0] PHASE_CODE       = 7'd16;
+    localparam [6:0] PHASE_LAST       = 7'd119;
+
+    reg [6:0] phase;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            phase <= 7'd0;
+        else if (phase == PHASE_LAST)
+            phase <= 7'd0;
+        else
+            phase <= phase + 7'd1;
+    end
+
+    // SAMPLE
+    reg        loop_active;
+    reg [15:0] fraction;
+    reg [32:0] target_offset;   // target - position
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            table_request <= 1'b0;
+            table_slot    <= 9'd0;
+            loop_active   <= 1'b0;
+            fraction      <= 16'd0;
+            target_offset <= 33'd0;
+        end else begin
+            table_request <= (phase == PHASE_SAMPLE);
+            if (phase == PHASE_SAMPLE) begin
+                table_slot    <= slot;
+                loop_active   <= loop_enable;
+                fraction      <= slot_fraction;
+                target_offset <= {target[31], target} - {position[31], position};
+            end
+        end
+    end
+
+    // SHARED MULTIPLIER
+    // Two 12-bit partial products, then their sum, so that each stage stays
+    // below a 16x16 multiply.
+    wire        multiplier_clk;
+    wire        multiplier_enable;
+    reg  [23:0] operand_a;
+    reg  [15:0] operand_b;
+    reg  [28:0] partial_low;
+    reg  [27:0] partial_high;
+    reg  [39:0] product;
+    reg  [23:0] error;
+    reg  [23:0] integral;
+    reg  [23:0] derivative;
+
+    assign multiplier_enable = (phase >= PHASE_TABLE) && (phase <= PHASE_FIRST_TERM + 7'd1);
+
+    clock_gate u_multiplier_gate (
+        .clk         (clk),
+        .enable      (multiplier_enable),
+        .test_enable (scan_enable),
+        .gated_clk   (multiplier_clk)
+    );
+
+    always @(posedge multiplier_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            operand_a    <= 24'd0;
+            operand_b    <= 16'd0;
+            partial_low  <= 29'd0;
+            partial_high <= 28'd0;
+            product      <= 40'd0;
+        end else begin
+            case (phase)
+                PHASE_TABLE: begin
+                    operand_a <= {8'd0, fraction};
+                    operand_b <= table_word[15:0];
+                end
+                PHASE_STATE: begin
+                    operand_a <= error;
+                    operand_b <= kp;
+                end
+                PHASE_INTEGRAL: begin
+                    operand_a <= integral;
+                    operand_b <= ki;
+                end
+                PHASE_DERIVATIVE: begin
+                    operand_a <= derivative;
+                    operand_b <= kd;
+                end
+                default: begin
+                    operand_a <= operand_a;
+                    operand_b <= operand_b;
+                end
+            endcase
+            partial_low  <= $signed({1'b0, operand_a[11:0]}) * $signed(operand_b);
+            partial_high <= $signed(operand_a[23:12]) * $signed(operand_b);
+            product      <= {partial_high, 12'd0} + {{11{partial_low[28]}}, partial_low};
+        end
+    end
+
+    // CORRECTION AND ERROR
+    reg  [31:0] offset;
+    reg  [32:0] correction;
+    reg  [33:0] error_sum;
+    wire [23:0] error_limited;
+
+    assign error_limited = (error_sum[33:23] == {11{error_sum[23]}}) ? error_sum[23:0] : {error_sum[33], {23{~error_sum[33]}}};
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            offset     <= 32'd0;
+            correction <= 33'd0;
+            error_sum  <= 34'd0;
+            error      <= 24'd0;
+        end else begin
+            if (phase == PHASE_TABLE)
+                offset <= table_word[63:32];
+            if (phase == PHASE_CORRECTION)
+                correction <= {offset[31], offset} + {{17{product[31]}}, product[31:16]};
+            if (phase == PHASE_ERROR_SUM)
+                error_sum <= {target_offset[32], target_offset} + {correction[32], correction};
+            if (phase == PHASE_ERROR)
+                error <= error_limited;
+        end
+    end
+
+    // LOOP STATE
+    reg  [23:0] error_prev;
+    wire [24:0] integral_sum;
+    wire [24:0] error_change;
+    wire [23:0] integral_limited;
+    wire [23:0] change_limited;
+
+    assign integral_sum     = {integral[23], integral} + {error[23], error};
+    assign error_change     = {error[23], error} - {error_prev[23], error_prev};
+    assign integral_limited = (integral_sum[24] == integral_sum[23]) ? integral_sum[23:0] : {integral_sum[24], {23{~integral_sum[24]}}};
+    assign change_limited   = (error_change[24] == error_change[23]) ? error_change[23:0] : {error_change[24], {23{~error_change[24]}}};
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            integral   <= 24'd0;
+            derivative <= 24'd0;
+            error_prev <= 24'd0;
+        end else if (phase == PHASE_STATE) begin
+            integral   <= loop_active ? integral_limited : 24'd0;
+            derivative <= change_limited;
+            error_prev <= loop_active ? error : 24'd0;
+        end
+    end
+
+    // CONTROL SUM
+    reg  [41:0] control_sum;
+    reg  [41:0] control_shifted;
+    wire [41:0] control_base;
+    wire [15:0] code_limited;
+
+    assign control_base = (phase == PHASE_FIRST_TERM) ? 42'd0 : control_sum;
+    assign code_limited = (control_shifted[41:15] == {27{control_shifted[15]}}) ? control_shifted[15:0] : {control_shifted[41], {15{~control_shifted[41]}}};
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            control_sum     <= 42'd0;
+            control_shifted <= 42'd0;
+            dac_code        <= 16'h8000;
+            code_valid      <= 1'b0;
+        end else begin
+            code_valid <= (phase == PHASE_CODE);
+            if (phase >= PHASE_FIRST_TERM && phase <= PHASE_LAST_TERM)
+                control_sum <= control_base + {{2{product[39]}}, product};
+            if (phase == PHASE_SHIFT)
+                control_shifted <= $signed(control_sum) >>> out_shift;
+            if (phase == PHASE_CODE)
+                dac_code <= loop_active ? {~code_limited[15], code_limited[14:0]} : 16'h8000;
+        end
+    end
+
 endmodule

@@ -17,4 +17,154 @@ module demodulator (
     output reg         position_valid
 );
 
+    // PAIRING
+    // A cosine pairs only with a sine delivered in the read slot just before
+    // it, two cycles earlier, so any gap in the stream realigns the pairs.
+    reg  sine_delay1;
+    reg  sine_delay2;
+    wire take_sine;
+    wire take_cosine;
+
+    assign take_sine   = sample_valid & ~sample_sel;
+    assign take_cosine = sample_valid & sample_sel & sine_delay2;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            sine_delay1 <= 1'b0;
+            sine_delay2 <= 1'b0;
+        end else begin
+            sine_delay1 <= take_sine;
+            sine_delay2 <= sine_delay1;
+        end
+    end
+
+    // OFFSET
+    reg         difference_valid;
+    reg         difference_cosine;
+    reg  [12:0] difference;
+    reg  [15:0] gain;
+    wire [11:0] offset;
+
+    assign offset = sample_sel ? cosine_offset : sine_offset;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            difference_valid  <= 1'b0;
+            difference_cosine <= 1'b0;
+            difference        <= 13'd0;
+            gain              <= 16'd0;
+        end else begin
+            difference_valid <= take_sine | take_cosine;
+            if (sample_valid) begin
+                difference_cosine <= sample_sel;
+                difference        <= {sample_fringe[11], sample_fringe} - {offset[11], offset};
+                gain              <= sample_sel ? cosine_gain : sine_gain;
+            end
+        end
+    end
+
+    // SHARED GAIN MULTIPLIER
+    reg        product_valid;
+    reg        product_cosine;
+    reg [28:0] product;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            product_valid  <= 1'b0;
+            product_cosine <= 1'b0;
+            product        <= 29'd0;
+        end else begin
+            product_valid <= difference_valid;
+            if (difference_valid) begin
+                product_cosine <= difference_cosine;
+                product        <= $signed(difference) * $signed({1'b0, gain});
+            end
+        end
+    end
+
+    // SCALE, SATURATE AND PRE-ROTATE
+    wire        in_range;
+    wire [15:0] scaled;
+    wire        cosine_negative;
+    reg  [15:0] sine_scaled;
+    reg         cordic_start;
+    reg  [17:0] cordic_x;
+    reg  [17:0] cordic_y;
+    reg  [15:0] cordic_z;
+
+    assign in_range        = (product[28:25] == {4{product[24]}});
+    assign scaled          = in_range ? product[25:10] : {product[28], {15{~product[28]}}};
+    assign cosine_negative = scaled[15];
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            sine_scaled  <= 16'd0;
+            cordic_start <= 1'b0;
+            cordic_x     <= 18'd0;
+            cordic_y     <= 18'd0;
+            cordic_z     <= 16'd0;
+        end else begin
+            cordic_start <= product_valid & product_cosine;
+            if (product_valid & ~product_cosine)
+                sine_scaled <= scaled;
+            if (product_valid & product_cosine) begin
+                cordic_x <= cosine_negative ? 18'd0 - {{2{scaled[15]}}, scaled} : {{2{scaled[15]}}, scaled};
+                cordic_y <= cosine_negative ? 18'd0 - {{2{sine_scaled[15]}}, sine_scaled} : {{2{sine_scaled[15]}}, sine_scaled};
+                cordic_z <= cosine_negative ? 16'h8000 : 16'h0000;
+            end
+        end
+    end
+
+    // CORDIC STAGES
+    wire [4:0]  chain_start;
+    wire [89:0] chain_x;
+    wire [89:0] chain_y;
+    wire [79:0] chain_z;
+
+    assign chain_start[0]  = cordic_start;
+    assign chain_x[17:0]   = cordic_x;
+    assign chain_y[17:0]   = cordic_y;
+    assign chain_z[15:0]   = cordic_z;
+
+    genvar index;
+    generate
+        for (index = 0; index < 4; index = index + 1) begin : cordic
+            cordic_stage #(
+                .STAGE (index)
+            ) u_stage (
+                .clk         (clk),
+                .rst_n       (rst_n),
+                .scan_enable (scan_enable),
+                .start       (chain_start[index]),
+                .x_in        (chain_x[18 * index +: 18]),
+                .y_in        (chain_y[18 * index +: 18]),
+                .z_in        (chain_z[16 * index +: 16]),
+                .done        (chain_start[index + 1]),
+                .x_out       (chain_x[18 * index + 18 +: 18]),
+                .y_out       (chain_y[18 * index + 18 +: 18]),
+                .z_out       (chain_z[16 * index + 16 +: 16])
+            );
+        end
+    endgenerate
+
+    // UNWRAP
+    reg        delta_valid;
+    reg [15:0] delta;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            delta_valid    <= 1'b0;
+            delta          <= 16'd0;
+            position_valid <= 1'b0;
+            position       <= 32'd0;
+        end else begin
+            delta_valid    <= chain_start[4];
+            position_valid <= delta_valid;
+            if (chain_start[4])
+                delta <= chain_z[79:64] - position[15:0];
+            if (delta_valid)
+                position <= position + {{16{delta[15]}}, delta};
+        end
+    end
+
 endmodule
