@@ -30,6 +30,10 @@ module memory_bist #(
 
     wire       start = bist_active & ~bist_previous;
 
+    // The result of an earlier pass is held for the registers but never
+    // reaches the pins once a new pass starts.
+    wire       pass_current = bist_active & bist_previous;
+
     // START DETECT AND PINS
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -38,8 +42,8 @@ module memory_bist #(
             bist_fail <= 1'b0;
         end else begin
             bist_previous <= bist_active;
-            bist_done <= result_done & bist_active;
-            bist_fail <= result_done & (|result_fail_flags) & bist_active;
+            bist_done <= result_done & pass_current;
+            bist_fail <= result_done & (|result_fail_flags) & pass_current;
         end
     end
 
