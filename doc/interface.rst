@@ -227,9 +227,13 @@ spi_cs_n rises abort the frame without effect; edges beyond the 48th are
 ignored. Raising spi_cs_n right after the 48th edge is allowed and never tears
 the frame.
 
-A frame is accepted only if the register file was out of reset at the second
-rising edge of that frame. A frame that started earlier, for example one that
-straddles the release of rst_n, has no effect and its response is zero.
+A frame is accepted only if the register file was already out of reset at
+the first rising edge of that frame; the chip synchronizes that level over the
+first two edges and decides at the third. A frame that straddles the release
+of rst_n, or during which rst_n falls, has no effect and its response is zero.
+The first frame after rst_n is accepted when its first edge comes at least
+30 ns after the register file leaves reset, which is three clk cycles after
+the release of rst_n.
 
 Address map
 -----------
@@ -412,8 +416,17 @@ writes.
      - 0x8000
      - [15:0] code of the last DAC frame
 
-Writing 1 to a bit of IRQ_STATUS clears it. host_irq is high while any bit of
-IRQ_STATUS is set together with its enable.
+Writing 1 to a bit of IRQ_STATUS clears it. host_irq is registered: it is high
+one clk cycle after any bit of IRQ_STATUS is set together with its enable.
+A dropped read loads zero into the read buffer. A read of an unmapped address,
+of the template of an absent head, or of HEAD_OFFSET of an absent head returns
+zero without setting access_error.
+
+BIST_RESULT and STATUS[9:8] keep the result of the last pass after bist_en
+falls, until the next pass starts or rst_n. A fall of bist_en during a pass
+aborts it, and done stays low. bist_done and bist_fail follow bist_en through a
+synchronizer, so they fall about three clk cycles after it; a pass takes 5,125
+cycles from the rise of bist_en to bist_done.
 
 Head bus
 --------
