@@ -300,12 +300,17 @@ The shift register and bit counter of the SPI domain clear asynchronously
 while spi_cs_n is high. At the 48th rising edge the frame is copied into the
 received-word register and a request toggle flips; both reset with rst_n
 only. A two-stage synchronizer on spi_sclk carries the register file's
-out-of-reset level into the SPI domain, and a frame whose second edge saw it
-low loads no word and flips no toggle.
+out-of-reset level into the SPI domain. The accept flag takes its output at
+the third edge, which is the level seen at the first edge, and a frame whose
+flag is low loads no word and flips no toggle. The accept flag, the response
+register and spi_miso also clear with rst_n, while the bit counter and the
+receive shift register clear with spi_cs_n only, so a frame that meets a reset
+is never counted again from its middle.
 
 The register file synchronizes the toggle with two flip-flops, takes the
 received word on each change, and performs the request. A read loads the read
-buffer, within 20 clk cycles for registers and macros alike.
+buffer about 4 clk cycles after the toggle for a register, 7 for a template and
+8 for a correction word, always within 20.
 
 Memory BIST
 -----------
@@ -358,7 +363,10 @@ rst_n is released into clk and adc_clk by two-flip-flop reset synchronizers.
 The datapath reset is the clk reset combined with CONTROL.dp_reset and
 bist_en, through its own synchronizer. In test_mode every internal
 asynchronous reset, the SPI clear included, is driven from rst_n through a
-``reset_mux``, so that scan shift and capture never reset a chain.
+``reset_mux``, so that scan shift and capture never reset a chain. The ADC
+and datapath resets, which combine register bits, pass a ``reset_mux`` ahead
+of their synchronizer as well, because a register bit shifting through a
+chain would otherwise reset the synchronizer.
 
 Clocks and modes
 ----------------
