@@ -92,7 +92,7 @@ module demodulator (
     reg  [17:0] cordic_y;
     reg  [15:0] cordic_z;
 
-    assign in_range        = (product[28:25] == {4{product[24]}});
+    assign in_range        = (product[28:26] == {3{product[25]}});
     assign scaled          = in_range ? product[25:10] : {product[28], {15{~product[28]}}};
     assign cosine_negative = scaled[15];
 
