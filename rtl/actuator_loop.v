@@ -33,15 +33,14 @@ module actuator_loop (
     localparam [6:0] PHASE_SAMPLE     = 7'd0;
     localparam [6:0] PHASE_TABLE      = 7'd3;
     localparam [6:0] PHASE_CORRECTION = 7'd6;
-    localparam [6:0] PHASE_ERROR_SUM  = 7'd7;
-    localparam [6:0] PHASE_ERROR      = 7'd8;
-    localparam [6:0] PHASE_STATE      = 7'd9;
-    localparam [6:0] PHASE_INTEGRAL   = 7'd10;
-    localparam [6:0] PHASE_DERIVATIVE = 7'd11;
-    localparam [6:0] PHASE_FIRST_TERM = 7'd12;
-    localparam [6:0] PHASE_LAST_TERM  = 7'd14;
-    localparam [6:0] PHASE_SHIFT      = 7'd15;
-    localparam [6:0] PHASE_CODE       = 7'd16;
+    localparam [6:0] PHASE_ERROR      = 7'd7;
+    localparam [6:0] PHASE_STATE      = 7'd8;
+    localparam [6:0] PHASE_INTEGRAL   = 7'd9;
+    localparam [6:0] PHASE_DERIVATIVE = 7'd10;
+    localparam [6:0] PHASE_FIRST_TERM = 7'd11;
+    localparam [6:0] PHASE_LAST_TERM  = 7'd13;
+    localparam [6:0] PHASE_SHIFT      = 7'd14;
+    localparam [6:0] PHASE_CODE       = 7'd15;
     localparam [6:0] PHASE_LAST       = 7'd119;
 
     reg [6:0] phase;
@@ -58,7 +57,6 @@ module actuator_loop (
     // SAMPLE
     reg        loop_active;
     reg [15:0] fraction;
-    reg [32:0] target_offset;   // target - position
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -66,14 +64,12 @@ module actuator_loop (
             table_slot    <= 9'd0;
             loop_active   <= 1'b0;
             fraction      <= 16'd0;
-            target_offset <= 33'd0;
         end else begin
             table_request <= (phase == PHASE_SAMPLE);
             if (phase == PHASE_SAMPLE) begin
                 table_slot    <= slot;
                 loop_active   <= loop_enable;
                 fraction      <= slot_fraction;
-                target_offset <= {target[31], target} - {position[31], position};
             end
         end
     end
@@ -138,26 +134,27 @@ module actuator_loop (
     end
 
     // CORRECTION AND ERROR
-    reg  [31:0] offset;
-    reg  [32:0] correction;
+    // One 34-bit sum collects target - position, then the slot offset, then
+    // the interpolated slope, which keeps the exact value of the error.
     reg  [33:0] error_sum;
+    wire [33:0] sum_base;
+    wire [33:0] sum_addend;
     wire [23:0] error_limited;
+
+    assign sum_base   = (phase == PHASE_SAMPLE) ? {{2{target[31]}}, target} : error_sum;
+    assign sum_addend = (phase == PHASE_SAMPLE) ? ~{{2{position[31]}}, position} :
+                        (phase == PHASE_TABLE)  ? {{2{table_word[63]}}, table_word[63:32]} :
+                                                  {{18{product[31]}}, product[31:16]};
 
     assign error_limited = (error_sum[33:23] == {11{error_sum[23]}}) ? error_sum[23:0] : {error_sum[33], {23{~error_sum[33]}}};
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            offset     <= 32'd0;
-            correction <= 33'd0;
-            error_sum  <= 34'd0;
-            error      <= 24'd0;
+            error_sum <= 34'd0;
+            error     <= 24'd0;
         end else begin
-            if (phase == PHASE_TABLE)
-                offset <= table_word[63:32];
-            if (phase == PHASE_CORRECTION)
-                correction <= {offset[31], offset} + {{17{product[31]}}, product[31:16]};
-            if (phase == PHASE_ERROR_SUM)
-                error_sum <= {target_offset[32], target_offset} + {correction[32], correction};
+            if (phase == PHASE_SAMPLE || phase == PHASE_TABLE || phase == PHASE_CORRECTION)
+                error_sum <= sum_base + sum_addend + {33'd0, phase == PHASE_SAMPLE};
             if (phase == PHASE_ERROR)
                 error <= error_limited;
         end
@@ -189,25 +186,23 @@ module actuator_loop (
 
     // CONTROL SUM
     reg  [41:0] control_sum;
-    reg  [41:0] control_shifted;
     wire [41:0] control_base;
     wire [15:0] code_limited;
 
     assign control_base = (phase == PHASE_FIRST_TERM) ? 42'd0 : control_sum;
-    assign code_limited = (control_shifted[41:15] == {27{control_shifted[15]}}) ? control_shifted[15:0] : {control_shifted[41], {15{~control_shifted[41]}}};
+    assign code_limited = (control_sum[41:15] == {27{control_sum[15]}}) ? control_sum[15:0] : {control_sum[41], {15{~control_sum[41]}}};
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            control_sum     <= 42'd0;
-            control_shifted <= 42'd0;
-            dac_code        <= 16'h8000;
-            code_valid      <= 1'b0;
+            control_sum <= 42'd0;
+            dac_code    <= 16'h8000;
+            code_valid  <= 1'b0;
         end else begin
             code_valid <= (phase == PHASE_CODE);
             if (phase >= PHASE_FIRST_TERM && phase <= PHASE_LAST_TERM)
                 control_sum <= control_base + {{2{product[39]}}, product};
             if (phase == PHASE_SHIFT)
-                control_shifted <= $signed(control_sum) >>> out_shift;
+                control_sum <= $signed(control_sum) >>> out_shift;
             if (phase == PHASE_CODE)
                 dac_code <= loop_active ? {~code_limited[15], code_limited[14:0]} : 16'h8000;
         end
