@@ -44,7 +44,7 @@ $(FLOW_DIR)/5_place.def: $(FLOW_DIR)/4_grid.odb flow/place.tcl $(SDC_ALL)
 
 # CHECKS
 early: $(FLOW_DIR)/5_place.def
-	signoff run $(SIGNOFF) --early $<
+	signoff run $(SIGNOFF) --early $< --out build/check/early
 
 equiv: $(FLOW_DIR)/5_place.def
 	$(call EQUIV_RUN,$(FLOW_DIR)/5_place.v,$(SYNTH_DIR)/stages,$(RTL))
