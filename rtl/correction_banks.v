@@ -53,7 +53,6 @@ module correction_banks (
     end
 
     // PORT SELECT
-    // The active bank serves the actuator and the inactive one the load port.
     wire [63:0] load_word;
     wire [63:0] load_mask;
     wire        bank0_enable;
