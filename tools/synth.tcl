@@ -23,13 +23,19 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
+# HIERARCHY
+# Modules are kept only to name their cells, and logic is still optimised
+# across their borders. The netlist is written flat with '.' in the paths.
+set_keep_hierarchy -all -across
+set_flatten_separator .
+
 # DESIGN
 read_rtl -top pienza_stw $rtl_files
 link_design pienza_stw
 read_sdc -read_dir /opt/signoff $sdc
 
 synthesize -stages $out_dir/stages
-write_netlist $out_dir/pienza_stw.v
+write_netlist -flat -paths $out_dir/pienza_stw.v
 
 # REPORTS
 report_results > $out_dir/results.rpt

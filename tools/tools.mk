@@ -1,7 +1,7 @@
 # SYNTHESIS
 SYNTH         := gatesyn
 SYNTH_SCRIPT  := tools/synth.tcl
-SYNTH_RUN      = $(SYNTH) tools/synth.tcl $(1) $(2) $(3) > $(1)/synth.log
+SYNTH_RUN      = $(SYNTH) tools/synth.tcl $(1) $(2) $(3) > $(1)/synth.log 2>&1 || (tail -40 $(1)/synth.log; exit 1)
 
 # LAYOUT
 PNR           := laypnr
