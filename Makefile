@@ -14,9 +14,10 @@ FLOW_SETUP := flow/setup.tcl
 # SYNTHESIS
 synth: $(NETLIST)
 
-$(NETLIST): $(RTL) $(SYNTH_SCRIPT) $(SDC_ALL)
+$(NETLIST): $(RTL) $(SYNTH_SCRIPT) $(SDC_ALL) scripts/cells_by_unit.py
 	mkdir -p $(SYNTH_DIR)
 	$(call SYNTH_RUN,$(SYNTH_DIR),$(SDC_FUNC),$(RTL))
+	python3 scripts/cells_by_unit.py $@ $(SYNTH_DIR)/cells_by_unit.rpt
 
 # LAYOUT STAGES
 floorplan: $(FLOW_DIR)/1_floorplan.odb
