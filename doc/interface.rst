@@ -448,8 +448,19 @@ dac_sclk runs at clk / 4 from the release of rst_n. Once per actuator update
 (every 120 clk cycles, 1 MHz) the chip sends one frame: dac_sync_n goes low at
 a rising edge of dac_sclk with the most significant bit on dac_din, and stays
 low for 16 dac_sclk periods, one bit each. The code is offset binary
-(0x8000 is zero output). While the datapath is in reset, or the actuator loop
-is open, the code is 0x8000.
+(0x8000 is zero output). While the actuator loop is open the code is 0x8000.
+The chip sends one 0x8000 frame after the release of rst_n and one each time
+the datapath enters reset, and no other frame while the datapath is in reset.
+A frame in progress when the datapath enters reset is cut at the next rise of
+dac_sclk (dac_sync_n rises early) and the 0x8000 frame follows. dac_din is low
+outside frames.
+
+The update counter starts at the release of the datapath reset. Position,
+target, slot and fraction are sampled in the first cycle of each update and
+the new code leaves 16 cycles later; its frame starts at the first rise of
+dac_sclk 0 to 3 cycles after that. The gains and ACT_SHIFT are read during the
+update, so a write that lands in the middle of an update may mix old and new
+gains for that one update.
 
 Where requests meet
 -------------------
@@ -471,7 +482,8 @@ Where requests meet
      - no further effect
    * - swap request
      - taken at the next revolution start, or at once while the
-       datapath is in reset; sets IRQ_STATUS[0]
+       datapath is in reset or when the request meets a revolution start
+       in the same cycle; sets IRQ_STATUS[0]
    * - head enabled in the middle of a revolution
      - the window opens at the next wedge start of that head, at the true
        bit count
