@@ -34,20 +34,22 @@ module head_channel (
     localparam [1:0] KIND_BURST = 2'd3;
 
     // BIT COUNT COPY AND WEDGE SCHEDULER
-    // The first cycle after reset takes HEAD_OFFSET as at a revolution
-    // start, so the first revolution has its wedges too.
+    // The scheduler holds the count just before the next start, so the
+    // write-gate compare is a plain equality of two registers. The first
+    // cycle after reset takes HEAD_OFFSET as at a revolution start, so the
+    // first revolution has its wedges too.
     reg  [23:0] count;
-    reg  [23:0] next_start;
+    reg  [23:0] start_before;       // next start - 1
     reg  [9:0]  sector;
     reg         schedule_reset;
 
     // Strobe and revolution start come from the far timebase, so both
     // outcomes of the compare are formed ahead and they only select.
-    wire [23:0] count_next = count + 24'd1;
-    wire        count_match = (count_next == next_start) & (sector < wedge_count);
+    wire        count_match = (count == start_before) & (sector < wedge_count);
     wire        offset_match = (head_offset == 24'd0) & (wedge_count != 10'd0);
-    wire [23:0] next_after = next_start + wedge_period;
-    wire [23:0] offset_after = head_offset + wedge_period;
+    wire [23:0] offset_before = head_offset - 24'd1;
+    wire [23:0] offset_after = head_offset + wedge_period - 24'd1;
+    wire [23:0] start_after = start_before + wedge_period;
     wire [9:0]  sector_after = sector + 10'd1;
 
     wire        wedge_start = strobe & (rev_start ? offset_match : count_match);
@@ -56,21 +58,21 @@ module head_channel (
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             count <= 24'd0;
-            next_start <= 24'd0;
+            start_before <= 24'd0;
             sector <= 10'd0;
             schedule_reset <= 1'b1;
         end else begin
             schedule_reset <= 1'b0;
             if (schedule_reset) begin
-                next_start <= head_offset;
+                start_before <= offset_before;
             end else if (strobe) begin
-                count <= rev_start ? 24'd0 : count_next;
+                count <= rev_start ? 24'd0 : count + 24'd1;
                 if (rev_start) begin
                     sector <= offset_match ? 10'd1 : 10'd0;
-                    next_start <= offset_match ? offset_after : head_offset;
+                    start_before <= offset_match ? offset_after : offset_before;
                 end else if (count_match) begin
                     sector <= sector_after;
-                    next_start <= next_after;
+                    start_before <= start_after;
                 end
             end
         end
@@ -170,7 +172,7 @@ module head_channel (
                 KIND_LITERAL: field_level = pattern[select];
                 KIND_TRACK: field_level = track_code[select] & (remaining[11:4] == 8'd0);
                 KIND_SECTOR: field_level = pattern[select] & (remaining[11:4] == 8'd0);
-                default: field_level = pattern[{2'b00, track_low}] & select[0];
+                KIND_BURST: field_level = pattern[{2'b00, track_low}] & select[0];
             endcase
         end
     endfunction
@@ -182,6 +184,7 @@ module head_channel (
     wire [11:0] next_length = next_word[27:16];
     wire [15:0] next_argument = next_word[15:0];
 
+    // Past word 511 the window closes.
     wire        template_end = window_active & fetch_address[9] & fetch_address[0];
     wire        next_is_field = (next_type >= FIELD_LITERAL) & (next_type <= FIELD_BURST) & ~template_end;
     wire [1:0]  next_kind = next_type[1:0] - 2'd1;

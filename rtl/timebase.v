@@ -130,10 +130,9 @@ module timebase (
     end
 
     // LOOP FILTER
-    // inc is formed every cycle from TB_NOMINAL, the held product and the
-    // integrator. Saturating the integrator and adding it to raw would be two
-    // carry chains in series, so raw is formed for the free and both
-    // saturated integrator values in parallel and the saturation only selects.
+    // Saturating the integrator and then adding it to raw would put two carry
+    // chains in series, so raw is formed for the free and for both saturated
+    // integrator values in parallel, and the saturation only selects.
     wire signed [34:0] proportional_full = {{19{product[15]}}, product} <<< kp_shift;
     wire signed [47:0] integral_full = {{32{product[15]}}, product} <<< ki_shift;
     wire signed [34:0] proportional_term = loop_enable ? proportional_full : 35'sd0;
