@@ -55,3 +55,19 @@ check-floorplan: $(FLOW_DIR)/5_place.def
 
 clean-flow:
 	rm -rf $(FLOW_DIR)
+
+# BACK END
+.PHONY: stitch cts route
+
+stitch: $(FLOW_DIR)/6_stitch.odb
+cts: $(FLOW_DIR)/7_cts.odb
+route: $(FLOW_DIR)/8_route.odb
+
+$(FLOW_DIR)/6_stitch.odb: $(FLOW_DIR)/5_place.def flow/stitch.tcl
+	$(call PNR_RUN,flow/stitch.tcl,$(FLOW_DIR)/6_stitch.log)
+
+$(FLOW_DIR)/7_cts.odb: $(FLOW_DIR)/6_stitch.odb flow/cts.tcl flow/scenes.tcl $(SDC_ALL)
+	SDC=$(SDC_FUNC) $(call PNR_RUN,flow/cts.tcl,$(FLOW_DIR)/7_cts.log)
+
+$(FLOW_DIR)/8_route.odb: $(FLOW_DIR)/7_cts.odb flow/route.tcl flow/scenes.tcl
+	SDC=$(SDC_FUNC) $(call PNR_RUN,flow/route.tcl,$(FLOW_DIR)/8_route.log)

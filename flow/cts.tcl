@@ -1,20 +1,8 @@
 source flow/setup.tcl
-
-# HOLD CORNER VIEWS
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
-read_liberty $kit/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib
-foreach master $sram_masters {
-    read_liberty $kit/sg13g2_sram/lib/${master}_fast_1p32V_m55C.lib
-}
-set slow_libraries {sg13g2_stdcell_slow_1p08V_125C sg13g2_io_slow_1p08V_3p0V_125C}
-set fast_libraries {sg13g2_stdcell_fast_1p32V_m40C sg13g2_io_fast_1p32V_3p6V_m40C}
-foreach master $sram_masters {
-    lappend slow_libraries ${master}_slow_1p08V_125C
-    lappend fast_libraries ${master}_fast_1p32V_m55C
-}
-
+source flow/scenes.tcl
 read_db $build_dir/6_stitch.odb
 source $platform/setRC.tcl
+set_extraction_rules_file $platform/rcx_patterns.rules
 set_dont_use {sg13g2_IOPad* sg13g2_sighold sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_dfrbp_2}
 set_routing_layers -signal Metal1-Metal5 -clock Metal1-Metal5
 
@@ -48,15 +36,9 @@ if {[llength $crowded]} {
 # TIMING REPAIR
 # Port budgets count from the built tree, so the constraints are read again
 # with the tree in place. Hold is repaired at the fast corner in the shift mode
-# too, because the chains link flops that sit on different branches.
+# too (flow/scenes.tcl).
 set ::clock_tree_built 1
-read_sdc -mode func $::env(SDC)
-read_sdc -mode shift constraints/pienza_stw_shift.sdc
-read_sdc -mode bist constraints/pienza_stw_bist.sdc
-define_scene func_slow -mode func -liberty $slow_libraries
-define_scene func_fast -mode func -liberty $fast_libraries
-define_scene shift_fast -mode shift -liberty $fast_libraries
-define_scene bist_slow -mode bist -liberty $slow_libraries
+read_scenes
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin 0.1
@@ -70,15 +52,7 @@ check_placement
 estimate_parasitics -placement
 set report_dir $build_dir/reports
 file mkdir $report_dir
-report_worst_slack -max -digits 3
-report_worst_slack -min -digits 3
-report_tns -digits 3
-foreach scene {func_slow bist_slow} {
-    report_checks -path_delay max -scenes $scene -group_path_count 5 -format end -digits 3
-}
-foreach scene {func_fast shift_fast} {
-    report_checks -path_delay min -scenes $scene -group_path_count 5 -format end -digits 3
-}
+report_scenes
 report_clock_skew -digits 3
 
 # SRAM AND FORWARDED CLOCK ARRIVALS
