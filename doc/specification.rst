@@ -198,9 +198,12 @@ sector number is below WEDGE_COUNT, a wedge starts: the sector number for
 that wedge is latched, then the sector number advances and the next start
 adds WEDGE_PERIOD. The write-gate compare is done in one cycle. A revolution start is itself a
 strobe with a new bit count of zero, so a HEAD_OFFSET of zero starts a wedge at
-bit 0. While the datapath is in reset the scheduler is held as at a revolution
-start (copy and sector zero, next start following HEAD_OFFSET), so the first
-revolution after the release has its wedges too.
+bit 0. The scheduler takes HEAD_OFFSET at a revolution start and in the first cycle
+after the datapath reset, which it treats as a revolution start (copy and
+sector zero), so the first revolution after the release has its wedges too. A
+later write of HEAD_OFFSET counts from the next revolution start. A bit count
+that TB_REV_BITS no longer reaches, after that register was lowered, wraps at
+2^24 with no revolution start.
 
 A wedge start opens the window of an enabled head that has no window open,
 and only then latches the sector number for the template. A wedge start at the
@@ -239,8 +242,12 @@ length 0 or 1 is taken as 2), and bits 15:0 the argument. The window's first
 bit starts at the strobe of the wedge start, and every strobe moves to the
 next bit. Between strobes the head emits the level of its current bit in every
 core cycle. The window closes at the strobe that ends the last field before
-an END. The sequencer keeps word 0 read while idle and reads the next word as
-soon as a field starts, so the two-cycle SRAM read never stalls a field.
+an END. Word 0 has a register copy beside the SRAM, written with every load or BIST
+write to address 0, so that a window can open in the cycle in which the enable
+rises. The copy resets to END, so after rst_n word 0 must be loaded before a
+window can open. The sequencer reads the next word as soon as a field starts,
+so the two-cycle SRAM read never stalls a field. TRACK_ID is read live in
+every cycle, and the sector number is latched when the window opens.
 
 The template, field and pattern logic is clock-gated while the head is
 disabled. Clearing the enable closes the window at once.
