@@ -1,0 +1,159 @@
+Pienza-STW design review
+========================
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan. Each row gives the failing case they worked
+through, its severity, the fix that the plan or the design took, and the test
+or run that covers it. Bench runs are named by their plusargs (``test=NAME``)
+and run in CI through the sign-off bench check.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - A reset released by a synchronizer on spi_sclk, which runs only in a
+       frame, loses bits 0 and 1 of every command; raising spi_cs_n right
+       after the last edge resets a word that clk is still taking.
+     - serious
+     - spi_cs_n clears the shift register and bit counter directly; the
+       received word and its toggle reset with rst_n only.
+     - test=spi (minimum lead, first frame after rst_n, spi_cs_n raised
+       after the 48th edge)
+   * - R2
+     - Resetting the ADC domain mid-traffic jumps the Gray write pointer, so
+       stale samples with the wrong pairing are read and new ones dropped.
+     - serious
+     - The ADC reset never touches the pointers; entries written in reset
+       are marked invalid, so the occupancy stays fixed.
+     - test=resets (ADC reset alone, several lengths, no stale or repeated
+       sample)
+   * - R3
+     - An increment of 2^32 does not fit, so a correction near the top rate
+       wraps the increment to zero and the pattern stops.
+     - serious
+     - The increment is clamped to 0 to 2^31; a clamp sets lock_lost.
+     - test=rates (clamp with lock_lost, pattern keeps running)
+   * - R4
+     - No mode timed scan capture across the muxed clocks, where the
+       synchronizers become short clk paths.
+     - serious
+     - The shift mode leaves scan_en free and times shift and capture at
+       20 MHz.
+     - sign-off timing in mode shift; scan simulation on the final netlist
+   * - R5
+     - One phase code per 60 MHz word cannot place two bit edges.
+     - serious
+     - At most one strobe per word (increment at most 2^31); head_phase is
+       the code of that strobe.
+     - test=rates (every edge's code at low, middle and top rates)
+   * - R6
+     - A phase code taken from the top bits of the remainder scales with the
+       bit rate and is wrong at low rates.
+     - serious
+     - code = floor(8 r / inc), computed in the stage after the NCO.
+     - test=rates
+   * - R7
+     - A FIFO read that waits on the synchronized pointer moves the
+       crossing latency by a cycle, which moves the locked pattern.
+     - serious
+     - The read side runs on a fixed two-cycle schedule; the pointers only
+       flag errors.
+     - test=adc_phase (several adc_clk phases, same locked output)
+   * - R8
+     - A reference phase taken from the accumulator alone does not turn once
+       per clock-head period when k > 0, and the loop cannot lock.
+     - serious
+     - Reference phase = ({bit count, acc} >> k), top 8 bits.
+     - test=lock (each supported k)
+   * - R9
+     - Macros turned by 90 degrees put their Metal4 supply bars parallel to
+       the Metal5 straps, so they are never connected.
+     - serious
+     - No macro is turned; the north block stands as two facing rows.
+     - floorplan check in CI (orientation); the grid stage fails on an
+       unconnected supply pin
+   * - R10
+     - The two head blocks met in the north-east corner with their halos
+       overlapping and only 15 um gaps into the corner.
+     - serious
+     - Positions derived from the core side; 40 um between pairs; a mouth of
+       at least 80 um.
+     - floorplan check in CI (halos, mouth, keep-out)
+   * - R11
+     - A pad register ahead of the FIFO and a second distribution register
+       make the sample latency 16 cycles.
+     - serious
+     - Capture straight into the FIFO entries, one distribution register;
+       the bench measures the latency from the pins, limit 13.
+     - test=latency (FIGURE sample_latency_cycles)
+   * - R12
+     - An unrolled CORDIC and two multipliers cost a head channel.
+     - serious
+     - CORDIC of four stages of four micro-rotations; one multiplier for
+       sine and cosine.
+     - cell count by unit in runs/
+   * - R13
+     - Status outputs at 25% of 120 MHz cannot be met through a 16 mA pad
+       into 5 pF.
+     - serious
+     - host_irq, bist_done and bist_fail are levels bounded by set_max_delay
+       of one period with no hold check.
+     - sign-off timing in modes func and bist
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - A head whose clock was gated while idle keeps a stale bit count and,
+       enabled in mid-revolution, writes its wedge at the wrong angle.
+     - serious
+     - Each head's bit count and wedge scheduler run on the free clock; only
+       the template, field and pattern logic is gated.
+     - test=windows (head enabled in mid-revolution)
+   * - S2
+     - After an ADC reset alone the FIFO restarts with an arbitrary
+       occupancy, which adds up to 6 cycles of latency for good.
+     - serious
+     - Entries written during the ADC reset are marked invalid and the
+       pointers keep their rate, so the occupancy cannot change.
+     - test=resets (ADC reset of several lengths, latency after it)
+   * - S3
+     - Scan shift through a reset synchronizer resets every flip-flop on
+       that reset.
+     - serious
+     - In test_mode every internal asynchronous reset, the SPI clear and the
+       ADC and datapath resets included, comes from rst_n through a
+       reset_mux ahead of the synchronizers.
+     - scan simulation through every chain on the final netlist
+   * - S4
+     - A window that starts or ends in the middle of a 2-bit word has no
+       defined gate or data level.
+     - moderate
+     - head_gate is the OR of both cycles; the out-of-window cycle carries
+       the level of the word's other cycle.
+     - test=windows (both strobe parities at each end)
+   * - S5
+     - An SPI write whose frame straddles the release of rst_n is accepted,
+       and can be torn.
+     - serious
+     - A frame is accepted only if the register file was out of reset at
+       its first edge, synchronized into spi_sclk.
+     - test=spi (frames straddling the release)
