@@ -41,6 +41,26 @@ name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
+# PAD RING
+# The kit's views add the pad cells and the bond pads of the ring.
+
+[platform]
+lef = [
+    "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef",
+    "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef",
+    "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef",
+    "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef",
+]
+gds = [
+    "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds",
+    "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds",
+    "$FLOW_HOME/platforms/ihp-sg13g2/gds/bondpad_70x70.gds",
+]
+netlist = [
+    "$FLOW_HOME/platforms/ihp-sg13g2/cdl/sg13g2_stdcell.cdl",
+    "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/cdl/sg13g2_io.cdl",
+]
+
 # OUTPUT PADS
 
 [[timing.macro_pin]]
@@ -63,3 +83,45 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the layout flow swaps every flop for its mux-D scan twin after the floorplan and stitches the chains after global placement; scan_en is the select of those flops and the test enable of the clock gates"
+
+# CROSSINGS
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_adc.write_gray", "u_core.u_adc.read_gray", "u_core.u_adc.overflow_toggle", "u_core.u_spi.request_toggle", "u_core.u_registers.ready"]
+reason = "Gray-coded FIFO pointers, the overflow and SPI request toggles, and the register file's out-of-reset level, each into a two-flop synchronizer of the receiving clock"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "in test mode the reset multiplexers drive every asynchronous reset from rst_n past its synchronizer, so that the tester controls it; rst_n is held high through shift and capture"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_core.u_spi.*"]
+modes = ["func", "bist"]
+reason = "spi_sclk runs only inside a frame, so rst_n clears the SPI registers directly and is released while the clock is still; a frame that meets the release is refused, because the accept flag takes the synchronized out-of-reset level at its third edge"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "u_core.u_registers.control[1]"]
+modes = ["func", "bist"]
+reason = "the chip reset and the ADC capture reset bit are asserted at once and released through the reset synchronizers of the receiving clock"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_adc.entry[*].word"]
+reason = "FIFO entries, read on the core clock only after the synchronized write pointer has shown them"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_spi.received_word"]
+reason = "held from the 48th edge of a frame until the next accepted frame, and taken on the core clock at a change of the synchronized request toggle"
+
+[[crossing]]
+scheme = "other"
+from = ["u_core.u_registers.read_buffer"]
+to = ["u_core.u_spi.response_shift"]
+reason = "the read buffer is loaded at most 20 clk cycles (167 ns) after the 48th edge of the request frame, and spi_cs_n stays high for at least 250 ns before the next frame copies it at its first rising edge, so it is static when spi_sclk takes it"
