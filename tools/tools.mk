@@ -10,6 +10,7 @@ PNR_RUN        = $(PNR) -exit -no_splash -threads $(PNR_THREADS) -log $(2) $(1) 
 
 # SIMULATION
 SIM           := poppy
+NETLIST_SIM   := $(SIM) sim -nospecify --top
 
 # EQUIVALENCE
 EQUIV         := eqcheck
