@@ -9,7 +9,7 @@ FLOW_DIR   := build/flow
 NETLIST    := $(SYNTH_DIR)/pienza_stw.v
 FLOW_SETUP := flow/setup.tcl
 
-.PHONY: synth floorplan macros scan grid place flow early equiv check-floorplan clean-flow
+.PHONY: synth floorplan macros scan grid place place-timing flow early equiv check-floorplan clean-flow
 
 # SYNTHESIS
 synth: $(NETLIST)
@@ -44,6 +44,11 @@ $(FLOW_DIR)/5_place.def: $(FLOW_DIR)/4_grid.odb flow/place.tcl $(SDC_ALL)
 	SDC=$(SDC_FUNC) $(call PNR_RUN,flow/place.tcl,$(FLOW_DIR)/5_place.log)
 
 # CHECKS
+place-timing: $(FLOW_DIR)/5_place.def flow/place_report.tcl
+	for mode in func shift bist; do \
+	    MODE=$$mode $(call PNR_RUN,flow/place_report.tcl,$(FLOW_DIR)/5_place_$$mode.log) || exit 1; \
+	done
+
 early: $(FLOW_DIR)/5_place.def
 	signoff run $(SIGNOFF) --early $< --out build/check/early
 
