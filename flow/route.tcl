@@ -21,17 +21,31 @@ foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
 
 # ROUTING LAYERS
 # Signals stay on Metal2 to Metal5, with Metal1 left to the rails and the cell
-# pins. Metal2 carries most pin access and Metal3 the macro channels, so they
-# keep more room in the global route, which also halves detailed routing.
+# pins. Metal2 and Metal3 carry most pin access, so they keep more room in the
+# global route. With 0.65 and 0.5 held back there, upright overflow was left
+# where the head logic meets the north block's east end and beside the
+# keep-out, one track on Metal2 and one on Metal4, so the route keeps less in
+# hand. Detailed routing needs only seconds here.
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4-Metal5 0.15
+set_global_routing_layer_adjustment Metal2 0.45
+set_global_routing_layer_adjustment Metal3 0.35
+set_global_routing_layer_adjustment Metal4-Metal5 0.1
 
 # GLOBAL ROUTE
-# A route with overflow stops the stage here, with the congestion report
-# written, before any time goes into detailed routing.
-global_route -congestion_report_file $report_dir/8_congestion.rpt -congestion_iterations 100 -verbose
+# A route with overflow stops the stage here, with the congestion report and
+# the database written, before any time goes into detailed routing.
+with_output_to_variable route_log {
+    global_route -congestion_report_file $report_dir/8_congestion.rpt -congestion_iterations 100 -allow_congestion -verbose
+}
+puts -nonewline $route_log
+if {![regexp -line {^Total\s+\d+\s+\d+\s+\S+\s+(\d+) /\s+(\d+) /\s+(\d+)} $route_log -> horizontal vertical overflow]} {
+    error "route: no congestion report from global routing"
+}
+if {$overflow > 0} {
+    write_db $build_dir/8_0_congested.odb
+    write_def $build_dir/8_0_congested.def
+    error "route: global routing overflow on $overflow gcell edges, see $report_dir/8_congestion.rpt"
+}
 
 # TIMING REPAIR ON GLOBAL ROUTES
 estimate_parasitics -global_routing
