@@ -76,3 +76,25 @@ $(FLOW_DIR)/7_cts.odb: $(FLOW_DIR)/6_stitch.odb flow/cts.tcl flow/scenes.tcl $(S
 
 $(FLOW_DIR)/8_route.odb: $(FLOW_DIR)/7_cts.odb flow/route.tcl flow/scenes.tcl
 	SDC=$(SDC_FUNC) $(call PNR_RUN,flow/route.tcl,$(FLOW_DIR)/8_route.log)
+
+.PHONY: finish gds scan-sim check-spares
+
+finish: $(FLOW_DIR)/9_final.odb
+gds: $(FLOW_DIR)/final.gds
+
+$(FLOW_DIR)/9_final.odb: $(FLOW_DIR)/8_route.odb flow/finish.tcl flow/scenes.tcl
+	SDC=$(SDC_FUNC) $(call PNR_RUN,flow/finish.tcl,$(FLOW_DIR)/9_final.log)
+
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/9_final.odb scripts/stream_gds.py
+	klayout -zz -r scripts/stream_gds.py -rd input_def=$(FLOW_DIR)/final.def -rd output_gds=$(FLOW_DIR)/merged.gds
+	KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout PDK=ihp-sg13g2 klayout -n sg13g2 -zz \
+		-r $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts/sealring.py \
+		-rd width=$$(awk '/^DIEAREA/ {print $$7 / 1000}' $(FLOW_DIR)/final.def) \
+		-rd height=$$(awk '/^DIEAREA/ {print $$8 / 1000}' $(FLOW_DIR)/final.def) \
+		-rd input=$(FLOW_DIR)/merged.gds -rd output=$@
+
+scan-sim: $(FLOW_DIR)/9_final.odb
+	NETLIST_SIM="$(NETLIST_SIM)" scripts/scan_sim $(FLOW_DIR)/final.v $(FLOW_DIR)/scan
+
+check-spares: $(FLOW_DIR)/9_final.odb
+	DEF=$(FLOW_DIR)/final.def openroad -exit -no_splash scripts/check_spares.tcl
