@@ -57,9 +57,9 @@ Results
      - equivalent, 10 s
 
 The boxes compared at their pins fell from 82 (72 signal pads and 10 macros)
-to the 10 macros. A placed netlist with one XOR turned into an XNOR ended
-without an answer after about six minutes, which fails the check as it
-should, since only a proof passes.
+to the 10 macros. A copy of this placed netlist with one XOR of stw_core
+turned into an XNOR ended without an answer after 7.8 minutes, which fails the
+check as it should, since only a proof passes.
 
 Not covered: scan shift and capture (scan_en = 1), which the scan simulation
 tests, and glitches on clocks and resets.
