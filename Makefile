@@ -77,12 +77,16 @@ $(FLOW_DIR)/7_cts.odb: $(FLOW_DIR)/6_stitch.odb flow/cts.tcl flow/scenes.tcl $(S
 $(FLOW_DIR)/8_route.odb: $(FLOW_DIR)/7_cts.odb flow/route.tcl flow/scenes.tcl
 	SDC=$(SDC_FUNC) $(call PNR_RUN,flow/route.tcl,$(FLOW_DIR)/8_route.log)
 
-.PHONY: finish gds scan-sim check-spares
+.PHONY: eco finish gds scan-sim check-spares
 
+eco: $(FLOW_DIR)/8_eco.odb
 finish: $(FLOW_DIR)/9_final.odb
 gds: $(FLOW_DIR)/final.gds
 
-$(FLOW_DIR)/9_final.odb: $(FLOW_DIR)/8_route.odb flow/finish.tcl flow/scenes.tcl
+$(FLOW_DIR)/8_eco.odb: $(FLOW_DIR)/8_route.odb flow/eco.tcl flow/scenes.tcl
+	SDC=$(SDC_FUNC) $(call PNR_RUN,flow/eco.tcl,$(FLOW_DIR)/8_eco.log)
+
+$(FLOW_DIR)/9_final.odb: $(FLOW_DIR)/8_eco.odb flow/finish.tcl flow/scenes.tcl flow/fill.json
 	SDC=$(SDC_FUNC) $(call PNR_RUN,flow/finish.tcl,$(FLOW_DIR)/9_final.log)
 
 $(FLOW_DIR)/final.gds: $(FLOW_DIR)/9_final.odb scripts/stream_gds.py

@@ -83,7 +83,7 @@ write_db $build_dir/8_route.odb
 write_def $build_dir/8_route.def
 
 # ROUTED TIMING
-extract_parasitics -for_timing
+read_routed_parasitics $build_dir/8_route.spef
 report_scenes
 report_clock_skew -digits 3
 report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -fields {slew cap fanout} -digits 3 > $report_dir/8_route_setup.rpt

@@ -12,28 +12,65 @@ foreach master $sram_masters {
 }
 
 # TIMING SCENES
-# Setup at the slow corner in the func and bist modes, hold at the fast corner
-# in the func and shift modes. The shift mode holds the chains, whose links
-# join flops on different branches of the tree.
+# Every mode at both corners, setup and hold in each. The shift mode holds the
+# chains, whose links join flops on different branches of the tree.
+set scenes {func_slow func_fast shift_slow shift_fast bist_slow bist_fast}
+
 proc read_scenes {} {
     global slow_libraries fast_libraries
     read_sdc -mode func $::env(SDC)
     read_sdc -mode shift constraints/pienza_stw_shift.sdc
     read_sdc -mode bist constraints/pienza_stw_bist.sdc
-    define_scene func_slow -mode func -liberty $slow_libraries
-    define_scene func_fast -mode func -liberty $fast_libraries
-    define_scene shift_fast -mode shift -liberty $fast_libraries
-    define_scene bist_slow -mode bist -liberty $slow_libraries
+    foreach mode {func shift bist} {
+        define_scene ${mode}_slow -mode $mode -liberty $slow_libraries
+        define_scene ${mode}_fast -mode $mode -liberty $fast_libraries
+    }
 }
 
 proc report_scenes {} {
+    global scenes
     report_worst_slack -max -digits 3
     report_worst_slack -min -digits 3
     report_tns -digits 3
-    foreach scene {func_slow bist_slow} {
-        report_checks -path_delay max -scenes $scene -group_path_count 3 -format end -digits 3
+    puts "scene        setup (ns)   hold (ns)"
+    foreach scene $scenes {
+        set worst {}
+        foreach side {max min} {
+            set slacks [lmap path [find_timing_paths -path_delay $side -scenes $scene -group_path_count 1] {
+                get_property $path slack
+            }]
+            lappend worst [expr {[llength $slacks] ? [tcl::mathfunc::min {*}$slacks] : "none"}]
+        }
+        puts [format "%-12s %10.3f  %10.3f" $scene {*}$worst]
     }
-    foreach scene {func_fast shift_fast} {
+    foreach scene $scenes {
+        report_checks -path_delay max -scenes $scene -group_path_count 3 -format end -digits 3
         report_checks -path_delay min -scenes $scene -group_path_count 3 -format end -digits 3
     }
+}
+
+# EXTRACTED PARASITICS
+# The bond-pad nets (port, pad cell pad pin and bond pad) are joined by the
+# abutting cells and have no routed wire. The extractor still puts about 1.6 pF
+# on the pad pin, where sign-off annotates only the Liberty pin capacitance
+# (0.22 pF, the pad's own metal included), so these nets are left out of the
+# parasitics that the timer reads.
+proc read_routed_parasitics {spef} {
+    set core_nets {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        set bond_pad 0
+        foreach iterm [$net getITerms] {
+            if {[[[$iterm getInst] getMaster] isPad] && [[$iterm getMTerm] getName] eq "pad"} {
+                set bond_pad 1
+                break
+            }
+        }
+        if {!$bond_pad} {
+            lappend core_nets [string map {\\ {}} [$net getName]]
+        }
+    }
+    extract_parasitics
+    write_spef -nets [get_nets $core_nets] $spef
+    read_spef $spef
 }
