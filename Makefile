@@ -89,13 +89,14 @@ $(FLOW_DIR)/8_eco.odb: $(FLOW_DIR)/8_route.odb flow/eco.tcl flow/scenes.tcl
 $(FLOW_DIR)/9_final.odb: $(FLOW_DIR)/8_eco.odb flow/finish.tcl flow/scenes.tcl flow/fill.json
 	SDC=$(SDC_FUNC) $(call PNR_RUN,flow/finish.tcl,$(FLOW_DIR)/9_final.log)
 
-$(FLOW_DIR)/final.gds: $(FLOW_DIR)/9_final.odb scripts/stream_gds.py
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/9_final.odb scripts/stream_gds.py scripts/fill_gds.py
 	klayout -zz -r scripts/stream_gds.py -rd input_def=$(FLOW_DIR)/final.def -rd output_gds=$(FLOW_DIR)/merged.gds
 	KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout PDK=ihp-sg13g2 klayout -n sg13g2 -zz \
 		-r $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts/sealring.py \
 		-rd width=$$(awk '/^DIEAREA/ {print $$7 / 1000}' $(FLOW_DIR)/final.def) \
 		-rd height=$$(awk '/^DIEAREA/ {print $$8 / 1000}' $(FLOW_DIR)/final.def) \
-		-rd input=$(FLOW_DIR)/merged.gds -rd output=$@
+		-rd input=$(FLOW_DIR)/merged.gds -rd output=$(FLOW_DIR)/sealed.gds
+	klayout -zz -r scripts/fill_gds.py -rd input=$(FLOW_DIR)/sealed.gds -rd def=$(FLOW_DIR)/final.def -rd output=$@
 
 scan-sim: $(FLOW_DIR)/9_final.odb
 	NETLIST_SIM="$(NETLIST_SIM)" scripts/scan_sim $(FLOW_DIR)/final.v $(FLOW_DIR)/scan
