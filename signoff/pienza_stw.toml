@@ -2,8 +2,12 @@ include = "signoff/pienza_stw.limits.toml"
 name = "pienza_stw"
 design = "design.json"
 
+# The routed design is handed over as DEF, since the open tools that sign-off
+# runs cannot read the router's own database.
 [files]
 synth = "build/synth/pienza_stw.v"
+def = "build/flow/final.def"
+gds = "build/flow/final.gds"
 
 # MODES
 
