@@ -77,7 +77,7 @@ $(FLOW_DIR)/7_cts.odb: $(FLOW_DIR)/6_stitch.odb flow/cts.tcl flow/scenes.tcl $(S
 $(FLOW_DIR)/8_route.odb: $(FLOW_DIR)/7_cts.odb flow/route.tcl flow/scenes.tcl
 	SDC=$(SDC_FUNC) $(call PNR_RUN,flow/route.tcl,$(FLOW_DIR)/8_route.log)
 
-.PHONY: eco finish gds scan-sim check-spares
+.PHONY: eco finish gds scan-sim check-spares picture
 
 eco: $(FLOW_DIR)/8_eco.odb
 finish: $(FLOW_DIR)/9_final.odb
@@ -103,3 +103,7 @@ scan-sim: $(FLOW_DIR)/9_final.odb
 
 check-spares: $(FLOW_DIR)/9_final.odb
 	DEF=$(FLOW_DIR)/final.def openroad -exit -no_splash scripts/check_spares.tcl
+
+picture: $(FLOW_DIR)/9_final.odb scripts/layout_image.tcl
+	QT_QPA_PLATFORM=offscreen DEF=$(FLOW_DIR)/final.def IMAGE=$(FLOW_DIR)/layout.png openroad -exit -no_splash scripts/layout_image.tcl
+	convert $(FLOW_DIR)/layout.png -resize 800x800 -colors 64 PNG8:doc/layout.png
