@@ -243,6 +243,8 @@ proc split_cluster {members limit} {
         [split_cluster [lrange $sorted $half end] $limit]
 }
 
+# Nets take a suffix of their own, because a netlist reader refuses a cell and
+# a net of the same name.
 proc buffer_tree {block root_net loads prefix} {
     set limit 8
     set level 0
@@ -255,7 +257,7 @@ proc buffer_tree {block root_net loads prefix} {
         foreach cluster [split_cluster $members $limit] {
             set name "${prefix}_${level}_$index"
             set buffer [odb::dbInst_create $block $master $name]
-            set net [odb::dbNet_create $block $name]
+            set net [odb::dbNet_create $block ${name}_net]
             [$buffer findITerm X] connect $net
             set x 0
             set y 0
@@ -284,7 +286,7 @@ lassign [buffer_tree $block $scan_root $sinks(0) scan_en_tree] buffers levels
 puts "Scan enable: [llength $removed] placement buffers removed, $buffers buffers in $levels levels for [llength $sinks(0)] loads"
 if {[llength $sinks(1)]} {
     set inverter [odb::dbInst_create $block [$db findMaster sg13g2_inv_4] scan_en_inverted]
-    set inverted_net [odb::dbNet_create $block scan_en_inverted]
+    set inverted_net [odb::dbNet_create $block scan_en_inverted_net]
     [$inverter findITerm A] connect $scan_root
     [$inverter findITerm Y] connect $inverted_net
     lassign [center $scan_pin] x y
@@ -361,7 +363,7 @@ foreach site $sites {
             }
             if {$tie_loads >= $tie_fanout} {
                 set tie [odb::dbInst_create $block $tie_master "spare_${group}_tie_$ties"]
-                set tie_net [odb::dbNet_create $block "spare_${group}_tie_$ties"]
+                set tie_net [odb::dbNet_create $block "spare_${group}_tie_${ties}_net"]
                 [$tie findITerm L_LO] connect $tie_net
                 place_at $tie $x $y
                 $tie setDoNotTouch 1
