@@ -354,7 +354,7 @@ foreach site $sites {
         place_at $inst $x $y
         foreach iterm [$inst getITerms] {
             set mterm [$iterm getMTerm]
-            if {[$mterm getSigType] ne "SIGNAL" || [$mterm getIoType] ne "INPUT"} continue
+            if {[$mterm getSigType] ni {SIGNAL CLOCK} || [$mterm getIoType] ne "INPUT"} continue
             # The spare flop hangs on the clock so that it is timed and gets a
             # leaf of the tree; it is held in reset with its data input tied.
             if {[$mterm getName] eq "CLK"} {
