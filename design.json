@@ -53,9 +53,35 @@
   "active": "low",
   "sync": false
  },
- "bench": null,
+ "bench": {
+  "top": "pienza_stw_tb",
+  "files": [
+   "tb/stw_model_pkg.sv",
+   "tb/pienza_stw_tb.sv"
+  ],
+  "inc": [
+   "tb"
+  ],
+  "data": [
+   "tests/cases"
+  ],
+  "seconds": 40,
+  "plusargs": [
+   "+test=workload",
+   "+test=latency",
+   "+test=resets",
+   "+test=spi",
+   "+test=tables",
+   "+test=rates",
+   "+test=lock",
+   "+test=adc_phase",
+   "+test=bist",
+   "+test=windows",
+   "+test=actuator"
+  ]
+ },
  "spec": "doc/specification.rst",
- "model": null,
+ "model": "model/stw_model.py",
  "macros": [
   "RM_IHPSG13_1P_512x32_c2_bm_bist",
   "RM_IHPSG13_1P_512x64_c2_bm_bist"
