@@ -3,9 +3,13 @@ Runs
 
 Each row is one run of the flow on the full design. Timing is setup at the
 slow corner with 5% derates and 250 ps uncertainty, in the func mode, until
-the clock tree is built with ideal clocks. Area is the standard cells in the
-netlist of the last stage reached and the utilization of the core by cells
-and macros. A record stands beside each run that decided something.
+the clock tree is built with ideal clocks. Once routed, WNS and TNS are the
+worst setup over all modes at the slow corner and hold the worst over all
+modes at the fast corner, from extracted parasitics with the tree in place.
+DRC is the router's count of violations unless KLayout is named. Area is the
+standard cells in the netlist of the last stage reached, without fill and
+decap, and the utilization of the core by cells and macros. A record stands
+beside each run that decided something.
 
 .. list-table::
    :header-rows: 1
@@ -40,3 +44,23 @@ and macros. A record stands beside each run that decided something.
      - --
      - 31,242 cells, 53.6%
      - ``02_placed_equivalence.rst``, ``03_first_placement.rst``
+   * - 3
+     - 94d62d7, HEADS 8
+     - detailed route, mouth blockage
+     - -2.496 (bond-pad nets as the router extracts them)
+     - -119.745
+     - +0.101
+     - 0
+     - 0, no antenna fault
+     - about 33,400 cells, 55%
+     - ``04_first_route.rst``
+   * - 4
+     - 94d62d7, HEADS 8
+     - detailed route, all six scenes, ECO (nothing to repair)
+     - +0.739 (sign-off +0.784)
+     - 0
+     - +0.102 (sign-off +0.090)
+     - 0
+     - 0, no antenna fault
+     - about 33,400 cells, 55%
+     - ``04_first_route.rst``
