@@ -11,6 +11,7 @@ PNR_RUN        = $(PNR) -exit -no_splash -threads $(PNR_THREADS) -log $(2) $(1) 
 # SIMULATION
 SIM           := poppy
 NETLIST_SIM   := $(SIM) sim -nospecify --top
+FOUR_STATE_SIM := $(SIM) sim --top
 
 # EQUIVALENCE
 EQUIV         := eqcheck
