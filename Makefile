@@ -107,3 +107,12 @@ check-spares: $(FLOW_DIR)/9_final.odb
 picture: $(FLOW_DIR)/9_final.odb scripts/layout_image.tcl
 	QT_QPA_PLATFORM=offscreen DEF=$(FLOW_DIR)/final.def IMAGE=$(FLOW_DIR)/layout.png openroad -exit -no_splash scripts/layout_image.tcl
 	convert $(FLOW_DIR)/layout.png -resize 800x800 -colors 64 PNG8:doc/layout.png
+
+# FOUR-STATE CHECK
+.PHONY: xcheck xcheck-netlist
+
+xcheck:
+	FOUR_STATE_SIM="$(FOUR_STATE_SIM)" scripts/xcheck build/xcheck/rtl $(RTL)
+
+xcheck-netlist: $(FLOW_DIR)/9_final.odb
+	FOUR_STATE_SIM="$(NETLIST_SIM)" scripts/xcheck build/xcheck/netlist tb/scan/bondpad_70x70.v $(FLOW_DIR)/final.v
