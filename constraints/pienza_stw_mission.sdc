@@ -15,17 +15,19 @@ create_generated_clock -name adc_enc_clk -source [get_ports clk] -divide_by 2 [g
 create_generated_clock -name dac_sclk -source [get_ports clk] -divide_by 4 [get_ports dac_sclk]
 
 source constraints/pienza_stw_environment.sdc
-source /opt/signoff/sdc.tcl
+
+# Port delays count from the clock's edge at the chip's pins, where the board
+# sees it, so the clock tree's insertion delay falls inside every budget.
 
 # ADC BUS
 set adc_inputs [get_ports {adc_sel adc_head[*] adc_fringe[*]}]
-set_input_delay {*}[at_mean_arrival adc_clk] -max 7.0 $adc_inputs
-set_input_delay {*}[at_mean_arrival adc_clk] -min 0.0 $adc_inputs
+set_input_delay -clock adc_clk -max 7.0 $adc_inputs
+set_input_delay -clock adc_clk -min 0.0 $adc_inputs
 
 # HEAD BUS
 set head_outputs [get_ports {head_data[*] head_gate[*] head_phase[*]}]
-set_output_delay {*}[at_mean_arrival head_clk] -max 8.0 $head_outputs
-set_output_delay {*}[at_mean_arrival head_clk] -min 0.0 $head_outputs
+set_output_delay -clock head_clk -max 8.0 $head_outputs
+set_output_delay -clock head_clk -min 0.0 $head_outputs
 
 # The word registers load only at the clk edge at which head_clk rises, so a word
 # has two clk cycles to the next head_clk edge; hold stays on the launching edge.
@@ -34,8 +36,8 @@ set_multicycle_path 1 -hold -start -from [get_clocks clk] -to [get_clocks head_c
 
 # DAC PORT
 set dac_outputs [get_ports {dac_sync_n dac_din}]
-set_output_delay {*}[at_mean_arrival dac_sclk] -max 15.0 $dac_outputs
-set_output_delay {*}[at_mean_arrival dac_sclk] -min 0.0 $dac_outputs
+set_output_delay -clock dac_sclk -max 15.0 $dac_outputs
+set_output_delay -clock dac_sclk -min 0.0 $dac_outputs
 
 # The frame bits change only at the clk edge at which dac_sclk rises, so they have
 # four clk cycles to the next dac_sclk edge; hold stays on the launching edge.
@@ -44,17 +46,17 @@ set_multicycle_path 3 -hold -start -from [get_clocks clk] -to [get_clocks dac_sc
 
 # SPI PORT
 set spi_inputs [get_ports {spi_cs_n spi_mosi}]
-set_input_delay {*}[at_mean_arrival spi_sclk] -max 20.0 $spi_inputs
-set_input_delay {*}[at_mean_arrival spi_sclk] -min 0.0 $spi_inputs
-set_output_delay {*}[at_mean_arrival spi_sclk] -max 20.0 [get_ports spi_miso]
-set_output_delay {*}[at_mean_arrival spi_sclk] -min 0.0 [get_ports spi_miso]
+set_input_delay -clock spi_sclk -max 20.0 $spi_inputs
+set_input_delay -clock spi_sclk -min 0.0 $spi_inputs
+set_output_delay -clock spi_sclk -max 20.0 [get_ports spi_miso]
+set_output_delay -clock spi_sclk -min 0.0 [get_ports spi_miso]
 
 # CONTROL AND TEST PORTS
 set clk_inputs [get_ports {rst_n scan_in[*]}]
-set_input_delay {*}[at_mean_arrival clk] -max [expr {0.25 * $clk_period}] $clk_inputs
-set_input_delay {*}[at_mean_arrival clk] -min 0.0 $clk_inputs
-set_output_delay {*}[at_mean_arrival clk] -max [expr {0.25 * $clk_period}] [get_ports {scan_out[*]}]
-set_output_delay {*}[at_mean_arrival clk] -min 0.0 [get_ports {scan_out[*]}]
+set_input_delay -clock clk -max [expr {0.25 * $clk_period}] $clk_inputs
+set_input_delay -clock clk -min 0.0 $clk_inputs
+set_output_delay -clock clk -max [expr {0.25 * $clk_period}] [get_ports {scan_out[*]}]
+set_output_delay -clock clk -min 0.0 [get_ports {scan_out[*]}]
 
 # STATUS OUTPUTS
 set status_outputs [get_ports {host_irq bist_done bist_fail}]

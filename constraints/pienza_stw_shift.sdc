@@ -10,12 +10,12 @@ set_case_analysis 0 [get_ports bist_en]
 create_clock -name clk -period $clk_period [get_ports clk]
 
 source constraints/pienza_stw_environment.sdc
-source /opt/signoff/sdc.tcl
 
 # PORTS
-# Without forwarded clocks every port is timed against clk at a quarter period.
+# Without forwarded clocks every port is timed against clk at a quarter period,
+# counted from its edge at the clk pin.
 set test_inputs [get_ports {rst_n scan_en scan_in[*] adc_sel adc_head[*] adc_fringe[*] spi_cs_n spi_mosi}]
-set_input_delay {*}[at_mean_arrival clk] -max [expr {0.25 * $clk_period}] $test_inputs
-set_input_delay {*}[at_mean_arrival clk] -min 0.0 $test_inputs
-set_output_delay {*}[at_mean_arrival clk] -max [expr {0.25 * $clk_period}] [all_outputs]
-set_output_delay {*}[at_mean_arrival clk] -min 0.0 [all_outputs]
+set_input_delay -clock clk -max [expr {0.25 * $clk_period}] $test_inputs
+set_input_delay -clock clk -min 0.0 $test_inputs
+set_output_delay -clock clk -max [expr {0.25 * $clk_period}] [all_outputs]
+set_output_delay -clock clk -min 0.0 [all_outputs]
