@@ -36,6 +36,19 @@ $mouth setSoft
 puts [format "Mouth blockage: x %.1f to %.1f, y %.1f to %.1f um" \
     {*}[lmap value [list [expr {$north_end + $halo}] $east_face $north_bottom [$core yMax]] { ord::dbu_to_microns $value }]]
 
+# KEEP-OUT MARGIN
+# The process-monitor keep-out blocks Metal1 to Metal5, so the wires to the
+# north pads above it squeeze past its west side and those to the east pads
+# beside it past its south side. A blockage 20 um wide along those two sides
+# keeps cells, the spare groups among them, out of that channel.
+set margin [ord::microns_to_dbu 20.0]
+foreach blockage [$block getBlockages] {
+    if {[$blockage isSoft]} continue
+    set box [$blockage getBBox]
+    odb::dbBlockage_create $block [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] [$box xMin] [$box yMax]
+    odb::dbBlockage_create $block [$box xMin] [expr {[$box yMin] - $margin}] [$box xMax] [$box yMin]
+}
+
 # GLOBAL PLACEMENT
 # Density sits above the 52% of the sized core so that the logic gathers near
 # its macros and pads instead of spreading over the whole core.

@@ -45,6 +45,12 @@ name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
+# DECKS
+# The die is 2.67 mm square with over 30,000 cells, so the kit's extra rules are
+# left out as at a release.
+[decks]
+extra_rules = false
+
 # PAD RING
 # The kit's views add the pad cells and the bond pads of the ring.
 
