@@ -16,11 +16,21 @@ foreach master $sram_masters {
 # chains, whose links join flops on different branches of the tree.
 set scenes {func_slow func_fast shift_slow shift_fast bist_slow bist_fast}
 
+# Once the tree is built, every clock of every mode is propagated, the
+# forwarded clocks through their dividers and pads too, as sign-off times them.
 proc read_scenes {} {
-    global slow_libraries fast_libraries
-    read_sdc -mode func $::env(SDC)
-    read_sdc -mode shift constraints/pienza_stw_shift.sdc
-    read_sdc -mode bist constraints/pienza_stw_bist.sdc
+    global slow_libraries fast_libraries build_dir
+    foreach {mode sdc} [list func $::env(SDC) shift constraints/pienza_stw_shift.sdc bist constraints/pienza_stw_bist.sdc] {
+        if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+            set propagated $build_dir/${mode}_propagated.sdc
+            set out [open $propagated w]
+            puts $out "source $sdc"
+            puts $out "set_propagated_clock \[all_clocks\]"
+            close $out
+            set sdc $propagated
+        }
+        read_sdc -mode $mode $sdc
+    }
     foreach mode {func shift bist} {
         define_scene ${mode}_slow -mode $mode -liberty $slow_libraries
         define_scene ${mode}_fast -mode $mode -liberty $fast_libraries
