@@ -25,17 +25,19 @@ if frame.is_empty():
 # KEEP-OUTS
 # Every cell outline except the seal ring, the router's vias, the metal fill,
 # the bond pads and the ring's spacer cells, so that no fill enters a cell, a
-# macro or a pad. The bond pads and spacers hold no devices, and their front-end layers keep the spacings of the
-# fill rules (1.1 um to Activ, GatPoly, Cont, the implants, TRANS and the wells,
-# 1.5 um to PWell:block).
+# macro or a pad. The bond pads and spacers hold no devices, and their
+# front-end layers, and those of the seal ring, whose chamfered corners reach
+# inside the EdgeSeal frame, keep the spacings of the fill rules (1.1 um to
+# Activ, GatPoly, Cont, the implants, TRANS and the wells, 1.5 um to
+# PWell:block).
 open_cells = re.compile(r"^(bondpad_|sg13g2_Filler)")
 outlines = pya.Region()
 open_indexes = set()
 for instance in top.each_inst():
     name = instance.cell.name
-    if name.startswith("VIA") or name.endswith("_DEF_FILL") or "sealring" in name.lower():
+    if name.startswith("VIA") or name.endswith("_DEF_FILL"):
         continue
-    if open_cells.match(name):
+    if open_cells.match(name) or "sealring" in name.lower():
         open_indexes.add(instance.cell_index)
         continue
     outlines.insert(instance.bbox())
