@@ -116,3 +116,10 @@ xcheck:
 
 xcheck-netlist: $(FLOW_DIR)/9_final.odb
 	FOUR_STATE_SIM="$(NETLIST_SIM)" scripts/xcheck build/xcheck/netlist tb/scan/bondpad_70x70.v $(FLOW_DIR)/final.v
+
+# IR AT 1.25 TIMES THE WORKLOAD POWER
+# Reads the report of a whole sign-off run (SIGNOFF_OUT).
+SIGNOFF_OUT ?= build/signoff/full
+.PHONY: ir-scaled
+ir-scaled:
+	python3 scripts/ir_scaled.py $(SIGNOFF_OUT)/report.json
