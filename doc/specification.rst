@@ -402,3 +402,40 @@ Clocks and modes
 
 The modes are func, shift (test_mode 1, scan_en free, 20 MHz) and bist
 (bist_en 1).
+
+Floorplan and sizes
+-------------------
+
+The die is square. The pad ring sets it: on the fullest side, 25 pads of
+80 um with a 1 um I/O filler on both sides of each, a 180 um corner cell at
+each end, and on each edge the 70 um bond pad and 70 um to the seal ring::
+
+   die side = 2 x (70 + 70 + 180) + 25 x 80 + 26 x 1 = 2,666 um
+
+The core is square and holds the standard cells and the ten macros at 52%
+utilization, rounded up to 30.24 um (63 sites of 0.48 um, 8 rows of
+3.78 um). From the synthesized netlist (first run of ``runs/``): standard
+cells 411,918 um2 and macros 937,964 um2 (eight 512x32 and two 512x64), so::
+
+   core side = sqrt((411,918 + 937,964) / 0.52) = 1,611.3 um -> 1,632.96 um
+
+The core sits at 514.08 um from the die's edge on each side, which leaves
+the pad ring's wires a band of about 180 um inside the I/O cells. The
+routed design adds scan flops, the clock tree, repair buffers, spare groups
+and decap, and reaches 523,389 um2 of cells; the utilization of the core by
+cells and macros is then 55%.
+
+The head templates stand in two blocks along the head pins: heads 4 to 7
+along the north edge and heads 0 to 3 in a column along the east edge, in
+facing pairs with a 100 um channel for their logic, and a 120 um mouth
+between the north block's end and the east column leads into the north-east
+corner. The two correction banks stand as a facing pair of their own.
+No macro is turned by
+90 degrees; their pins, all on one edge, face the logic. A 20 um channel is
+kept free of cells beside the process-monitor keep-out at the top edge, and
+a soft placement blockage keeps the mouth into the north-east corner open
+for the wires to the pads there.
+
+Margins: the routed design meets setup at the slow corner with 0.777 ns to
+spare (9.3% of the 8.333 ns period) and hold at the fast corner with
+0.055 ns, and the IR drop at the workload's power is 0.31% of the supply.
