@@ -64,3 +64,13 @@ beside each run that decided something.
      - 0, no antenna fault
      - about 33,400 cells, 55%
      - ``04_first_route.rst``
+   * - 5
+     - 94d62d7, HEADS 8
+     - filled, sealed GDS; whole sign-off
+     - +0.777 (sign-off)
+     - 0
+     - +0.055 (sign-off)
+     - 0
+     - 0; KLayout 0 after the corner fix
+     - 33,545 cells, 523,389 um2, 55%
+     - ``05_filled_layout.rst``
