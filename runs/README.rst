@@ -74,3 +74,13 @@ beside each run that decided something.
      - 0; KLayout 0 after the corner fix
      - 33,545 cells, 523,389 um2, 55%
      - ``05_filled_layout.rst``
+   * - 6
+     - 10314dd, HEADS 8 (bench 0dbafe3)
+     - whole sign-off of run 5's layout, all modes and corners
+     - +0.777 (sign-off)
+     - 0
+     - +0.055 (sign-off)
+     - 0
+     - 0 (KLayout), LVS pass
+     - 33,545 cells, 523,389 um2, 55%
+     - ``06_whole_signoff.rst``
