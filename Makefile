@@ -4,8 +4,8 @@ RTL        ?= $(sort $(wildcard rtl/*.v))
 SDC_FUNC   := constraints/pienza_stw_func.sdc
 SDC_ALL    := $(wildcard constraints/*.sdc)
 SIGNOFF    ?= signoff/pienza_stw.toml
-SYNTH_DIR  := build/synth
-FLOW_DIR   := build/flow
+SYNTH_DIR  ?= build/synth
+FLOW_DIR   ?= build/flow
 NETLIST    := $(SYNTH_DIR)/pienza_stw.v
 FLOW_SETUP := flow/setup.tcl
 
@@ -123,3 +123,6 @@ SIGNOFF_OUT ?= build/signoff/full
 .PHONY: ir-scaled
 ir-scaled:
 	python3 scripts/ir_scaled.py $(SIGNOFF_OUT)/report.json
+
+# HAND-OFF, SIMULATION AND CHECK RULES
+include $(sort $(wildcard mk/*.mk))
