@@ -1,0 +1,479 @@
+Pienza-STW integration notes
+============================
+
+Pienza-STW is one flat chip on IHP SG13G2. The die is 2,666 um square with a
+ring of 92 pads, 72 for signals and 20 for supplies, around a square core of
+1,632.96 um that sits 514.08 um in from each die edge (specification.rst,
+Floorplan and sizes). The core runs at 120 MHz. The per-pad table is in
+``pinout.rst``, and the registers and frames are in ``interface.rst``. These notes give what chip integration and
+the board need beyond them.
+
+Measured figures come from the whole sign-off run ``full2`` on commit
+``0dbafe3``, on the routed, filled and sealed layout of run 5, as recorded in
+``runs/06_whole_signoff.rst`` and ``runs/signoff.csv``, unless the text names
+another source. We give each figure once.
+
+Supplies
+--------
+
+The core supply is 1.2 V and the I/O supply 3.3 V. The chip is timed at
+1.08 V and 3.0 V at the slow corner and at 1.32 V and 3.6 V at the fast
+corner (the corners of ``signoff/pienza_stw.toml``). Board signals are at
+IOVDD levels, because every input pad shifts down to the core and every
+output pad drives from IOVDD.
+
+.. list-table:: Pads by side (``flow/pads.tcl``)
+   :header-rows: 1
+
+   * - side
+     - VDD
+     - VSS
+     - IOVDD
+     - IOVSS
+     - signal pads
+   * - west
+     - 1
+     - 1
+     - 0
+     - 0
+     - 23
+   * - north
+     - 2
+     - 2
+     - 2
+     - 2
+     - 12
+   * - east
+     - 2
+     - 2
+     - 1
+     - 1
+     - 16
+   * - south
+     - 1
+     - 1
+     - 1
+     - 1
+     - 21
+   * - total
+     - 6
+     - 6
+     - 4
+     - 4
+     - 72
+
+The pad cells abut, so VDD, VSS, IOVDD and IOVSS run unbroken round the ring.
+The core ring on TopMetal1 and TopMetal2 takes VDD and VSS from the twelve
+core supply pads, and TopMetal1 and TopMetal2 straps carry them across the
+core. The west side has no I/O supply pad. Its 22 inputs and the adc_enc_clk
+driver draw IOVDD and IOVSS along the ring from the north and south sides.
+
+The input cell (sg13g2_IOPadIn) has no pull resistor, so the board must drive
+or tie every input. In function, test_mode, scan_en, bist_en and scan_in[2:0]
+are held low.
+
+Power at the workload
+---------------------
+
+The workload is the bench's workload run, in which all eight heads write
+with both loops closed and tracking. The sign-off command's power check runs it on the
+final netlist with extracted parasitics at the typical corner (1.20 V, 25 C),
+with the 5 pF board load on every output.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+     - source
+   * - power at the workload
+     - 36.07 mW
+     - run ``full2`` at ``0dbafe3``, ``power_mw`` in ``runs/signoff.csv``
+   * - static IR drop at that power
+     - 0.305% of the supply
+     - ``make ir-scaled`` on run ``full2``, ``runs/06_whole_signoff.rst``
+   * - static IR drop at 1.25 times that power (45.09 mW)
+     - 0.381%, against 2%
+     - as above
+
+Static drop scales with current, so the 2% limit at 1.25 times the workload
+power is 1.6% at the workload power, which is the locked limit on
+sign-off's own figure. The recorded figures do not split the power between
+VDD and IOVDD, so the I/O supply should not be sized from this number.
+
+Power-up and reset
+------------------
+
+rst_n clears the whole chip asynchronously, the FIFO pointers and the SPI
+received word included, and is released into clk and adc_clk through
+two-flop synchronizers. While the clk domain is in reset, head_clk,
+adc_enc_clk and dac_sclk are held low. The ADC therefore has no encode clock,
+and returns no adc_clk, until rst_n has been released.
+
+We bring the chip up in this order, which is the one the bench's workload run
+follows:
+
+1. Ramp VDD and IOVDD with rst_n low, test_mode, scan_en and bist_en low and
+   spi_cs_n high. No order between the two supplies has been studied for this
+   design.
+2. Start clk and keep rst_n low for a few cycles (the bench uses six or more).
+3. Release rst_n. The forwarded clocks start and the DAC receives one frame
+   of 0x8000. The register file leaves reset three clk cycles after the
+   release and accepts a frame whose first edge comes at least 30 ns later,
+   so the first frame starts no earlier than 55 ns after rst_n rises.
+4. The ADC, clocked by adc_enc_clk, returns adc_clk. The FIFO pointers leave
+   reset after two adc_clk edges, and the read side starts when the first
+   entry shows.
+5. CONTROL resets to 0x1, which holds the datapath in reset. Over SPI, write
+   the timebase registers, load the head templates (word 0 included, since
+   its register copy resets to END), write TRACK_ID, WEDGE_PERIOD,
+   WEDGE_COUNT, HEAD_OFFSET and HEAD_ENABLE, load the inactive correction
+   bank, request a swap (taken at once while the datapath is in reset), load
+   the other bank, and write the actuator, demodulator and IRQ_ENABLE
+   registers.
+6. Write CONTROL with dp_reset cleared and tb_loop and act_loop set. Actuator
+   updates, and with them DAC frames, follow every 120 clk cycles from this
+   release.
+
+A template write to an enabled head is dropped with access_error, so
+templates are loaded before HEAD_ENABLE. The reset of each domain alone, and
+what keeps running through it, is in ``interface.rst``, Resets.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - pin
+     - rate
+     - relation
+   * - clk
+     - in, south
+     - 120 MHz (8.333 ns), 20 MHz in scan shift
+     - master
+   * - adc_clk
+     - in, west
+     - 60 MHz (16.667 ns)
+     - adc_enc_clk as returned by the ADC, any phase, treated as
+       asynchronous
+   * - spi_sclk
+     - in, south
+     - up to 20 MHz (50 ns)
+     - asynchronous, runs only inside a frame
+   * - head_clk
+     - out, east
+     - clk / 2
+     - forwarded with the head bus
+   * - adc_enc_clk
+     - out, west
+     - clk / 2
+     - ADC encode clock
+   * - dac_sclk
+     - out, south
+     - clk / 4 (30 MHz)
+     - forwarded with the DAC frame
+
+The core clock enters through an input pad at the middle of the south side.
+Its tree reaches 3,882 sinks with an insertion delay of 1.96 to 2.03 ns and a
+skew of 73 ps (``runs/05_filled_layout.rst``). Every port budget counts from
+the clock's edge at its pin, so the insertion delay lies inside the budgets
+and the board needs no allowance for it. The constraints take a 50% duty
+cycle and give every clock 250 ps of setup and 50 ps of hold uncertainty.
+There is no separate allowance for board clock jitter.
+
+adc_clk must be the ADC's copy of adc_enc_clk at exactly its rate. The
+samples cross into clk through an eight-entry FIFO with Gray pointers and
+two-flop synchronizers, and the read side runs on a fixed schedule, so the
+occupancy and the latency stay constant for any phase of adc_clk. An ADC
+clocked from another source would drift against clk and set fifo_underflow
+or fifo_overflow (IRQ_STATUS[3]). The bench measured 11.3 core cycles from a
+clock-head sample at the ADC pins to the head pins (``runs/signoff.csv``),
+and 11.66 at worst over adc_clk phases (README), against a limit of 13.
+
+head_clk, adc_enc_clk and dac_sclk are register outputs on clk that go
+straight to their pads. The clk-domain reset releases them at the same edge,
+so at their registers head_clk and adc_enc_clk are equal, and dac_sclk rises
+with every second rise of head_clk and stays high for two clk cycles of four.
+At the pins they differ by their own route and pad delays, which are not
+matched. The head bus and the DAC frame are timed against their own forwarded
+clock at its pin, so the board only sees the relation within each bus.
+head_data, head_gate and head_phase change only at a rising edge of head_clk,
+and dac_sync_n and dac_din only at a rising edge of dac_sclk. The bench
+asserts both at the ports.
+
+Board timing budgets
+--------------------
+
+The budgets are those of ``constraints/pienza_stw_mission.sdc``, each against
+the clock's edge at its pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - reference
+     - at the pins
+   * - ADC bus (adc_sel, adc_head, adc_fringe)
+     - rising adc_clk
+     - valid at most 7.0 ns after the edge, held until the next edge
+   * - head bus (head_data, head_gate, head_phase)
+     - rising head_clk
+     - launched at one edge for capture at the next, the board taking
+       8.0 ns of the 16.667 ns period
+   * - DAC (dac_sync_n, dac_din)
+     - rising dac_sclk
+     - launched at one edge for capture at the next, the board taking
+       15 ns of the 33.333 ns period
+   * - SPI inputs (spi_cs_n, spi_mosi)
+     - rising spi_sclk
+     - valid at most 20 ns after the edge that precedes the sampling edge
+   * - SPI output (spi_miso)
+     - rising spi_sclk
+     - launched at the edge, the board taking 20 ns of the 50 ns period
+   * - rst_n, scan_in, scan_out
+     - rising clk
+     - 25% of the period (2.08 ns at 120 MHz, 12.5 ns in scan shift)
+   * - host_irq, bist_done, bist_fail
+     - rising clk
+     - levels for a synchronizing receiver, at the pin within one clk
+       period (8.333 ns), with no hold check
+
+The minimum delay of every budget is zero, so an output never changes before
+the edge that launches it and an input may change at the edge that samples
+it. The head bus keeps +1.94 ns of output hold at the slow corner
+(``runs/05_filled_layout.rst``).
+
+Every output drives 5 pF on the board. That is above the 2.1 pF limit that
+the kit's Liberty gives the 16 mA output pad at the slow corner, but inside
+its delay tables, which reach 15 pF, so sign-off times 5 pF there (the reason
+stands in ``signoff/pienza_stw.toml``). A larger load is not timed.
+
+SPI host rules
+--------------
+
+The SPI slave works in mode 0 with 48-bit frames, most significant bit
+first. The frame layout and address map are in ``interface.rst``, SPI.
+
+- spi_sclk idles low and is low when spi_cs_n falls.
+- spi_cs_n falls at least 20 ns before the first rising edge of spi_sclk.
+- A frame is complete at its 48th rising edge. Fewer edges abort it without
+  effect, further edges are ignored, and spi_cs_n may rise right after the
+  48th edge.
+- spi_cs_n stays high for at least 250 ns between frames. The register file
+  completes a request at most 20 clk cycles (167 ns) after the 48th edge, and
+  the next frame copies the read buffer at its first edge. The bench runs
+  frames at this minimum gap.
+- A read takes two frames. The response of the second frame carries the data
+  of the first.
+- The first frame after rst_n starts at least 55 ns after rst_n rises (see
+  Power-up and reset). A frame that meets a reset has no effect and reads
+  zero.
+- spi_miso is a plain output and is driven low while spi_cs_n is high. A
+  second device on the same MISO line needs a buffer of its own on the board.
+
+Test mode and scan
+------------------
+
+Every flop of the design is a mux-D scan flop, and the flops are stitched by
+location into three balanced chains. The scan simulation of the final netlist shifts a flush and a
+pseudo-random pattern through each of them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - input
+     - output
+     - flops
+   * - 0
+     - scan_in[0]
+     - scan_out[0]
+     - 1,264
+   * - 1
+     - scan_in[1]
+     - scan_out[1]
+     - 1,264
+   * - 2
+     - scan_in[2]
+     - scan_out[2]
+     - 1,264
+
+To enter test mode:
+
+1. With rst_n low, raise test_mode and keep bist_en low. test_mode moves the
+   adc_clk and spi_sclk domains onto clk through plain multiplexers and hands
+   every internal asynchronous reset to rst_n, so it is changed only while
+   rst_n is low.
+2. Run clk at up to 20 MHz, the rate at which shift and capture are timed.
+   The adc_clk and spi_sclk pins are not used.
+3. Pulse rst_n low to give the chains a known start, then hold it high
+   through shift and capture, because in test mode it clears the flops
+   directly.
+4. Hold scan_en high to shift and low to capture.
+
+A full load takes 1,264 shift cycles, 63.2 us at 20 MHz. The scan simulation
+changes the inputs and samples scan_out at the falling edge of clk.
+scan_out is low while test_mode is low. The divider and output registers are
+in the chains, so during shift head_clk, adc_enc_clk, dac_sclk and the bus
+pins follow scan data and the board's ADC and DAC see arbitrary clocks.
+
+Memory BIST
+-----------
+
+BIST runs one March C- pass over all ten macros in parallel at 120 MHz, on
+their BIST ports. The tester or the station controller runs it as follows:
+
+1. With clk running and rst_n high, raise bist_en and hold it high. The
+   datapath is held in reset, so the heads write nothing and the DAC holds
+   0x8000. Register access over SPI goes on, but template and table
+   accesses are dropped with access_error.
+2. bist_done rises 5,125 clk cycles (about 42.7 us) after bist_en rises
+   (``interface.rst``), and bist_fail is valid with it.
+3. Read BIST_RESULT for the flag of each macro.
+4. Lower bist_en. bist_done and bist_fail fall about three clk cycles later,
+   while BIST_RESULT and STATUS[9:8] keep the result until the next pass or
+   rst_n.
+
+A fall of bist_en during a pass aborts it with done low, and each rise starts
+a new pass from the beginning. The pass leaves zero in every word of every
+macro, and in the word-0 copies of the templates, so templates and tables are
+loaded again before the heads are enabled.
+
+.. list-table::
+   :header-rows: 1
+
+   * - result
+     - meaning
+   * - bist_done (pin), STATUS[8]
+     - the pass has ended, low while bist_en is low
+   * - bist_fail (pin), STATUS[9]
+     - some macro failed, valid with bist_done
+   * - BIST_RESULT[7:0]
+     - fail flags of the head templates 0 to 7
+   * - BIST_RESULT[9:8]
+     - fail flags of correction banks 0 and 1
+   * - BIST_RESULT[16]
+     - done
+   * - IRQ_STATUS[2]
+     - BIST done, raises host_irq when enabled
+
+Process-monitor keep-out
+------------------------
+
+A 150 um square at the core's north-east corner is left empty for the
+process monitor that wafer sort reads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - frame
+     - x and y
+   * - core (from its south-west corner)
+     - 1,482.96 to 1,632.96 um
+   * - die (from its south-west corner)
+     - 1,997.04 to 2,147.04 um
+
+The square holds no cell, no signal wire on Metal1 to Metal5 (routing
+obstructions cover it), no metal fill on any layer and no Activ or GatPoly
+fill (``flow/macros.tcl``, ``flow/finish.tcl``, ``scripts/fill_gds.py``). The
+TopMetal1 and TopMetal2 straps of the core grid pass over it. A hard placement
+blockage 20 um wide along its west and south sides keeps cells out of the
+channel where the wires to the north and east pads pass (``flow/place.tcl``),
+so the monitor must stay inside the square. The monitor is not part of this
+layout, and none of the 92 pads is assigned to it. The floorplan check
+(``make check-floorplan``) holds the square empty of cells and covered by the
+blockage and the obstructions.
+
+Spare cells
+-----------
+
+The layout holds 690 spare cells in 69 groups, 2.16% of the 31,991
+instances, and every flop lies within 118.2 um of a group, against a limit of
+200 um (``make check-spares`` on the layout of run 5). The group sites were
+picked among the flops by farthest-point sampling, so the groups follow the
+flop density. Instances are named ``spare_GROUP_INDEX_CELL``.
+
+.. list-table:: One group
+   :header-rows: 1
+
+   * - cell
+     - count
+   * - sg13g2_dfrbpq_1
+     - 1
+   * - sg13g2_nand2_1
+     - 2
+   * - sg13g2_nor2_1
+     - 2
+   * - sg13g2_inv_2
+     - 1
+   * - sg13g2_mux2_1
+     - 1
+   * - sg13g2_a21oi_1
+     - 1
+   * - sg13g2_o21ai_1
+     - 1
+   * - sg13g2_buf_2
+     - 1
+
+Every input is tied low through sg13g2_tielo cells of the group, at most
+eight inputs to a tie. The spare flop's clock pin sits on a leaf of the clk
+tree, so it is already timed, but its reset input is tied low with the
+others. A metal change that uses the flop must connect RESET_B as well as D.
+The spare flop is not a scan flop and is in no chain.
+
+Timing margins
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - corner
+     - slack
+     - worst path
+   * - setup, all modes
+     - slow (1.08 V, 125 C)
+     - +0.777 ns
+     - read of head 2's template into its register
+   * - hold, all modes
+     - fast (1.32 V, -40 C)
+     - +0.055 ns (SRAM fast model)
+     - table write into correction bank 0
+
+The worst paths are named in ``runs/05_filled_layout.rst``. The kit's fast
+view of the SRAMs is characterized at -55 C, while the cells and pads are
+timed at -40 C at the fast corner (the libraries in ``flow/scenes.tcl``).
+Figures marked (SRAM fast model) rest on that model and are estimates until
+the SRAMs have a view at -40 C. This covers fast-corner hold into and out of
+the SRAMs, and so the worst hold figure above, whose path ends at a
+correction bank input.
+
+What is not signed off
+----------------------
+
+Run ``full2`` ended in SIGNOFF FAIL, and the design is not signed off. Two
+misses stand in ``signoff/pending``:
+
+- The mutation score is 73.3% (22 of 30 mutants caught) against 85%. Eight
+  survivors need directed tests. This is a measure of the testbench and
+  changes nothing at the pins.
+- The routing check's top-layer item counts the 72 bond-pad pins on
+  TopMetal2 as signal nets above Metal5. No routed signal wire lies above
+  Metal5.
+
+These points matter to integration and were not checked:
+
+- Supply sequencing and simultaneous switching of the outputs. The head bus
+  switches up to 28 outputs at one head_clk edge, 12 on the north side with
+  two I/O supply pairs and 16 on the east side with one.
+- SPI input timing against a mode 0 host at 20 MHz. The chip is timed for
+  spi_mosi and spi_cs_n valid 20 ns after a rising edge, that is 30 ns before
+  the next one, but such a host changes spi_mosi at the falling edge, 25 ns
+  after the rising edge plus its own clock-to-output. Until the chip's margin
+  on these pins is reported, a host that launches at the falling edge keeps
+  the spi_sclk period at or above 2 x (30 ns + its clock-to-output).
+- Scan capture. The scan simulation shifts but applies no capture cycle, and
+  the project has no test patterns or fault coverage yet.
+- The split of the workload power between VDD and IOVDD.
