@@ -8,6 +8,7 @@ SYNTH_DIR  ?= build/synth
 FLOW_DIR   ?= build/flow
 NETLIST    := $(SYNTH_DIR)/pienza_stw.v
 FLOW_SETUP := flow/setup.tcl
+export FLOW_DIR
 
 .PHONY: synth floorplan macros scan grid place place-timing flow early equiv check-floorplan clean-flow
 
@@ -126,3 +127,18 @@ ir-scaled:
 
 # HAND-OFF, SIMULATION AND CHECK RULES
 include $(sort $(wildcard mk/*.mk))
+
+# WHOLE SIGN-OFF
+# Every stage to the merged GDS, the whole sign-off run, then every project
+# check. Each check runs even when an earlier one failed, and the target fails
+# if any did.
+PROJECT_CHECKS ?= scan-sim xcheck xcheck-netlist check-floorplan check-spares ir-scaled
+.PHONY: signoff
+signoff: gds
+	status=0; \
+	signoff run $(SIGNOFF) --out $(SIGNOFF_OUT) || status=1; \
+	for check in $(PROJECT_CHECKS); do \
+	    echo "== $$check"; \
+	    $(MAKE) --no-print-directory $$check SIGNOFF_OUT=$(SIGNOFF_OUT) || { echo "== $$check FAILED"; status=1; }; \
+	done; \
+	exit $$status

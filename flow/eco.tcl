@@ -26,7 +26,34 @@ set setup_misses [llength [find_timing_paths -path_delay max -slack_max $setup_m
 set hold_misses [llength [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 10000 -endpoint_path_count 1]]
 puts "ECO: $setup_misses setup and $hold_misses hold ends under the margins of $setup_margin and $hold_margin ns"
 
-if {$setup_misses + $hold_misses > 0} {
+# SRAM INPUT HOLD
+# Hold into the SRAMs rests on their fast model, which is characterized at
+# -55 C against the cells' -40 C, so their input pins keep a wider margin. A
+# delay cell goes in front of each pin that is short of it, and only there.
+# The flow's extraction reads hold at these pins about 22 ps better than
+# sign-off's, so 0.125 ns here stands for 0.1 ns at sign-off.
+set sram_hold_margin [expr {[info exists ::env(ECO_SRAM_HOLD_MARGIN)] ? $::env(ECO_SRAM_HOLD_MARGIN) : 0.125}]
+proc sram_hold_ends {margin} {
+    set ends {}
+    foreach path [find_timing_paths -path_delay min -slack_max $margin -group_path_count 10000 -endpoint_path_count 1] {
+        set pin [get_property $path endpoint]
+        if {[string match RM_IHPSG13_* [get_property [get_cells -of_objects $pin] ref_name]]} {
+            set name [get_full_name $pin]
+            set slack [get_property $path slack]
+            if {![dict exists $ends $name] || $slack < [dict get $ends $name]} {
+                dict set ends $name $slack
+            }
+        }
+    }
+    return $ends
+}
+set sram_ends [sram_hold_ends $sram_hold_margin]
+puts "ECO: [dict size $sram_ends] SRAM input pins under the hold margin of $sram_hold_margin ns"
+dict for {name slack} $sram_ends {
+    puts [format "ECO:   %-50s %7.3f" $name $slack]
+}
+
+if {$setup_misses + $hold_misses + [dict size $sram_ends] > 0} {
     set block [ord::get_db_block]
     set before {}
     foreach inst [$block getInsts] {
@@ -44,6 +71,13 @@ if {$setup_misses + $hold_misses > 0} {
     if {$hold_misses} {
         repair_timing -hold -hold_margin $hold_margin
     }
+    set delay_cells 0
+    dict for {name slack} $sram_ends {
+        insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -load_pins [get_pins $name] \
+            -buffer_name sram_hold -net_name sram_hold
+        incr delay_cells
+    }
+    puts "ECO: $delay_cells delay cells in front of SRAM inputs"
     detailed_placement
 
     # DECAP
@@ -73,6 +107,11 @@ if {$setup_misses + $hold_misses > 0} {
 
     read_routed_parasitics $build_dir/8_eco.spef
     report_scenes
+    set sram_ends [sram_hold_ends $sram_hold_margin]
+    puts "ECO: [dict size $sram_ends] SRAM input pins still under the hold margin"
+    dict for {name slack} $sram_ends {
+        puts [format "ECO:   %-50s %7.3f" $name $slack]
+    }
 }
 
 write_db $build_dir/8_eco.odb
