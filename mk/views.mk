@@ -1,0 +1,107 @@
+# HAND-OFF VIEWS
+VIEWS_DIR          ?= build/views
+VIEWS_WORK         := $(VIEWS_DIR)/work
+VIEWS_CORNERS      := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+VIEWS_MODES        := func shift bist
+VIEWS_TOLERANCE_PS ?= 5
+VIEWS_REPORT       ?= $(SIGNOFF_OUT)/report.json
+
+VIEWS_GDS     := $(VIEWS_DIR)/pienza_stw.gds
+VIEWS_LEF     := $(VIEWS_DIR)/pienza_stw.lef
+VIEWS_NETLIST := $(VIEWS_DIR)/pienza_stw.v $(VIEWS_DIR)/pienza_stw_supply.v
+VIEWS_SPEF    := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/pienza_stw_$(corner).spef)
+VIEWS_LIB     := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/pienza_stw_$(corner).lib)
+VIEWS_SDC     := $(foreach mode,$(VIEWS_MODES),$(VIEWS_DIR)/pienza_stw_$(mode).sdc)
+VIEWS_CHECKS  := $(VIEWS_WORK)/gds_readback.log $(VIEWS_WORK)/abstract_readback.log $(VIEWS_WORK)/timing_readback.log
+
+.PHONY: views views-timing
+views: $(VIEWS_GDS) $(VIEWS_LEF) $(VIEWS_NETLIST) $(VIEWS_SPEF) $(VIEWS_LIB) $(VIEWS_SDC) $(VIEWS_CHECKS) $(VIEWS_DIR)/pinout.csv
+views-timing: $(VIEWS_WORK)/timing_readback.log
+
+# GDS
+$(VIEWS_GDS): $(FLOW_DIR)/final.gds
+	mkdir -p $(VIEWS_DIR)
+	cp $< $@
+
+$(VIEWS_WORK)/gds_readback.log: $(VIEWS_GDS) $(FLOW_DIR)/final.def scripts/views/read_gds.py
+	mkdir -p $(VIEWS_WORK)
+	klayout -zz -r scripts/views/read_gds.py -rd gds=$< -rd def_file=$(FLOW_DIR)/final.def > $@.tmp 2>&1 || { cat $@.tmp; exit 1; }
+	cat $@.tmp
+	mv $@.tmp $@
+
+# ABSTRACT AND NETLISTS
+$(VIEWS_WORK)/pienza_stw_blocked.lef $(VIEWS_NETLIST) &: $(FLOW_DIR)/9_final.odb flow/views_write.tcl
+	mkdir -p $(VIEWS_WORK)
+	FLOW_DIR=$(FLOW_DIR) VIEWS_DIR=$(VIEWS_DIR) $(call PNR_RUN,flow/views_write.tcl,$(VIEWS_WORK)/write.log)
+	mv $(VIEWS_DIR)/pienza_stw_blocked.lef $(VIEWS_WORK)/pienza_stw_blocked.lef
+
+$(VIEWS_LEF): $(VIEWS_WORK)/pienza_stw_blocked.lef scripts/views/open_pads.py
+	python3 scripts/views/open_pads.py $< $@
+
+# PARASITICS
+# Extracted by OpenROAD with sign-off's rules, as sign-off does, from the final
+# DEF with its fill. The router's own extractor reads about 8% more
+# capacitance on the same nets, so its parasitics would not give the signed-off
+# slack.
+$(VIEWS_SPEF) &: $(FLOW_DIR)/9_final.odb flow/views_extract.tcl flow/views_corners.tcl
+	mkdir -p $(VIEWS_WORK)
+	DEF=$(FLOW_DIR)/final.def VIEWS_DIR=$(VIEWS_DIR) openroad -exit -no_splash -threads 1 flow/views_extract.tcl > $(VIEWS_WORK)/extract.log 2>&1 || { tail -20 $(VIEWS_WORK)/extract.log; exit 1; }
+
+# CONSTRAINTS
+$(VIEWS_DIR)/pienza_stw_%.sdc: constraints/pienza_stw_%.sdc $(SDC_ALL) scripts/views/flatten_sdc.py
+	python3 scripts/views/flatten_sdc.py $< $@
+
+# The models carry no board driver on any input, the clock's included.
+$(VIEWS_WORK)/model_func.sdc: $(SDC_FUNC) $(SDC_ALL) scripts/views/flatten_sdc.py
+	python3 scripts/views/flatten_sdc.py $< $@ --drop set_driving_cell
+
+# TIMING MODELS
+# One session a corner: with several corners loaded, the fast model would get
+# the slow clock-to-output.
+$(VIEWS_DIR)/pienza_stw_%.lib: $(VIEWS_DIR)/pienza_stw_%.spef $(VIEWS_WORK)/model_func.sdc $(FLOW_DIR)/9_final.odb flow/views_timing_model.tcl flow/views_corners.tcl
+	CORNER=$* FLOW_DIR=$(FLOW_DIR) SDC=$(VIEWS_WORK)/model_func.sdc SPEF=$< LIBERTY=$@ \
+		$(call PNR_RUN,flow/views_timing_model.tcl,$(VIEWS_WORK)/model_$*.log)
+
+$(VIEWS_WORK)/abstract_readback.log: $(VIEWS_LEF) $(VIEWS_LIB) $(FLOW_DIR)/final.def scripts/views/readback_abstract.tcl scripts/views/check_views.py
+	VIEWS_DIR=$(VIEWS_DIR) DEF=$(FLOW_DIR)/final.def openroad -exit -no_splash scripts/views/readback_abstract.tcl > $@.tmp 2>&1 || { tail -20 $@.tmp; exit 1; }
+	python3 scripts/views/check_views.py liberty $(VIEWS_LIB) >> $@.tmp || { tail -5 $@.tmp; exit 1; }
+	grep READBACK $@.tmp
+	mv $@.tmp $@
+
+# TIMING FROM THE VIEWS
+# Netlist, SPEF and SDC views are timed as sign-off times the layout, one
+# session for each mode at the slow and the fast corner, and the worst slacks
+# must come within VIEWS_TOLERANCE_PS of the sign-off report's.
+VIEWS_SLOW := $(firstword $(VIEWS_CORNERS))
+VIEWS_FAST := $(lastword $(VIEWS_CORNERS))
+
+$(VIEWS_WORK)/timing_readback.log: $(VIEWS_DIR)/pienza_stw.v $(VIEWS_SPEF) $(VIEWS_SDC) scripts/views/readback_timing.tcl scripts/views/check_views.py $(wildcard $(VIEWS_REPORT))
+	for corner in $(VIEWS_SLOW) $(VIEWS_FAST); do \
+	    for mode in $(VIEWS_MODES); do \
+	        CORNER=$$corner MODE=$$mode NETLIST=$(VIEWS_DIR)/pienza_stw.v SDC=$(VIEWS_DIR)/pienza_stw_$$mode.sdc \
+	            SPEF=$(VIEWS_DIR)/pienza_stw_$$corner.spef openroad -exit -no_splash -threads 1 scripts/views/readback_timing.tcl \
+	            > $(VIEWS_WORK)/readback_$${mode}_$$corner.log 2>&1 || { tail -20 $(VIEWS_WORK)/readback_$${mode}_$$corner.log; exit 1; }; \
+	    done; \
+	done
+	python3 scripts/views/check_views.py timing --report $(VIEWS_REPORT) --tolerance-ps $(VIEWS_TOLERANCE_PS) \
+		--slow $(VIEWS_SLOW) --fast $(VIEWS_FAST) --modes "$(VIEWS_MODES)" \
+		$(foreach corner,$(VIEWS_SLOW) $(VIEWS_FAST),$(foreach mode,$(VIEWS_MODES),$(VIEWS_WORK)/readback_$(mode)_$(corner).log)) > $@.tmp \
+		|| { cat $@.tmp; exit 1; }
+	cat $@.tmp
+	mv $@.tmp $@
+
+# PINOUT
+PINOUT_ARGS = --def $(FLOW_DIR)/final.def --bond-pad-lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/bondpad_70x70.lef --interface doc/interface.rst
+.PHONY: pinout pinout-check
+
+pinout:
+	python3 scripts/pinout.py $(PINOUT_ARGS) --rst doc/pinout.rst
+
+$(VIEWS_DIR)/pinout.csv: $(FLOW_DIR)/final.def $(SDC_ALL) doc/interface.rst scripts/pinout.py
+	mkdir -p $(VIEWS_DIR)
+	python3 scripts/pinout.py $(PINOUT_ARGS) --csv $@
+
+pinout-check:
+	mkdir -p $(VIEWS_WORK)
+	python3 scripts/pinout.py $(PINOUT_ARGS) --rst $(VIEWS_WORK)/pinout.rst
+	diff -u doc/pinout.rst $(VIEWS_WORK)/pinout.rst || { echo "doc/pinout.rst differs from the layout and constraints; make pinout writes it afresh"; exit 1; }
