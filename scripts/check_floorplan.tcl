@@ -1,4 +1,5 @@
-# Usage: openroad -exit scripts/check_floorplan.tcl with DEF set to the placed design.
+# Usage: openroad -exit scripts/check_floorplan.tcl with DEF set to the placed design,
+# or to the routed design with ROUTED=1.
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 read_lef $platform/lef/sg13g2_tech.lef
@@ -32,6 +33,7 @@ set core_x1 [um [$core xMax]]
 set core_y1 [um [$core yMax]]
 
 # CORE AND UTILIZATION
+# Decap goes into the free sites of the routed design, so it counts as fill.
 set cell_area 0.0
 set macro_area 0.0
 set macros {}
@@ -41,7 +43,7 @@ foreach inst [$block getInsts] {
     if {[$master isBlock]} {
         set macro_area [expr {$macro_area + $area}]
         lappend macros $inst
-    } elseif {[$master isCore] && ![string match *fill* [$master getName]]} {
+    } elseif {[$master isCore] && ![string match *fill* [$master getName]] && ![string match *decap* [$master getName]]} {
         set cell_area [expr {$cell_area + $area}]
     }
 }
@@ -201,6 +203,73 @@ verdict supply_pads [expr {[llength $wrong] == 0}] "supply pads per side as plan
 set settings [read [open flow/place.tcl]]
 verdict layers [regexp {set_routing_layers -signal Metal1-Metal5 -clock Metal1-Metal5} $settings] \
     "signal and clock routing held to Metal1 to Metal5"
+
+# Every wire and via of a signal or clock net, on the routed design. The bond
+# pads' TopMetal2 pins are pin shapes of the ports and pad cells, not wires, so
+# they are not counted here.
+if {[info exists ::env(ROUTED)] && $::env(ROUTED)} {
+    set signal_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
+    set decoder [odb::dbWireDecoder]
+    set routed_nets 0
+    set vias 0
+    set above {}
+    proc above_metal5 {net layers where} {
+        foreach layer $layers {
+            if {[$layer getName] ni $::signal_layers && ![dict exists $::above [$net getName]]} {
+                dict set ::above [$net getName] [format "%s on %s at %.3f %.3f um" [$net getName] [$layer getName] [um [lindex $where 0]] [um [lindex $where 1]]]
+            }
+        }
+    }
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            incr routed_nets
+            $decoder begin $wire
+            set where {0 0}
+            while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+                switch $op \
+                    $odb::dbWireDecoder_POINT - \
+                    $odb::dbWireDecoder_POINT_EXT {
+                        set where [lrange [$decoder getPoint] 0 1]
+                        above_metal5 $net [list [$decoder getLayer]] $where
+                    } \
+                    $odb::dbWireDecoder_VIA {
+                        incr vias
+                        set via [$decoder getVia]
+                        above_metal5 $net [list [$via getBottomLayer] [$via getTopLayer]] $where
+                    } \
+                    $odb::dbWireDecoder_TECH_VIA {
+                        incr vias
+                        set via [$decoder getTechVia]
+                        above_metal5 $net [list [$via getBottomLayer] [$via getTopLayer]] $where
+                    } \
+                    $odb::dbWireDecoder_RECT {
+                        above_metal5 $net [list [$decoder getLayer]] $where
+                    }
+            }
+        }
+        foreach swire [$net getSWires] {
+            foreach box [$swire getWires] {
+                if {[$box isVia]} {
+                    incr vias
+                    set via [expr {[$box getTechVia] ne "NULL" ? [$box getTechVia] : [$box getBlockVia]}]
+                    set layers [list [$via getBottomLayer] [$via getTopLayer]]
+                } else {
+                    set layers [list [$box getTechLayer]]
+                }
+                above_metal5 $net $layers [list [$box xMin] [$box yMin]]
+            }
+        }
+    }
+    if {[dict size $above]} {
+        verdict routed_layers 0 "[dict size $above] signal or clock nets routed above Metal5: [join [lrange [dict values $above] 0 4] {, }]"
+    } elseif {$routed_nets == 0} {
+        verdict routed_layers 0 "no signal or clock net is routed in $::env(DEF)"
+    } else {
+        verdict routed_layers 1 "$routed_nets routed signal and clock nets and their $vias vias, none above Metal5"
+    }
+}
 
 if {$failures} {
     puts "check_floorplan: $failures checks failed"
