@@ -293,6 +293,15 @@ current slot and computes::
 With CONTROL.act_loop low, I and e_prev are zero and the code is 0x8000. One
 pipelined 24x16 multiplier serves the three products over the 120 cycles.
 
+The updates are counted in clk edges from the release edge of the datapath
+reset, which is also the NCO's first step. Update m takes TARGET, the
+position, the slot and the fraction as they stand just before edge 120m, so
+update 0 takes position 0 and slot 0. A pair reaches the position 20 edges
+after the edge that delivers its cosine sample (the edge that loads the
+sample's mixer product), so an update includes every pair whose cosine was
+delivered at least 21 edges before it. The code register loads at edge
+120m + 15.
+
 DAC serializer
 --------------
 

@@ -243,6 +243,17 @@ def check_loop_filter():
 
 # ACTUATOR
 
+def bench_delays():
+    """Read the actuator delays that the bench's package declares."""
+    found = {}
+    with open(os.path.join(gen_vectors.PROJECT, "tb", "stw_model_pkg.sv")) as handle:
+        for line in handle:
+            words = line.replace("=", " ").replace(";", " ").split()
+            if words[:2] == ["localparam", "int"] and words[2] in ("ACT_PERIOD", "ACT_CODE_EDGE", "POSITION_DELAY"):
+                found[words[2]] = int(words[3])
+    return found
+
+
 def check_actuator():
     known = [
         ((100, 0, 0, 0, 0, 3, 2, -1, 2, 50, 40), (150, 100, 0x8087)),
@@ -260,6 +271,15 @@ def check_actuator():
           and model.correction(-1000, -300, model.fraction_of(halfway)) == -1150)
     check("actuator open loop gives 0x8000",
           model.actuator_update(5, 0, 0, 0, 0, 1, 1, 1, 0, 7, 9, loop_closed=False) == (0, 0, 0x8000))
+
+    cosines = list(range(4, 400, 4))
+    check("update 0 sees no pair and its frame waits for dac_sclk",
+          model.update_schedule(0, cosines, 3) == (0, 19) and model.update_schedule(0, cosines, 16) == (0, 16))
+    check("update 1 sees the pairs whose cosine came by edge 99",
+          model.update_schedule(1, cosines, 2) == (24, 138))
+    check("the bench's actuator delays equal the model's", bench_delays() == {
+        "ACT_PERIOD": model.ACT_PERIOD, "ACT_CODE_EDGE": model.ACT_CODE_EDGE,
+        "POSITION_DELAY": model.POSITION_DELAY}, str(bench_delays()))
 
     rows = read_vectors("actuator.hex", (32, 32, 32, 16, 16, 16, 16, 16, 5, 24, 24, 24, 24, 16))
     saturated_error = any(abs(signed(r[12], 24)) >= (1 << 23) - 1 for r in rows)

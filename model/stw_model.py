@@ -197,6 +197,20 @@ def correction(offset, slope, fraction):
     return wrap_signed(offset, 32) + ((wrap_signed(slope, 16) * wrap_unsigned(fraction, 16)) >> 16)
 
 
+# Update timing in clk edges from the datapath's release edge
+ACT_PERIOD = 120
+ACT_CODE_EDGE = 16
+POSITION_DELAY = 20
+
+
+def update_schedule(update, cosine_edges, sclk_rise):
+    """Return (pairs seen, frame edge) of an update, given any edge at which dac_sclk rises."""
+    sample_edge = ACT_PERIOD * update
+    seen = sum(1 for edge in cosine_edges if edge + POSITION_DELAY < sample_edge)
+    ready = sample_edge + ACT_CODE_EDGE
+    return seen, ready + (sclk_rise - ready) % 4
+
+
 def actuator_update(target, position, offset, slope, fraction, kp, ki, kd, shift,
                     integ, error_prev, loop_closed=True):
     """Return (integ, error, code) of one update."""
