@@ -77,7 +77,8 @@
    "+test=adc_phase",
    "+test=bist",
    "+test=windows",
-   "+test=actuator"
+   "+test=actuator",
+   "+test=datapath"
   ]
  },
  "spec": "doc/specification.rst",
