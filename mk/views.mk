@@ -12,7 +12,7 @@ VIEWS_NETLIST := $(VIEWS_DIR)/pienza_stw.v $(VIEWS_DIR)/pienza_stw_supply.v
 VIEWS_SPEF    := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/pienza_stw_$(corner).spef)
 VIEWS_LIB     := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/pienza_stw_$(corner).lib)
 VIEWS_SDC     := $(foreach mode,$(VIEWS_MODES),$(VIEWS_DIR)/pienza_stw_$(mode).sdc)
-VIEWS_CHECKS  := $(VIEWS_WORK)/gds_readback.log $(VIEWS_WORK)/abstract_readback.log $(VIEWS_WORK)/timing_readback.log
+VIEWS_CHECKS  := $(VIEWS_WORK)/gds_readback.log $(VIEWS_WORK)/abstract_readback.log $(VIEWS_WORK)/netlist_readback.log $(VIEWS_WORK)/timing_readback.log
 
 .PHONY: views views-timing
 views: $(VIEWS_GDS) $(VIEWS_LEF) $(VIEWS_NETLIST) $(VIEWS_SPEF) $(VIEWS_LIB) $(VIEWS_SDC) $(VIEWS_CHECKS) $(VIEWS_DIR)/pinout.csv
@@ -37,6 +37,16 @@ $(VIEWS_WORK)/pienza_stw_blocked.lef $(VIEWS_NETLIST) &: $(FLOW_DIR)/9_final.odb
 
 $(VIEWS_LEF): $(VIEWS_WORK)/pienza_stw_blocked.lef scripts/views/open_pads.py
 	python3 scripts/views/open_pads.py $< $@
+
+$(VIEWS_WORK)/netlist_readback.log: $(VIEWS_NETLIST) scripts/views/readback_netlists.tcl scripts/views/check_views.py
+	for netlist in $(notdir $(VIEWS_NETLIST)); do \
+	    VIEWS_DIR=$(VIEWS_DIR) NETLIST=$$netlist openroad -exit -no_splash -threads 1 scripts/views/readback_netlists.tcl \
+	        > $(VIEWS_WORK)/readback_$$netlist.log 2>&1 || { tail -20 $(VIEWS_WORK)/readback_$$netlist.log; exit 1; }; \
+	done
+	python3 scripts/views/check_views.py netlists $(foreach netlist,$(notdir $(VIEWS_NETLIST)),$(VIEWS_WORK)/readback_$(netlist).log) > $@.tmp \
+		|| { cat $@.tmp; exit 1; }
+	cat $@.tmp
+	mv $@.tmp $@
 
 # PARASITICS
 # Extracted by OpenROAD with sign-off's rules, as sign-off does, from the final

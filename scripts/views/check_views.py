@@ -8,6 +8,7 @@ import statistics
 import sys
 
 READBACK = re.compile(r"^READBACK (\S+) (\S+) setup (\S+) hold (\S+)$", re.M)
+NETLIST = re.compile(r"^NETLIST READBACK (\S+) instances (\d+) ports (\d+) supplies ?(.*)$", re.M)
 CELL_RISE = re.compile(r"cell_rise\([^)]*\)\s*\{\s*values\(\"([-\d.eE+]+)")
 
 
@@ -74,6 +75,24 @@ def liberty(args):
     print("VIEWS CHECK PASS: liberty corners")
 
 
+def netlists(args):
+    found = {}
+    for log in (args.plain, args.supply):
+        text = pathlib.Path(log).read_text()
+        lines = NETLIST.findall(text)
+        if len(lines) != 1:
+            fail(f"{log} holds {len(lines)} NETLIST READBACK lines, not one")
+        name, instances, ports, supplies = lines[0]
+        found[log] = (int(instances), int(ports), supplies.split())
+        print(f"{name}: {instances} instances, {ports} ports, supplies {supplies or 'none'}")
+    plain, supply = found[args.plain], found[args.supply]
+    if plain[2] or sorted(supply[2]) != ["IOVDD", "IOVSS", "VDD", "VSS"]:
+        fail("the plain netlist must have no supply port and the supply netlist VDD, VSS, IOVDD and IOVSS")
+    if plain[0] != supply[0] or supply[1] != plain[1] + 4 or plain[0] == 0:
+        fail("the two netlists differ in instances or in ports other than the supplies")
+    print("VIEWS CHECK PASS: netlists")
+
+
 def main():
     parser = argparse.ArgumentParser()
     commands = parser.add_subparsers(dest="command", required=True)
@@ -88,6 +107,10 @@ def main():
     check = commands.add_parser("liberty")
     check.add_argument("models", nargs="+")
     check.set_defaults(run=liberty)
+    check = commands.add_parser("netlists")
+    check.add_argument("plain")
+    check.add_argument("supply")
+    check.set_defaults(run=netlists)
     args = parser.parse_args()
     args.run(args)
 
