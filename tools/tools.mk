@@ -13,6 +13,14 @@ SIM           := poppy
 NETLIST_SIM   := $(SIM) sim -nospecify --top
 FOUR_STATE_SIM := $(SIM) sim --top
 
+# Timed netlist simulation: $(1) min or max, $(2) the instance that the SDF
+# describes, $(3) the SDF, $(4) the timing-check report. A violated check
+# turns its flop's output unknown.
+TIMED_SIM      = $(SIM) sim -tchk_xgen -tchk_report $(4) -sdf $(1):$(2)=$(3) --top
+
+# The report holds a header line and one line a violation.
+TIMING_CHECKS  = test -s $(1) && test $$(wc -l < $(1)) -eq 1 || { echo "timing checks: $(1) is missing or lists violations"; head -20 $(1); exit 1; }
+
 # EQUIVALENCE
 EQUIV         := eqcheck
 EQUIV_RUN      = tools/equiv.sh $(1) $(2) $(3)
