@@ -49,10 +49,10 @@ $(VIEWS_WORK)/netlist_readback.log: $(VIEWS_NETLIST) scripts/views/readback_netl
 	mv $@.tmp $@
 
 # PARASITICS
-# Extracted by OpenROAD with sign-off's rules, as sign-off does, from the final
-# DEF with its fill. The router's own extractor reads about 8% more
-# capacitance on the same nets, so its parasitics would not give the signed-off
-# slack.
+# Extracted by OpenROAD with sign-off's rules from the final DEF, exactly as
+# sign-off extracts. That extractor reads the metal fill but does not count it.
+# The router's own extractor counts the fill and reads 8% more capacitance, and
+# its parasitics would not give the signed-off slack.
 $(VIEWS_SPEF) &: $(FLOW_DIR)/9_final.odb flow/views_extract.tcl flow/views_corners.tcl
 	mkdir -p $(VIEWS_WORK)
 	DEF=$(FLOW_DIR)/final.def VIEWS_DIR=$(VIEWS_DIR) openroad -exit -no_splash -threads 1 flow/views_extract.tcl > $(VIEWS_WORK)/extract.log 2>&1 || { tail -20 $(VIEWS_WORK)/extract.log; exit 1; }
