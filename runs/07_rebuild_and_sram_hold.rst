@@ -90,5 +90,5 @@ no SRAM pin is among the worst hold ends at sign-off.
 Setup is unchanged, since the worst setup path is a template read, not a
 write into a macro. Flow figures after the ECO: setup +0.813 ns and hold
 +0.101 ns in every mode. Three pins stood at 0.117 to 0.123 ns by the flow's
-timer after the ECO's own routing. The last whole sign-off of this layout is
-in run 8.
+timer after the ECO's own routing. The whole sign-off of this layout is run
+11.
