@@ -132,7 +132,9 @@ include $(sort $(wildcard mk/*.mk))
 # Every stage to the merged GDS, the whole sign-off run, then every project
 # check. Each check runs even when an earlier one failed, and the target fails
 # if any did.
-PROJECT_CHECKS ?= scan-sim xcheck xcheck-netlist check-floorplan check-spares ir-scaled
+PROJECT_CHECKS ?= scan-sim scan-capture-sim scan-capture-fault bist-sim bist-sim-fault \
+	xcheck xcheck-netlist check-floorplan check-floorplan-final check-spares \
+	ir-scaled fill-timing views pinout-check
 .PHONY: signoff
 signoff: gds
 	status=0; \
