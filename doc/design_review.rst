@@ -157,3 +157,75 @@ Second review
      - A frame is accepted only if the register file was out of reset at
        its first edge, synchronized into spi_sclk.
      - test=spi (frames straddling the release)
+
+Findings at closure
+-------------------
+
+These came up in sign-off runs, project checks and new tests after the RTL
+freeze. None needed an RTL change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - Hold into the correction banks' data pins was +0.055 ns at the fast
+       corner, and that figure rests on the SRAMs' fast view, which is
+       characterized at -55 C against the cells' -40 C.
+     - moderate
+     - The ECO stage puts a delay cell in front of each SRAM input pin under
+       0.125 ns of hold by the flow's timer (0.1 ns at sign-off); eight
+       cells.
+     - ``runs/07_rebuild_and_sram_hold.rst``; sign-off slack
+   * - C2
+     - Sign-off's extraction ignores the metal fill in ``final.def``, so
+       timing is not re-signed with fill in the extraction as the
+       specification asks.
+     - moderate
+     - The flow's own extraction of the filled database times every mode at
+       slow and fast (``make fill-timing``); listed as a tool row in
+       ``signoff/pending``.
+     - ``runs/08_fill_extraction.rst``; ``make fill-timing``
+   * - C3
+     - The routing check's top-layer item counts the bond pads' TopMetal2
+       pins as signal nets above Metal5, whatever the routing does.
+     - minor
+     - The floorplan check holds every routed signal and clock wire and via
+       of the final DEF to Metal1 to Metal5; listed as a tool row.
+     - ``make check-floorplan-final`` (item routed_layers)
+   * - C4
+     - The SPI input budget (valid 20 ns after the rising spi_sclk edge) is
+       out of reach of a mode 0 host that changes spi_mosi at the falling
+       edge, 25 ns after the rising one at 20 MHz.
+     - moderate
+     - None in the design; ``doc/integration.rst`` gives the host rule: a
+       host that launches at the falling edge keeps the spi_sclk period at
+       or above 2 x (30 ns + its clock-to-output).
+     - not tested; board rule only
+   * - C5
+     - The DAC scoreboard searched for an alignment of slot and position,
+       so a mutant that shifted the actuator's update by a cycle survived.
+     - moderate
+     - The scoreboard checks every frame at the fixed delays that the
+       specification now states.
+     - test=datapath (DAC steps at all four release phases)
+   * - C6
+     - Scan capture had never been simulated: the scan simulation held
+       scan_en high throughout.
+     - moderate
+     - A capture test loads patterns, pulses one capture in test_mode and
+       compares the unloaded response with the stitched netlist before
+       routing.
+     - ``make scan-capture-sim`` and ``make scan-capture-fault``
+   * - C7
+     - The hand-off Liberty models drop exceptions given with ``-to``, so
+       the one-period bound and the cut hold on host_irq, bist_done and
+       bist_fail are not in them.
+     - minor
+     - None; the integration notes give those outputs' timing.
+     - not tested
