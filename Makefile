@@ -132,13 +132,14 @@ include $(sort $(wildcard mk/*.mk))
 # Every stage to the merged GDS, the whole sign-off run, then every project
 # check. Each check runs even when an earlier one failed, and the target fails
 # if any did.
+SIGNOFF_FLAGS ?=
 PROJECT_CHECKS ?= scan-sim scan-capture-sim scan-capture-fault bist-sim bist-sim-fault \
 	xcheck xcheck-netlist check-floorplan check-floorplan-final check-spares \
 	ir-scaled fill-timing views pinout-check
 .PHONY: signoff
 signoff: gds
 	status=0; \
-	signoff run $(SIGNOFF) --out $(SIGNOFF_OUT) || status=1; \
+	signoff run $(SIGNOFF) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
 	for check in $(PROJECT_CHECKS); do \
 	    echo "== $$check"; \
 	    $(MAKE) --no-print-directory $$check SIGNOFF_OUT=$(SIGNOFF_OUT) || { echo "== $$check FAILED"; status=1; }; \
