@@ -1,7 +1,8 @@
 Hand-off views
 ==============
 
-``make views`` built the hand-off views of run 7's layout into
+``make views`` built the hand-off views of run 7's layout (in the
+clean-checkout run of ``make signoff`` at commit ``d7c6068``) into
 ``build/views`` and read each one back. The timing read from the netlist,
 SPEF and SDC views matched the sign-off report to the picosecond, so the
 views time the chip as sign-off does.
@@ -31,7 +32,7 @@ views time the chip as sign-off does.
      - setup +0.7772 ns against sign-off's +0.7772 ns
    * - SPEF and SDC, fast corner
      - the timer
-     - hold equal to sign-off's within 0.1 ps
+     - hold +0.0874 ns against sign-off's +0.0874 ns
 
 The tolerance is 5 ps. The comparison failed as it should on a SPEF in which
 the worst setup net's capacitance was multiplied by 20 (setup read 295 ps
