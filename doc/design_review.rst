@@ -35,7 +35,8 @@ First review
      - The ADC reset never touches the pointers; entries written in reset
        are marked invalid, so the occupancy stays fixed.
      - test=resets (ADC reset alone, several lengths, no stale or repeated
-       sample)
+       sample, first invalid and first valid sample at their stated
+       adc_clk edges)
    * - R3
      - An increment of 2^32 does not fit, so a correction near the top rate
        wraps the increment to zero and the pattern stops.
@@ -156,4 +157,5 @@ Second review
      - serious
      - A frame is accepted only if the register file was out of reset at
        its first edge, synchronized into spi_sclk.
-     - test=spi (frames straddling the release)
+     - test=spi (frames straddling the release, and frames whose first edge
+       comes 3 ns before and 3 ns after the register file leaves reset)

@@ -183,6 +183,13 @@ Port timing
 head_data, head_gate, head_phase, dac_sync_n and dac_din change only at the
 rising edge of their forwarded clock, never in between.
 
+The forwarded clocks are registers on the rising edge of clk. head_clk and
+adc_enc_clk change at every rising edge of clk and are equal at all times.
+dac_sclk is high for two clk cycles and low for two, and rises together with
+head_clk. All three are low while rst_n is low. Outside test_mode they first
+rise at the third rising edge of clk after rst_n rises, and the first DAC
+frame starts at that edge.
+
 SPI
 ---
 
@@ -229,11 +236,19 @@ the frame.
 
 A frame is accepted only if the register file was already out of reset at
 the first rising edge of that frame; the chip synchronizes that level over the
-first two edges and decides at the third. A frame that straddles the release
-of rst_n, or during which rst_n falls, has no effect and its response is zero.
-The first frame after rst_n is accepted when its first edge comes at least
-30 ns after the register file leaves reset, which is three clk cycles after
-the release of rst_n.
+first two edges and decides at the third. The register file leaves reset at
+the third rising edge of clk after rst_n rises. A frame whose first edge comes
+after that clk edge is accepted, and one whose first edge comes before it, or
+while rst_n is low, is dropped. An edge within the synchronizer's setup and
+hold window of that clk edge may go either way, so a host that waits 30 ns
+after the release of rst_n is always accepted. A frame during which rst_n
+falls has no effect. A dropped frame's response is zero.
+
+A register write takes effect at the fourth rising edge of clk after the 48th
+rising edge of spi_sclk, or at the fifth when the 48th edge falls within the
+synchronizer's setup window. An aborted frame leaves nothing behind.
+spi_miso falls with spi_cs_n, and the next frame is received and answered as
+any other.
 
 Address map
 -----------

@@ -375,6 +375,34 @@ and datapath resets, which combine register bits, pass a ``reset_mux`` ahead
 of their synchronizer as well, because a register bit shifting through a
 chain would otherwise reset the synchronizer.
 
+Every reset asserts at once and releases through its synchronizer, so the
+first cycle of each unit after a reset is fixed in edges of its own clock.
+Edges are counted from the release of rst_n, or from the clk edge at which a
+CONTROL write takes effect, which interface.rst gives for every register
+write. An adc_clk edge writes the sample that stands on the pins at that
+edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset released or set
+     - first edge with the new state
+   * - rst_n, clk domain
+     - rising clk edge 3: head_clk, adc_enc_clk and dac_sclk first rise, the
+       first DAC frame starts, and the register file is ready for SPI
+   * - rst_n, ADC domain
+     - rising adc_clk edge 3 writes the first entry, which is valid
+   * - CONTROL.adc_reset set
+     - rising adc_clk edge 1 writes the first invalid entry
+   * - CONTROL.adc_reset cleared
+     - rising adc_clk edge 3 writes the first valid entry
+
+Outside test_mode, edges 1 and 2 are the synchronizer's. In test_mode the
+clk and ADC domains leave reset with rst_n itself, so edge 1 is the first
+active one. Every flop of the FIFO's pointer synchronizers resets with rst_n,
+so that a pulse too short to meet any clock edge still clears both pointers
+as each side sees them, and no overflow or underflow is flagged after it.
+
 Clocks and modes
 ----------------
 

@@ -18,6 +18,32 @@ def saturate(value, width):
     return min(max(value, low), high)
 
 
+# RESET AND REGISTER TIMING
+# Rising edges counted from the release of rst_n, or from the clk edge at
+# which a CONTROL write takes effect.
+
+WRITE_EDGE = 4              # clk edges from the 48th spi_sclk edge of a frame
+CLK_RELEASE_EDGE = 3        # forwarded clocks, first DAC frame, SPI ready
+ADC_RELEASE_EDGE = 3        # adc_clk edge writing the first valid entry
+ADC_RESET_EDGE = 1          # adc_clk edge writing the first invalid entry
+
+
+def first_edge_after(edge_times, time):
+    """Index of the first edge later than time."""
+    return next(index for index, edge in enumerate(edge_times) if edge > time)
+
+
+def adc_reset_samples(adc_edge_times, set_time, clear_time):
+    """First invalid and first valid sample of a CONTROL.adc_reset pulse.
+
+    Edge m writes the sample that stands on the pins at that edge, which is
+    the one presented after edge m - 1.
+    """
+    first_invalid = first_edge_after(adc_edge_times, set_time) + ADC_RESET_EDGE - 2
+    first_valid = first_edge_after(adc_edge_times, clear_time) + ADC_RELEASE_EDGE - 2
+    return first_invalid, first_valid
+
+
 # DEMODULATOR
 
 def correct_sample(sample, offset, gain):
