@@ -8,9 +8,10 @@ Floorplan and sizes). The core runs at 120 MHz. The per-pad table is in
 ``pinout.rst``, and the registers and frames are in ``interface.rst``. These notes give what chip integration and
 the board need beyond them.
 
-Measured figures come from the whole sign-off run ``full2`` on commit
-``0dbafe3``, on the routed, filled and sealed layout of run 5, as recorded in
-``runs/06_whole_signoff.rst`` and ``runs/signoff.csv``, unless the text names
+Measured figures come from the whole sign-off run ``final`` of ``make
+signoff`` on commit ``67f58db``, on the routed, filled and sealed layout of
+run 7, as recorded in ``runs/11_release.rst`` and ``runs/signoff.csv``,
+unless the text names
 another source. We give each figure once.
 
 Supplies
@@ -88,10 +89,10 @@ with the 5 pF board load on every output.
      - source
    * - power at the workload
      - 36.07 mW
-     - run ``full2`` at ``0dbafe3``, ``power_mw`` in ``runs/signoff.csv``
+     - run ``final`` at ``67f58db``, ``power_mw`` in ``runs/signoff.csv``
    * - static IR drop at that power
      - 0.305% of the supply
-     - ``make ir-scaled`` on run ``full2``, ``runs/06_whole_signoff.rst``
+     - ``make ir-scaled`` on run ``final``, ``runs/11_release.rst``
    * - static IR drop at 1.25 times that power (45.09 mW)
      - 0.381%, against 2%
      - as above
@@ -439,29 +440,32 @@ Timing margins
      - read of head 2's template into its register
    * - hold, all modes
      - fast (1.32 V, -40 C)
-     - +0.055 ns (SRAM fast model)
-     - table write into correction bank 0
+     - +0.087 ns
+     - between two read registers of head 5's template
 
-The worst paths are named in ``runs/05_filled_layout.rst``. The kit's fast
+The ECO stage keeps 0.125 ns of hold by the flow's timer at every SRAM input
+pin (``runs/07_rebuild_and_sram_hold.rst``). The kit's fast
 view of the SRAMs is characterized at -55 C, while the cells and pads are
 timed at -40 C at the fast corner (the libraries in ``flow/scenes.tcl``).
 Figures marked (SRAM fast model) rest on that model and are estimates until
 the SRAMs have a view at -40 C. This covers fast-corner hold into and out of
-the SRAMs, and so the worst hold figure above, whose path ends at a
-correction bank input.
+the SRAMs. The worst hold path above runs between two registers and does
+not rest on it, but the SRAM input pins, each kept at 0.125 ns or more by the
+flow's timer, do.
 
 What is not signed off
 ----------------------
 
-Run ``full2`` ended in SIGNOFF FAIL, and the design is not signed off. Two
-misses stand in ``signoff/pending``:
+The design is not signed off: the sign-off command can't pass two items on
+this chip, and each stands in ``signoff/pending`` as a tool row with a
+project check in its place.
 
-- The mutation score is 73.3% (22 of 30 mutants caught) against 85%. Eight
-  survivors need directed tests. This is a measure of the testbench and
-  changes nothing at the pins.
 - The routing check's top-layer item counts the 72 bond-pad pins on
-  TopMetal2 as signal nets above Metal5. No routed signal wire lies above
-  Metal5.
+  TopMetal2 as signal nets above Metal5. No routed signal or clock wire lies
+  above Metal5 (``make check-floorplan-final``).
+- Sign-off's extraction leaves the metal fill out. ``make fill-timing``
+  times every mode at slow and fast from the router's extraction with the
+  fill (``runs/08_fill_extraction.rst``), and the hand-off SPEF has no fill.
 
 These points matter to integration and were not checked:
 
@@ -474,6 +478,9 @@ These points matter to integration and were not checked:
   after the rising edge plus its own clock-to-output. Until the chip's margin
   on these pins is reported, a host that launches at the falling edge keeps
   the spi_sclk period at or above 2 x (30 ns + its clock-to-output).
-- Scan capture. The scan simulation shifts but applies no capture cycle, and
-  the project has no test patterns or fault coverage yet.
+- Scan test patterns and fault coverage. ``make scan-capture-sim`` loads 32
+  patterns, captures once and compares the response with the netlist before
+  routing, but no ATPG was run. The SRAMs' A_BIST_EN follows a scan flop and
+  toggles untimed during shift, so the 384 registers behind the macros must
+  be taken as unknown after a load at speed.
 - The split of the workload power between VDD and IOVDD.
