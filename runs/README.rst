@@ -84,3 +84,55 @@ beside each run that decided something.
      - 0 (KLayout), LVS pass
      - 33,545 cells, 523,389 um2, 55%
      - ``06_whole_signoff.rst``
+   * - 7
+     - 10314dd, HEADS 8 (flow a3c7955, 05fdf56)
+     - rebuild from a clean checkout, then 0.125 ns hold margin at the SRAM
+       inputs
+     - +0.777 (sign-off)
+     - 0
+     - +0.055, then +0.087 (sign-off)
+     - 0
+     - 0
+     - 33,545 cells, then 8 more; 54.8%
+     - ``07_rebuild_and_sram_hold.rst``
+   * - 8
+     - 10314dd, HEADS 8
+     - run 7's layout with and without its metal fill, sign-off's and the
+       router's extraction
+     - +0.777 (sign-off, either), +0.656 (router, with fill)
+     - 0
+     - +0.087 (sign-off), +0.101 (router, with fill)
+     - --
+     - --
+     - as run 7
+     - ``08_fill_extraction.rst``
+   * - 9
+     - 10314dd, HEADS 8
+     - hand-off views of run 7's layout, read back
+     - +0.777 (views, equal to sign-off)
+     - 0
+     - +0.087 (views, equal to sign-off)
+     - --
+     - --
+     - as run 7
+     - ``09_handoff_views.rst``
+   * - 10
+     - 10314dd, HEADS 8
+     - scan capture and BIST on run 7's final netlist, zero delay and SDF
+     - --
+     - --
+     - --
+     - --
+     - --
+     - as run 7
+     - ``10_scan_bist_sims.rst``
+   * - 11
+     - 10314dd, HEADS 8 (release 67f58db)
+     - ``make signoff`` from a clean checkout, then the release run
+     - +0.777 (sign-off)
+     - 0
+     - +0.087 (sign-off)
+     - 0
+     - 0 (KLayout), LVS pass
+     - 33,553 cells, 523,505 um2, 54.8%
+     - ``11_release.rst``
