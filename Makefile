@@ -10,6 +10,17 @@ NETLIST    := $(SYNTH_DIR)/pienza_stw.v
 FLOW_SETUP := flow/setup.tcl
 export FLOW_DIR
 
+# RELEASES
+# rtl/, tb/, constraints/ and flow/ are release 1.0's sources, and the stages
+# below rebuild its database in FLOW_DIR. Release 1.1 is made from that
+# database by the metal-only ECO in eco/ (mk/eco.mk), and its RTL and bench by
+# the patch there, applied to a copy. The checks read the layout in FINAL_DIR,
+# which is release 1.1's unless set otherwise.
+ECO_DIR    ?= build/eco
+ECO_FLOW   := $(ECO_DIR)/flow
+FINAL_DIR  ?= $(ECO_FLOW)
+STITCH_ODB ?= $(ECO_FLOW)/6_stitch.odb
+
 .PHONY: synth floorplan macros scan grid place place-timing flow early equiv check-floorplan clean-flow
 
 # SYNTHESIS
@@ -90,24 +101,25 @@ $(FLOW_DIR)/8_eco.odb: $(FLOW_DIR)/8_route.odb flow/eco.tcl flow/scenes.tcl
 $(FLOW_DIR)/9_final.odb: $(FLOW_DIR)/8_eco.odb flow/finish.tcl flow/scenes.tcl flow/fill.json
 	SDC=$(SDC_FUNC) $(call PNR_RUN,flow/finish.tcl,$(FLOW_DIR)/9_final.log)
 
-$(FLOW_DIR)/final.gds: $(FLOW_DIR)/9_final.odb scripts/stream_gds.py scripts/fill_gds.py
-	klayout -zz -r scripts/stream_gds.py -rd input_def=$(FLOW_DIR)/final.def -rd output_gds=$(FLOW_DIR)/merged.gds
+# Release 1.0's layout and release 1.1's ECO layout are merged alike.
+$(FLOW_DIR)/final.gds $(ECO_FLOW)/final.gds: %/final.gds: %/9_final.odb scripts/stream_gds.py scripts/fill_gds.py
+	klayout -zz -r scripts/stream_gds.py -rd input_def=$*/final.def -rd output_gds=$*/merged.gds
 	KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout PDK=ihp-sg13g2 klayout -n sg13g2 -zz \
 		-r $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts/sealring.py \
-		-rd width=$$(awk '/^DIEAREA/ {print $$7 / 1000}' $(FLOW_DIR)/final.def) \
-		-rd height=$$(awk '/^DIEAREA/ {print $$8 / 1000}' $(FLOW_DIR)/final.def) \
-		-rd input=$(FLOW_DIR)/merged.gds -rd output=$(FLOW_DIR)/sealed.gds
-	klayout -zz -r scripts/fill_gds.py -rd input=$(FLOW_DIR)/sealed.gds -rd def=$(FLOW_DIR)/final.def -rd output=$@
+		-rd width=$$(awk '/^DIEAREA/ {print $$7 / 1000}' $*/final.def) \
+		-rd height=$$(awk '/^DIEAREA/ {print $$8 / 1000}' $*/final.def) \
+		-rd input=$*/merged.gds -rd output=$*/sealed.gds
+	klayout -zz -r scripts/fill_gds.py -rd input=$*/sealed.gds -rd def=$*/final.def -rd output=$@
 
-scan-sim: $(FLOW_DIR)/9_final.odb
-	NETLIST_SIM="$(NETLIST_SIM)" scripts/scan_sim $(FLOW_DIR)/final.v $(FLOW_DIR)/scan
+scan-sim: $(FINAL_DIR)/9_final.odb
+	NETLIST_SIM="$(NETLIST_SIM)" scripts/scan_sim $(FINAL_DIR)/final.v $(FINAL_DIR)/scan
 
-check-spares: $(FLOW_DIR)/9_final.odb
-	DEF=$(FLOW_DIR)/final.def openroad -exit -no_splash scripts/check_spares.tcl
+check-spares: $(FINAL_DIR)/9_final.odb
+	DEF=$(FINAL_DIR)/final.def openroad -exit -no_splash scripts/check_spares.tcl
 
-picture: $(FLOW_DIR)/9_final.odb scripts/layout_image.tcl
-	QT_QPA_PLATFORM=offscreen DEF=$(FLOW_DIR)/final.def IMAGE=$(FLOW_DIR)/layout.png openroad -exit -no_splash scripts/layout_image.tcl
-	convert $(FLOW_DIR)/layout.png -resize 800x800 -colors 64 PNG8:doc/layout.png
+picture: $(FINAL_DIR)/9_final.odb scripts/layout_image.tcl
+	QT_QPA_PLATFORM=offscreen DEF=$(FINAL_DIR)/final.def IMAGE=$(FINAL_DIR)/layout.png openroad -exit -no_splash scripts/layout_image.tcl
+	convert $(FINAL_DIR)/layout.png -resize 800x800 -colors 64 PNG8:doc/layout.png
 
 # FOUR-STATE CHECK
 .PHONY: xcheck xcheck-netlist
@@ -115,8 +127,8 @@ picture: $(FLOW_DIR)/9_final.odb scripts/layout_image.tcl
 xcheck:
 	FOUR_STATE_SIM="$(FOUR_STATE_SIM)" scripts/xcheck build/xcheck/rtl $(RTL)
 
-xcheck-netlist: $(FLOW_DIR)/9_final.odb
-	FOUR_STATE_SIM="$(NETLIST_SIM)" scripts/xcheck build/xcheck/netlist tb/scan/bondpad_70x70.v $(FLOW_DIR)/final.v
+xcheck-netlist: $(FINAL_DIR)/9_final.odb
+	FOUR_STATE_SIM="$(NETLIST_SIM)" scripts/xcheck build/xcheck/netlist tb/scan/bondpad_70x70.v $(FINAL_DIR)/final.v
 
 # IR AT 1.25 TIMES THE WORKLOAD POWER
 # Reads the report of a whole sign-off run (SIGNOFF_OUT).

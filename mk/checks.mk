@@ -4,7 +4,7 @@
 # FLOORPLAN CHECK OF THE ROUTED DESIGN
 # Adds the routed-layer item, which holds every signal and clock wire and via
 # to Metal1 to Metal5.
-FINAL_DEF ?= $(FLOW_DIR)/final.def
+FINAL_DEF ?= $(FINAL_DIR)/final.def
 .PHONY: check-floorplan-final
 check-floorplan-final:
 	test -f $(FINAL_DEF) || { echo "check-floorplan-final: no routed design at $(FINAL_DEF)"; exit 1; }
@@ -20,11 +20,11 @@ FILL_TIMING_SDC ?= $(SDC_FUNC)
 .PHONY: fill-timing
 fill-timing: PNR_THREADS := 4
 fill-timing:
-	test -f $(FLOW_DIR)/9_final.odb || { echo "fill-timing: no final database at $(FLOW_DIR)/9_final.odb"; exit 1; }
+	test -f $(FINAL_DIR)/9_final.odb || { echo "fill-timing: no final database at $(FINAL_DIR)/9_final.odb"; exit 1; }
 	status=0; \
 	for corner in slow fast; do \
 	    mkdir -p $(FILL_TIMING_DIR)/$$corner; \
-	    REPORT_DIR=$(FILL_TIMING_DIR)/$$corner DATABASE=$(FLOW_DIR)/9_final.odb CORNER=$$corner SDC=$(FILL_TIMING_SDC) \
+	    REPORT_DIR=$(FILL_TIMING_DIR)/$$corner DATABASE=$(FINAL_DIR)/9_final.odb CORNER=$$corner SDC=$(FILL_TIMING_SDC) \
 	        $(call PNR_RUN,flow/fill_timing.tcl,$(FILL_TIMING_DIR)/$$corner/fill_timing.log) || status=1; \
 	    grep -E '^Fill shapes|^scene|^(func|shift|bist)_(slow|fast) |^FILL TIMING|^Error|^\[ERROR' $(FILL_TIMING_DIR)/$$corner/fill_timing.log || status=1; \
 	done; \
@@ -37,10 +37,10 @@ EXTRACT_DIR := build/extract
 .PHONY: fill-study
 fill-study: PNR_THREADS := 2
 fill-study:
-	test -f $(FLOW_DIR)/9_final.odb -a -f $(FLOW_DIR)/final.def || { echo "fill-study: no final layout in $(FLOW_DIR)"; exit 1; }
+	test -f $(FINAL_DIR)/9_final.odb -a -f $(FINAL_DIR)/final.def || { echo "fill-study: no final layout in $(FINAL_DIR)"; exit 1; }
 	mkdir -p $(EXTRACT_DIR)
-	cp $(FLOW_DIR)/final.def $(EXTRACT_DIR)/fill.def
-	cp $(FLOW_DIR)/9_final.odb $(EXTRACT_DIR)/9_final.odb
+	cp $(FINAL_DIR)/final.def $(EXTRACT_DIR)/fill.def
+	cp $(FINAL_DIR)/9_final.odb $(EXTRACT_DIR)/9_final.odb
 	sed '/^FILLS /,/^END FILLS/d' $(EXTRACT_DIR)/fill.def > $(EXTRACT_DIR)/nofill.def
 	for layout in fill nofill; do \
 	    sed 's|^def = .*|def = "$(EXTRACT_DIR)/'$$layout'.def"|' $(SIGNOFF) > $(EXTRACT_DIR)/$$layout.toml || exit 1; \

@@ -1,9 +1,9 @@
 # SCAN CAPTURE AND MEMORY BIST ON THE FINAL NETLIST
 # Each test runs with zero delay and with the final layout's delays at the
 # slow (maximum) and fast (minimum) corners.
-SDF_DIR        := build/sdf
-CAPTURE_DIR    := build/scan_capture
-BIST_DIR       := build/bist
+SDF_DIR        ?= build/sdf
+CAPTURE_DIR    ?= build/scan_capture
+BIST_DIR       ?= build/bist
 STITCH_NETLIST := $(CAPTURE_DIR)/stitch.v
 REFERENCE      := $(CAPTURE_DIR)/reference/response.txt
 SDF_FILES      := $(SDF_DIR)/final_slow.sdf $(SDF_DIR)/final_fast.sdf
@@ -14,9 +14,9 @@ SDF_FILES      := $(SDF_DIR)/final_slow.sdf $(SDF_DIR)/final_fast.sdf
 sdf: $(SDF_FILES)
 
 $(SDF_DIR)/final_%.sdf: PNR_THREADS := 4
-$(SDF_DIR)/final_%.sdf: $(FLOW_DIR)/9_final.odb scripts/write_sdf.tcl scripts/sdf_bist_clock.py
+$(SDF_DIR)/final_%.sdf: $(FINAL_DIR)/9_final.odb scripts/write_sdf.tcl scripts/sdf_bist_clock.py
 	mkdir -p $(SDF_DIR)
-	CORNER=$* FLOW_DIR=$(FLOW_DIR) SDF=$(SDF_DIR)/final_$*_layout.sdf \
+	CORNER=$* FLOW_DIR=$(FINAL_DIR) SDF=$(SDF_DIR)/final_$*_layout.sdf \
 		$(call PNR_RUN,scripts/write_sdf.tcl,$(SDF_DIR)/final_$*.log)
 	python3 scripts/sdf_bist_clock.py $(SDF_DIR)/final_$*_layout.sdf $@
 
@@ -24,7 +24,7 @@ $(SDF_DIR)/final_%.sdf: $(FLOW_DIR)/9_final.odb scripts/write_sdf.tcl scripts/sd
 # The scan-stitched netlist ahead of the clock tree, timing repair, routing
 # and fill, simulated with zero delay.
 $(STITCH_NETLIST): PNR_THREADS := 4
-$(STITCH_NETLIST): $(FLOW_DIR)/6_stitch.odb scripts/write_netlist.tcl
+$(STITCH_NETLIST): $(STITCH_ODB) scripts/write_netlist.tcl
 	mkdir -p $(CAPTURE_DIR)
 	ODB=$< VERILOG=$@ $(call PNR_RUN,scripts/write_netlist.tcl,$(CAPTURE_DIR)/stitch_netlist.log)
 
@@ -40,25 +40,25 @@ $(REFERENCE): $(STITCH_NETLIST) tb/scan/scan_capture_tb.sv scripts/scan_sim scri
 # differing bits is printed.
 TIMED_SCAN_MASK := u_template\.read_data|u_bank[01]\.read_data
 
-scan-capture-sim: $(REFERENCE) $(FLOW_DIR)/9_final.odb $(SDF_FILES)
-	NETLIST_SIM="$(NETLIST_SIM)" scripts/scan_sim capture $(FLOW_DIR)/final.v $(CAPTURE_DIR)/zero \
+scan-capture-sim: $(REFERENCE) $(FINAL_DIR)/9_final.odb $(SDF_FILES)
+	NETLIST_SIM="$(NETLIST_SIM)" scripts/scan_sim capture $(FINAL_DIR)/final.v $(CAPTURE_DIR)/zero \
 		$(STITCH_NETLIST) $(REFERENCE)
 	mkdir -p $(CAPTURE_DIR)/slow $(CAPTURE_DIR)/fast
 	rm -f $(CAPTURE_DIR)/slow/timing_checks.txt $(CAPTURE_DIR)/fast/timing_checks.txt
 	SCAN_MASK='$(TIMED_SCAN_MASK)' \
 	NETLIST_SIM="$(call TIMED_SIM,max,scan_capture_tb.u_dut,$(SDF_DIR)/final_slow.sdf,$(CAPTURE_DIR)/slow/timing_checks.txt)" \
-		scripts/scan_sim capture $(FLOW_DIR)/final.v $(CAPTURE_DIR)/slow $(STITCH_NETLIST) $(REFERENCE)
+		scripts/scan_sim capture $(FINAL_DIR)/final.v $(CAPTURE_DIR)/slow $(STITCH_NETLIST) $(REFERENCE)
 	$(call TIMING_CHECKS,$(CAPTURE_DIR)/slow/timing_checks.txt)
 	SCAN_MASK='$(TIMED_SCAN_MASK)' \
 	NETLIST_SIM="$(call TIMED_SIM,min,scan_capture_tb.u_dut,$(SDF_DIR)/final_fast.sdf,$(CAPTURE_DIR)/fast/timing_checks.txt)" \
-		scripts/scan_sim capture $(FLOW_DIR)/final.v $(CAPTURE_DIR)/fast $(STITCH_NETLIST) $(REFERENCE)
+		scripts/scan_sim capture $(FINAL_DIR)/final.v $(CAPTURE_DIR)/fast $(STITCH_NETLIST) $(REFERENCE)
 	$(call TIMING_CHECKS,$(CAPTURE_DIR)/fast/timing_checks.txt)
 
 # The comparison must fail on a final netlist with one NAND turned into a NOR,
 # and on a reference with one flipped bit.
-scan-capture-fault: $(REFERENCE) $(FLOW_DIR)/9_final.odb
+scan-capture-fault: $(REFERENCE) $(FINAL_DIR)/9_final.odb
 	mkdir -p $(CAPTURE_DIR)/fault
-	python3 scripts/scan_compare.py plant $(FLOW_DIR)/final.v $(CAPTURE_DIR)/fault/final_planted.v
+	python3 scripts/scan_compare.py plant $(FINAL_DIR)/final.v $(CAPTURE_DIR)/fault/final_planted.v
 	if NETLIST_SIM="$(NETLIST_SIM)" scripts/scan_sim capture $(CAPTURE_DIR)/fault/final_planted.v \
 		$(CAPTURE_DIR)/fault $(STITCH_NETLIST) $(REFERENCE); then \
 	    echo "scan-capture-fault: the planted gate went unnoticed"; exit 1; \
@@ -72,21 +72,21 @@ scan-capture-fault: $(REFERENCE) $(FLOW_DIR)/9_final.odb
 	@echo "scan-capture-fault: both planted faults were found"
 
 # MEMORY BIST
-bist-sim: $(FLOW_DIR)/9_final.odb $(SDF_FILES)
-	NETLIST_SIM="$(NETLIST_SIM)" scripts/bist_sim $(FLOW_DIR)/final.v $(BIST_DIR)/zero
+bist-sim: $(FINAL_DIR)/9_final.odb $(SDF_FILES)
+	NETLIST_SIM="$(NETLIST_SIM)" scripts/bist_sim $(FINAL_DIR)/final.v $(BIST_DIR)/zero
 	mkdir -p $(BIST_DIR)/slow $(BIST_DIR)/fast
 	rm -f $(BIST_DIR)/slow/timing_checks.txt $(BIST_DIR)/fast/timing_checks.txt
 	NETLIST_SIM="$(call TIMED_SIM,max,bist_tb.u_dut,$(SDF_DIR)/final_slow.sdf,$(BIST_DIR)/slow/timing_checks.txt)" \
-		scripts/bist_sim $(FLOW_DIR)/final.v $(BIST_DIR)/slow
+		scripts/bist_sim $(FINAL_DIR)/final.v $(BIST_DIR)/slow
 	$(call TIMING_CHECKS,$(BIST_DIR)/slow/timing_checks.txt)
 	NETLIST_SIM="$(call TIMED_SIM,min,bist_tb.u_dut,$(SDF_DIR)/final_fast.sdf,$(BIST_DIR)/fast/timing_checks.txt)" \
-		scripts/bist_sim $(FLOW_DIR)/final.v $(BIST_DIR)/fast
+		scripts/bist_sim $(FINAL_DIR)/final.v $(BIST_DIR)/fast
 	$(call TIMING_CHECKS,$(BIST_DIR)/fast/timing_checks.txt)
 
 # With read bit 17 of head 3's template stuck at 1 the pass must fail, and
 # BIST_RESULT must name that macro alone (flag 3).
-bist-sim-fault: $(FLOW_DIR)/9_final.odb
-	if NETLIST_SIM="$(NETLIST_SIM)" scripts/bist_sim $(FLOW_DIR)/final.v $(BIST_DIR)/fault 'g_head[3].' 17; then \
+bist-sim-fault: $(FINAL_DIR)/9_final.odb
+	if NETLIST_SIM="$(NETLIST_SIM)" scripts/bist_sim $(FINAL_DIR)/final.v $(BIST_DIR)/fault 'g_head[3].' 17; then \
 	    echo "bist-sim-fault: the stuck bit went unnoticed"; exit 1; \
 	fi
 	grep -q '^bist: bist_fail 1, BIST_RESULT flags 0x008 done 1' $(BIST_DIR)/fault/bist_sim.log

@@ -19,20 +19,20 @@ views: $(VIEWS_GDS) $(VIEWS_LEF) $(VIEWS_NETLIST) $(VIEWS_SPEF) $(VIEWS_LIB) $(V
 views-timing: $(VIEWS_WORK)/timing_readback.log
 
 # GDS
-$(VIEWS_GDS): $(FLOW_DIR)/final.gds
+$(VIEWS_GDS): $(FINAL_DIR)/final.gds
 	mkdir -p $(VIEWS_DIR)
 	cp $< $@
 
-$(VIEWS_WORK)/gds_readback.log: $(VIEWS_GDS) $(FLOW_DIR)/final.def scripts/views/read_gds.py
+$(VIEWS_WORK)/gds_readback.log: $(VIEWS_GDS) $(FINAL_DIR)/final.def scripts/views/read_gds.py
 	mkdir -p $(VIEWS_WORK)
-	klayout -zz -r scripts/views/read_gds.py -rd gds=$< -rd def_file=$(FLOW_DIR)/final.def > $@.tmp 2>&1 || { cat $@.tmp; exit 1; }
+	klayout -zz -r scripts/views/read_gds.py -rd gds=$< -rd def_file=$(FINAL_DIR)/final.def > $@.tmp 2>&1 || { cat $@.tmp; exit 1; }
 	cat $@.tmp
 	mv $@.tmp $@
 
 # ABSTRACT AND NETLISTS
-$(VIEWS_WORK)/pienza_stw_blocked.lef $(VIEWS_NETLIST) &: $(FLOW_DIR)/9_final.odb flow/views_write.tcl
+$(VIEWS_WORK)/pienza_stw_blocked.lef $(VIEWS_NETLIST) &: $(FINAL_DIR)/9_final.odb flow/views_write.tcl
 	mkdir -p $(VIEWS_WORK)
-	FLOW_DIR=$(FLOW_DIR) VIEWS_DIR=$(VIEWS_DIR) $(call PNR_RUN,flow/views_write.tcl,$(VIEWS_WORK)/write.log)
+	FLOW_DIR=$(FINAL_DIR) VIEWS_DIR=$(VIEWS_DIR) $(call PNR_RUN,flow/views_write.tcl,$(VIEWS_WORK)/write.log)
 	mv $(VIEWS_DIR)/pienza_stw_blocked.lef $(VIEWS_WORK)/pienza_stw_blocked.lef
 
 $(VIEWS_LEF): $(VIEWS_WORK)/pienza_stw_blocked.lef scripts/views/open_pads.py
@@ -53,9 +53,9 @@ $(VIEWS_WORK)/netlist_readback.log: $(VIEWS_NETLIST) scripts/views/readback_netl
 # sign-off extracts. That extractor reads the metal fill but does not count it.
 # The router's own extractor counts the fill and reads 8% more capacitance, and
 # its parasitics would not give the signed-off slack.
-$(VIEWS_SPEF) &: $(FLOW_DIR)/9_final.odb flow/views_extract.tcl flow/views_corners.tcl
+$(VIEWS_SPEF) &: $(FINAL_DIR)/9_final.odb flow/views_extract.tcl flow/views_corners.tcl
 	mkdir -p $(VIEWS_WORK)
-	DEF=$(FLOW_DIR)/final.def VIEWS_DIR=$(VIEWS_DIR) openroad -exit -no_splash -threads 1 flow/views_extract.tcl > $(VIEWS_WORK)/extract.log 2>&1 || { tail -20 $(VIEWS_WORK)/extract.log; exit 1; }
+	DEF=$(FINAL_DIR)/final.def VIEWS_DIR=$(VIEWS_DIR) openroad -exit -no_splash -threads 1 flow/views_extract.tcl > $(VIEWS_WORK)/extract.log 2>&1 || { tail -20 $(VIEWS_WORK)/extract.log; exit 1; }
 
 # CONSTRAINTS
 $(VIEWS_DIR)/pienza_stw_%.sdc: constraints/pienza_stw_%.sdc $(SDC_ALL) scripts/views/flatten_sdc.py
@@ -68,12 +68,12 @@ $(VIEWS_WORK)/model_func.sdc: $(SDC_FUNC) $(SDC_ALL) scripts/views/flatten_sdc.p
 # TIMING MODELS
 # One session a corner: with several corners loaded, the fast model would get
 # the slow clock-to-output.
-$(VIEWS_DIR)/pienza_stw_%.lib: $(VIEWS_DIR)/pienza_stw_%.spef $(VIEWS_WORK)/model_func.sdc $(FLOW_DIR)/9_final.odb flow/views_timing_model.tcl flow/views_corners.tcl
-	CORNER=$* FLOW_DIR=$(FLOW_DIR) SDC=$(VIEWS_WORK)/model_func.sdc SPEF=$< LIBERTY=$@ \
+$(VIEWS_DIR)/pienza_stw_%.lib: $(VIEWS_DIR)/pienza_stw_%.spef $(VIEWS_WORK)/model_func.sdc $(FINAL_DIR)/9_final.odb flow/views_timing_model.tcl flow/views_corners.tcl
+	CORNER=$* FLOW_DIR=$(FINAL_DIR) SDC=$(VIEWS_WORK)/model_func.sdc SPEF=$< LIBERTY=$@ \
 		$(call PNR_RUN,flow/views_timing_model.tcl,$(VIEWS_WORK)/model_$*.log)
 
-$(VIEWS_WORK)/abstract_readback.log: $(VIEWS_LEF) $(VIEWS_LIB) $(FLOW_DIR)/final.def scripts/views/readback_abstract.tcl scripts/views/check_views.py
-	VIEWS_DIR=$(VIEWS_DIR) DEF=$(FLOW_DIR)/final.def openroad -exit -no_splash scripts/views/readback_abstract.tcl > $@.tmp 2>&1 || { tail -20 $@.tmp; exit 1; }
+$(VIEWS_WORK)/abstract_readback.log: $(VIEWS_LEF) $(VIEWS_LIB) $(FINAL_DIR)/final.def scripts/views/readback_abstract.tcl scripts/views/check_views.py
+	VIEWS_DIR=$(VIEWS_DIR) DEF=$(FINAL_DIR)/final.def openroad -exit -no_splash scripts/views/readback_abstract.tcl > $@.tmp 2>&1 || { tail -20 $@.tmp; exit 1; }
 	python3 scripts/views/check_views.py liberty $(VIEWS_LIB) >> $@.tmp || { tail -5 $@.tmp; exit 1; }
 	grep READBACK $@.tmp
 	mv $@.tmp $@
@@ -101,13 +101,13 @@ $(VIEWS_WORK)/timing_readback.log: $(VIEWS_DIR)/pienza_stw.v $(VIEWS_SPEF) $(VIE
 	mv $@.tmp $@
 
 # PINOUT
-PINOUT_ARGS = --def $(FLOW_DIR)/final.def --bond-pad-lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/bondpad_70x70.lef --interface doc/interface.rst
+PINOUT_ARGS = --def $(FINAL_DIR)/final.def --bond-pad-lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/bondpad_70x70.lef --interface doc/interface.rst
 .PHONY: pinout pinout-check
 
 pinout:
 	python3 scripts/pinout.py $(PINOUT_ARGS) --rst doc/pinout.rst
 
-$(VIEWS_DIR)/pinout.csv: $(FLOW_DIR)/final.def $(SDC_ALL) doc/interface.rst scripts/pinout.py
+$(VIEWS_DIR)/pinout.csv: $(FINAL_DIR)/final.def $(SDC_ALL) doc/interface.rst scripts/pinout.py
 	mkdir -p $(VIEWS_DIR)
 	python3 scripts/pinout.py $(PINOUT_ARGS) --csv $@
 

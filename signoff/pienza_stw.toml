@@ -1,6 +1,6 @@
 include = "signoff/pienza_stw.limits.toml"
 name = "pienza_stw"
-design = "design.json"
+design = "eco/design.json"
 
 # The routed design is handed over as DEF, since the open tools that sign-off
 # runs cannot read the router's own database.
