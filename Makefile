@@ -141,15 +141,16 @@ ir-scaled:
 include $(sort $(wildcard mk/*.mk))
 
 # WHOLE SIGN-OFF
-# Every stage to the merged GDS, the whole sign-off run, then every project
-# check. Each check runs even when an earlier one failed, and the target fails
-# if any did.
+# Release 1.0's database rebuilt and checked, the ECO to release 1.1's merged
+# GDS, release 1.1's synthesis for sign-off's equivalence, the whole sign-off
+# run, then every project check. Each check runs even when an earlier one
+# failed, and the target fails if any did.
 SIGNOFF_FLAGS ?=
-PROJECT_CHECKS ?= scan-sim scan-capture-sim scan-capture-fault bist-sim bist-sim-fault \
+PROJECT_CHECKS ?= eco-equiv scan-sim scan-capture-sim scan-capture-fault bist-sim bist-sim-fault \
 	xcheck xcheck-netlist check-floorplan check-floorplan-final check-spares \
 	ir-scaled fill-timing views pinout-check
 .PHONY: signoff
-signoff: gds
+signoff: base-rebuilt eco-gds eco-synth
 	status=0; \
 	signoff run $(SIGNOFF) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
 	for check in $(PROJECT_CHECKS); do \

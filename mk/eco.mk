@@ -40,3 +40,31 @@ $(ECO_DIR)/base_rebuilt.txt: $(FLOW_DIR)/final.gds $(BASE_SUMS)
 	mkdir -p $(ECO_DIR)
 	cd $(FLOW_DIR) && sha256sum --check $(CURDIR)/$(BASE_SUMS) > $(CURDIR)/$@.tmp || { cat $(CURDIR)/$@.tmp; echo "base-rebuilt: release 1.0's database was not rebuilt exactly"; exit 1; }
 	mv $@.tmp $@
+
+# METAL-ONLY ECO
+# The connection edit and the incremental route on release 1.0's final
+# database, then the finishing stage of release 1.0 (filler check, metal fill,
+# final views) in the ECO's own folder.
+eco-layout: $(ECO_FLOW)/9_final.odb
+eco-gds: $(ECO_FLOW)/final.gds
+
+$(ECO_FLOW)/8_eco.odb: $(ECO_DIR)/base_rebuilt.txt eco/bist_select.tcl eco/edit.tcl flow/scenes.tcl
+	mkdir -p $(ECO_FLOW)
+	BASE_DB=$(FLOW_DIR)/9_final.odb FLOW_DIR=$(ECO_FLOW) SDC=$(SDC_FUNC) \
+		$(call PNR_RUN,eco/bist_select.tcl,$(ECO_FLOW)/8_eco.log)
+
+$(ECO_FLOW)/9_final.odb: $(ECO_FLOW)/8_eco.odb flow/finish.tcl flow/scenes.tcl flow/fill.json
+	FLOW_DIR=$(ECO_FLOW) SDC=$(SDC_FUNC) $(call PNR_RUN,flow/finish.tcl,$(ECO_FLOW)/9_final.log)
+
+# SCAN CAPTURE REFERENCE
+# The same connection edit on a copy of release 1.0's stitched database.
+$(ECO_FLOW)/6_stitch.odb: $(ECO_DIR)/base_rebuilt.txt eco/stitch_edit.tcl eco/edit.tcl
+	mkdir -p $(ECO_FLOW)
+	BASE_DB=$(FLOW_DIR)/6_stitch.odb FLOW_DIR=$(ECO_FLOW) $(call PNR_RUN,eco/stitch_edit.tcl,$(ECO_FLOW)/6_stitch.log)
+
+# EQUIVALENCE OF THE ECO NETLIST
+# Release 1.1's final netlist against its RTL, with scan_en held at 0 and
+# test_mode free.
+.PHONY: eco-equiv
+eco-equiv: $(ECO_FLOW)/9_final.odb $(ECO_NETLIST)
+	$(call EQUIV_RUN,$(ECO_FLOW)/final.v,$(ECO_SYNTH)/stages,$(ECO_RTL))

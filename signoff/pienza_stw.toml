@@ -2,12 +2,39 @@ include = "signoff/pienza_stw.limits.toml"
 name = "pienza_stw"
 design = "eco/design.json"
 
-# The routed design is handed over as DEF, since the open tools that sign-off
-# runs cannot read the router's own database.
+# Release 1.1: the RTL and bench patched in eco/, and release 1.0's layout
+# changed by a metal-only ECO. The routed design is handed over as DEF, since
+# the open tools that sign-off runs cannot read the router's own database.
 [files]
-synth = "build/synth/pienza_stw.v"
-def = "build/flow/final.def"
-gds = "build/flow/final.gds"
+synth = "build/eco/synth/pienza_stw.v"
+def = "build/eco/flow/final.def"
+gds = "build/eco/flow/final.gds"
+
+# METAL-ONLY ECO
+# Release 1.0's final layout, rebuilt exactly from its sources, is the start.
+# Only wires, vias and fill from Metal1 to Metal5 may change; the top metals
+# carry the grid and the pads.
+[frozen]
+start = "build/flow/final.def"
+keep = ["ports", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
+layers = ["TopMetal1", "TopMetal2"]
+reason = "release 1.1 gates the SRAMs' BIST select with test_mode by two spare cells of release 1.0, rewired in metal"
+
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
 
 # MODES
 
