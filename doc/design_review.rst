@@ -231,3 +231,64 @@ freeze. None needed an RTL change.
      - minor
      - None; the integration notes give those outputs' timing.
      - not tested
+
+Review of the release 1.1 plan
+------------------------------
+
+Release 1.1 holds the SRAMs' BIST select low through scan test, as a
+metal-only ECO on release 1.0. The plan of that change had the same kind of
+review, with the released design and its run records as input.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - One spare gate would have to drive the ten A_BIST_EN pins over a tree
+       of about 2.2 mm (0.42 pF) at a fanout of 10, above the NOR2's 0.3 pF,
+       the fanout limit of 8 and the pins' 1 ns transition.
+     - serious
+     - The gate sits between the synchronizer flop and the buffer tree that
+       release 1.0 built for it. Only the flop's scan successor stays on the
+       ungated output; every functional load takes the gated signal, in the
+       RTL too.
+     - ECO stage report (new nets' fanout, transition and load before
+       routing); sign-off electrical and slack on the release 1.1 layout
+   * - E2
+     - An equivalence check with scan_en free cannot pass, since every scan
+       flop takes its scan input in the netlist.
+     - serious
+     - scan_en is held at 0 and test_mode is free; sign-off's synthesis
+       netlist is release 1.1's RTL synthesized.
+     - ``make eco-equiv``; sign-off equiv and rtl
+   * - E3
+     - A scan capture reference written from the stitched database would
+       still hold release 1.0's logic, and a new synthesis would change the
+       chain order.
+     - serious
+     - The same connection edit is applied to a copy of the stitched
+       database, which gives the reference; the timed comparison has no
+       mask.
+     - ``make scan-capture-sim`` at zero delay, slow and fast
+   * - E4
+     - A bench assertion on the RTL could not fail, since the RTL bench never
+       raises test_mode with bist_en high and bist_active is in no chain
+       there.
+     - serious
+     - The netlist scan benches assert that each macro's A_BIST_EN stays
+       constant through shift and capture; the RTL bench raises bist_en
+       inside a test_mode window.
+     - ``make scan-sim`` and ``make scan-capture-sim``; the release 1.0
+       netlist failing both
+   * - E5
+     - BIST run with test_mode high would go through the function ports and
+       flag all ten macros on a good die.
+     - serious
+     - The interface and the integration notes state that bist_en rises only
+       while test_mode is low, and the BIST procedure follows that order.
+     - RTL bench (test=bist); BIST on the final netlist

@@ -76,9 +76,14 @@ foreach net $changed {
 }
 
 # ROUTING
+# An antenna on the new wires must be mended by the route's layers, never by a
+# diode, so a violation stops the stage.
 global_route -end_incremental
-detailed_route -output_drc $report_dir/eco_drc.rpt -bridge_antennas -droute_time_limit 3600 -verbose 1
+detailed_route -output_drc $report_dir/eco_drc.rpt -droute_time_limit 3600 -verbose 1
 check_antennas -report_file $report_dir/eco_antenna.rpt
+if {[file size $report_dir/eco_antenna.rpt] > 0} {
+    error "eco: antenna violations after routing, see $report_dir/eco_antenna.rpt"
+}
 
 # CELLS AFTER THE ECO
 set after [cell_table $block]

@@ -15,9 +15,19 @@ set reach_limit 200.0
 
 # SPARES AND FLOPS
 # Spare cells are named spare_GROUP_... by the stitch stage; their tie cells do
-# not count. Fill, decap, antenna diodes and ties are not instances of the
-# logic.
+# not count. A spare whose output an ECO has connected is logic now. Fill,
+# decap, antenna diodes and ties are not instances of the logic.
+proc output_connected {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            return 1
+        }
+    }
+    return 0
+}
+
 set spares 0
+set used 0
 set logic 0
 set groups [dict create]
 set flops {}
@@ -28,6 +38,12 @@ foreach inst [$block getInsts] {
     set master_name [$master getName]
     if {[regexp {^spare_(\d+)_} $name -> group]} {
         if {[string match sg13g2_tie* $master_name]} continue
+        if {[$inst findITerm CLK] eq "NULL" && [output_connected $inst]} {
+            puts "in use: $name"
+            incr used
+            incr logic
+            continue
+        }
         incr spares
         set box [$inst getBBox]
         dict lappend groups $group [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -75,6 +91,7 @@ foreach flop $flops {
 
 set share [expr {$logic ? 100.0 * $spares / $logic : 0.0}]
 set failures 0
+puts "spares in use: $used"
 if {$spares == 0 || $share < $share_limit} {
     puts [format "FAIL share    %d spare cells in %d groups are %.2f%% of %d instances (at least %.1f%%)" $spares [dict size $groups] $share $logic $share_limit]
     incr failures
