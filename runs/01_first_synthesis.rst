@@ -74,7 +74,7 @@ Head channels
 -------------
 
 ``HEADS`` (6 to 8) is set to the value whose cell count lies nearest the
-planned 32,000. We synthesized the same RTL with the parameter at 7 and 6 as
+planned 32,000. The same RTL was synthesized with the parameter at 7 and 6 as
 well (a copy of ``stw_core.v`` in the build folder, nothing committed):
 
 .. list-table::

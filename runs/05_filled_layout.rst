@@ -13,7 +13,7 @@ The density rules count the whole die (2,666 um square), not the core. With
 metal fill in the core alone and no front-end fill, a trial run of the kit's
 density deck failed AFil.g (Activ 26.3%), GFil.g (GatPoly 9.1%), M1.j and M2.j
 (Metal1 28.7%, Metal2 21.3%) and the 800 um window rules AFil.g2 and
-M1Fil.h to M4Fil.h near the die's corners. We changed three things:
+M1Fil.h to M4Fil.h near the die's corners. Three things were changed:
 
 * The finishing stage fills the band between the core and the pad ring as
   well as the core, both in the database, so extraction sees the fill. The
@@ -27,8 +27,8 @@ M1Fil.h to M4Fil.h near the die's corners. We changed three things:
   outline but the bond pads and the ring's spacers, and outside the
   process-monitor keep-out.
 
-Our own measurement of the merged GDS before the port change below (drawn
-and fill shapes, whole die and every 800 um window at a 400 um step):
+The project's own measurement of the merged GDS before the port change below
+(drawn and fill shapes, whole die and every 800 um window at a 400 um step):
 
 .. list-table::
    :header-rows: 1

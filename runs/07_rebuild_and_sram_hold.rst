@@ -4,7 +4,7 @@ Rebuild from a clean checkout, and hold margin at the SRAM inputs
 Rebuild
 -------
 
-We rebuilt every stage from a fresh checkout (commit ``a3c7955``, RTL as at
+Every stage was rebuilt from a fresh checkout (commit ``a3c7955``, RTL as at
 ``10314dd``) with ``build/`` linked to an empty folder: synthesis, floorplan,
 macros, scan, grid, placement, stitching, clock tree, routing, ECO, finish,
 GDS merge, seal ring and front-end fill. The flow runs the router with 8
@@ -56,7 +56,7 @@ own, and touches nothing else.
 At a margin of 0.1 ns the flow found two pins (0.076 and 0.077 ns by its own
 extraction), and sign-off read the worst hold as +0.084 ns, now on head 5's
 template macro. The flow reads hold at these pins about 22 ps better than
-sign-off, so we set the margin to 0.125 ns: eight pins got a delay cell, and
+sign-off, so the margin was set to 0.125 ns: eight pins got a delay cell, and
 no SRAM pin is among the worst hold ends at sign-off.
 
 .. list-table::

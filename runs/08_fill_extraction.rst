@@ -3,8 +3,8 @@ Metal fill in the extraction
 
 The finishing stage puts the metal fill into the database (903,888 shapes on
 Metal1 to TopMetal2, written to the FILLS section of ``final.def``), so that
-timing is signed with the fill in the extraction. We checked whether the two
-extractions that time the chip actually count it: sign-off's, which reads
+timing is signed with the fill in the extraction. This run checked whether the
+two extractions that time the chip actually count it: sign-off's, which reads
 ``final.def``, and the router's, which the flow runs on its own database.
 
 What was run
@@ -116,7 +116,7 @@ fill slows the write data more than the clock there. In the shift mode the
 worst setup end is the head_data[10] output in both timers: +25.023 ns at
 sign-off, +24.749 ns in the router's timing with fill and +25.058 ns without.
 
-We repeated ``make fill-study`` on the current layout, after the SRAM hold
+``make fill-study`` was repeated on the current layout, after the SRAM hold
 margin of run 7 (8 min 21 s). Sign-off again gave the same slack with fill and
 without (setup +0.777 ns, hold +0.087 ns). The router's timing gave setup
 +0.656 and +0.708 ns at slow, and hold +0.101 and +0.093 ns at fast, with fill

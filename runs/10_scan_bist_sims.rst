@@ -1,7 +1,7 @@
 Scan capture and memory BIST on the final netlist
 =================================================
 
-We simulated scan capture and one memory BIST pass on the final netlist of
+Scan capture and one memory BIST pass were simulated on the final netlist of
 run 7's layout (the rebuild with the 0.125 ns hold margin at the SRAM inputs),
 each with zero delay and with the layout's delays at the slow and fast
 corners. The shift test (``make scan-sim``) is unchanged.
@@ -71,7 +71,7 @@ it in that edge and selects the BIST port one cycle early. The macros then see a
 shift than in the zero-delay reference.
 
 The Liberty gives A_BIST_EN no setup or hold, so neither sign-off timing nor
-the timing checks can see it. We left the 384 read registers out of the timed
+the timing checks can see it. The 384 read registers were left out of the timed
 comparisons, and the comparison prints how many of their bits differ. The
 zero-delay comparison still covers them. In silicon the macros' state after
 shift is not defined either, so a pattern generator must treat the read

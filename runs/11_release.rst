@@ -1,9 +1,9 @@
 Release 1.0
 ===========
 
-Release 1.0 is commit ``67f58db``. We cloned it into an empty folder with
-``build/`` linked to an empty folder and ran ``make signoff
-SIGNOFF_OUT=build/signoff/final``: every stage from synthesis to the merged
+Release 1.0 is commit ``67f58db``. It was cloned into an empty folder with
+``build/`` linked to an empty folder, and ``make signoff
+SIGNOFF_OUT=build/signoff/final`` ran every stage from synthesis to the merged
 GDS, the whole sign-off, and every project check. It took 75 minutes on this machine, with other work beside it, and
 ended with exit code 0. The release run, ``signoff run
 signoff/pienza_stw.toml --release``, then ran on the same checkout
@@ -40,7 +40,7 @@ Sign-off report
 
 .. code-block:: text
 
-   signoff 1.6d: pienza_stw (block, ihp-sg13g2); logs in /var/cache/pienza/release_build/signoff/final
+   signoff 1.6d: pienza_stw (block, ihp-sg13g2); logs in build/signoff/final
    PASS  lock         2 of 2 items passed, 0 s
    N/A   frozen       the configuration freezes nothing
    N/A   rebuilt      no [[rebuilt]] view is listed
