@@ -68,6 +68,7 @@ read_spef $build_dir/$corner.spef
 
 # SLACK BY SCENE
 set negative 0
+set figures {}
 puts "scene            setup (ns)   hold (ns)"
 foreach mode {func shift bist} {
     set scene ${mode}_$corner
@@ -86,11 +87,26 @@ foreach mode {func shift bist} {
         lappend worst $slack
     }
     puts [format "%-14s %10.3f  %10.3f" $scene {*}$worst]
+    dict set figures $mode $worst
     report_checks -path_delay max -scenes $scene -group_path_count 3 -format end -digits 3
     report_checks -path_delay min -scenes $scene -group_path_count 3 -format end -digits 3
     report_checks -path_delay max -scenes $scene -sort_by_slack -format full_clock_expanded -fields {slew cap fanout} -digits 3 > $build_dir/${scene}_setup.rpt
     report_checks -path_delay min -scenes $scene -sort_by_slack -format full_clock_expanded -fields {slew cap fanout} -digits 3 > $build_dir/${scene}_hold.rpt
 }
+
+# FIGURES FOR THE HAND-OFF VIEWS
+# The views' timing check reads the hand-off SPEF, which is this extraction,
+# with these Liberty files, and compares with these slacks.
+set record [open $build_dir/slack.txt w]
+puts $record "database $::env(DATABASE) sha256 [lindex [exec sha256sum $::env(DATABASE)] 0]"
+puts $record "fill [llength [$block getFills]]"
+foreach library $libraries {
+    puts $record "liberty [get_property [get_libs $library] filename]"
+}
+dict for {mode worst} $figures {
+    puts $record [format "slack %s %s setup %.6f hold %.6f" $mode $corner {*}$worst]
+}
+close $record
 
 if {$negative} {
     puts "FILL TIMING FAIL: $negative negative worst slacks at the $corner corner"
