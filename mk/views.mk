@@ -10,12 +10,13 @@ VIEWS_GDS     := $(VIEWS_DIR)/pienza_stw.gds
 VIEWS_LEF     := $(VIEWS_DIR)/pienza_stw.lef
 VIEWS_NETLIST := $(VIEWS_DIR)/pienza_stw.v $(VIEWS_DIR)/pienza_stw_supply.v
 VIEWS_SPEF    := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/pienza_stw_$(corner).spef)
+VIEWS_SIGNOFF_SPEF := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/pienza_stw_$(corner)_signoff_extraction.spef)
 VIEWS_LIB     := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/pienza_stw_$(corner).lib)
 VIEWS_SDC     := $(foreach mode,$(VIEWS_MODES),$(VIEWS_DIR)/pienza_stw_$(mode).sdc)
 VIEWS_CHECKS  := $(VIEWS_WORK)/gds_readback.log $(VIEWS_WORK)/abstract_readback.log $(VIEWS_WORK)/netlist_readback.log $(VIEWS_WORK)/timing_readback.log
 
 .PHONY: views views-timing
-views: $(VIEWS_GDS) $(VIEWS_LEF) $(VIEWS_NETLIST) $(VIEWS_SPEF) $(VIEWS_LIB) $(VIEWS_SDC) $(VIEWS_CHECKS) $(VIEWS_DIR)/pinout.csv
+views: $(VIEWS_GDS) $(VIEWS_LEF) $(VIEWS_NETLIST) $(VIEWS_SPEF) $(VIEWS_SIGNOFF_SPEF) $(VIEWS_LIB) $(VIEWS_SDC) $(VIEWS_CHECKS) $(VIEWS_DIR)/pinout.csv
 views-timing: $(VIEWS_WORK)/timing_readback.log
 
 # GDS
@@ -49,13 +50,17 @@ $(VIEWS_WORK)/netlist_readback.log: $(VIEWS_NETLIST) scripts/views/readback_netl
 	mv $@.tmp $@
 
 # PARASITICS
-# Extracted by OpenROAD with sign-off's rules from the final DEF, exactly as
-# sign-off extracts. That extractor reads the metal fill but does not count it.
-# The router's own extractor counts the fill and reads 8% more capacitance, and
-# its parasitics would not give the signed-off slack.
-$(VIEWS_SPEF) &: $(FINAL_DIR)/9_final.odb flow/views_extract.tcl flow/views_corners.tcl
+# The hand-off SPEF is the router's extraction of the final database, which
+# counts the metal fill, exactly as make fill-timing extracts it. Sign-off's
+# extraction of the final DEF, which leaves the fill out, is kept beside it
+# under its own name, because it reproduces the signed-off slack.
+$(VIEWS_SPEF) &: $(FINAL_DIR)/9_final.odb flow/views_extract.tcl flow/views_corners.tcl flow/setup.tcl flow/scenes.tcl
 	mkdir -p $(VIEWS_WORK)
-	DEF=$(FINAL_DIR)/final.def VIEWS_DIR=$(VIEWS_DIR) openroad -exit -no_splash -threads 1 flow/views_extract.tcl > $(VIEWS_WORK)/extract.log 2>&1 || { tail -20 $(VIEWS_WORK)/extract.log; exit 1; }
+	FLOW_DIR=$(FINAL_DIR) DATABASE=$(FINAL_DIR)/9_final.odb VIEWS_DIR=$(VIEWS_DIR) $(call PNR_RUN,flow/views_extract.tcl,$(VIEWS_WORK)/extract.log) || { tail -20 $(VIEWS_WORK)/extract.log; exit 1; }
+
+$(VIEWS_SIGNOFF_SPEF) &: $(FINAL_DIR)/final.def scripts/views/extract_signoff.tcl flow/views_corners.tcl
+	mkdir -p $(VIEWS_WORK)
+	DEF=$(FINAL_DIR)/final.def VIEWS_DIR=$(VIEWS_DIR) openroad -exit -no_splash -threads 1 scripts/views/extract_signoff.tcl > $(VIEWS_WORK)/extract_signoff.log 2>&1 || { tail -20 $(VIEWS_WORK)/extract_signoff.log; exit 1; }
 
 # CONSTRAINTS
 $(VIEWS_DIR)/pienza_stw_%.sdc: constraints/pienza_stw_%.sdc $(SDC_ALL) scripts/views/flatten_sdc.py
@@ -79,23 +84,37 @@ $(VIEWS_WORK)/abstract_readback.log: $(VIEWS_LEF) $(VIEWS_LIB) $(FINAL_DIR)/fina
 	mv $@.tmp $@
 
 # TIMING FROM THE VIEWS
-# Netlist, SPEF and SDC views are timed as sign-off times the layout, one
-# session for each mode at the slow and the fast corner, and the worst slacks
-# must come within VIEWS_TOLERANCE_PS of the sign-off report's.
+# The netlist and SDC views are timed with each SPEF, one session for each mode
+# at the slow and the fast corner, and every worst setup and hold slack must
+# come within VIEWS_TOLERANCE_PS of the run that the SPEF matches: the hand-off
+# SPEF that of make fill-timing (FILL_TIMING_DIR), read with the cell Liberty
+# that fill-timing reads, and sign-off's extraction that of the sign-off report.
 VIEWS_SLOW := $(firstword $(VIEWS_CORNERS))
 VIEWS_FAST := $(lastword $(VIEWS_CORNERS))
+VIEWS_TIMED := $(foreach corner,$(VIEWS_SLOW) $(VIEWS_FAST),$(foreach mode,$(VIEWS_MODES),$(corner)/$(mode)))
+VIEWS_FILLED_READBACK := $(foreach timed,$(VIEWS_TIMED),$(VIEWS_WORK)/timing_filled/$(timed).log)
+VIEWS_SIGNOFF_READBACK := $(foreach timed,$(VIEWS_TIMED),$(VIEWS_WORK)/timing_signoff/$(timed).log)
+VIEWS_FILL_RECORDS := $(FILL_TIMING_DIR)/slow/slack.txt $(FILL_TIMING_DIR)/fast/slack.txt
 
-$(VIEWS_WORK)/timing_readback.log: $(VIEWS_DIR)/pienza_stw.v $(VIEWS_SPEF) $(VIEWS_SDC) scripts/views/readback_timing.tcl scripts/views/check_views.py $(wildcard $(VIEWS_REPORT))
-	for corner in $(VIEWS_SLOW) $(VIEWS_FAST); do \
-	    for mode in $(VIEWS_MODES); do \
-	        CORNER=$$corner MODE=$$mode NETLIST=$(VIEWS_DIR)/pienza_stw.v SDC=$(VIEWS_DIR)/pienza_stw_$$mode.sdc \
-	            SPEF=$(VIEWS_DIR)/pienza_stw_$$corner.spef openroad -exit -no_splash -threads 1 scripts/views/readback_timing.tcl \
-	            > $(VIEWS_WORK)/readback_$${mode}_$$corner.log 2>&1 || { tail -20 $(VIEWS_WORK)/readback_$${mode}_$$corner.log; exit 1; }; \
-	    done; \
-	done
-	python3 scripts/views/check_views.py timing --report $(VIEWS_REPORT) --tolerance-ps $(VIEWS_TOLERANCE_PS) \
-		--slow $(VIEWS_SLOW) --fast $(VIEWS_FAST) --modes "$(VIEWS_MODES)" \
-		$(foreach corner,$(VIEWS_SLOW) $(VIEWS_FAST),$(foreach mode,$(VIEWS_MODES),$(VIEWS_WORK)/readback_$(mode)_$(corner).log)) > $@.tmp \
+$(VIEWS_WORK)/timing_filled/%.log: $(VIEWS_DIR)/pienza_stw.v $(VIEWS_SPEF) $(VIEWS_SDC) scripts/views/readback_timing.tcl flow/views_corners.tcl
+	mkdir -p $(@D)
+	CORNER=$(*D) MODE=$(*F) CELL_LIBERTY=kit NETLIST=$(VIEWS_DIR)/pienza_stw.v SDC=$(VIEWS_DIR)/pienza_stw_$(*F).sdc \
+	    SPEF=$(VIEWS_DIR)/pienza_stw_$(*D).spef openroad -exit -no_splash -threads 1 scripts/views/readback_timing.tcl \
+	    > $@.tmp 2>&1 || { tail -20 $@.tmp; exit 1; }
+	mv $@.tmp $@
+
+$(VIEWS_WORK)/timing_signoff/%.log: $(VIEWS_DIR)/pienza_stw.v $(VIEWS_SIGNOFF_SPEF) $(VIEWS_SDC) scripts/views/readback_timing.tcl flow/views_corners.tcl
+	mkdir -p $(@D)
+	CORNER=$(*D) MODE=$(*F) NETLIST=$(VIEWS_DIR)/pienza_stw.v SDC=$(VIEWS_DIR)/pienza_stw_$(*F).sdc \
+	    SPEF=$(VIEWS_DIR)/pienza_stw_$(*D)_signoff_extraction.spef openroad -exit -no_splash -threads 1 scripts/views/readback_timing.tcl \
+	    > $@.tmp 2>&1 || { tail -20 $@.tmp; exit 1; }
+	mv $@.tmp $@
+
+$(VIEWS_WORK)/timing_readback.log: $(VIEWS_FILLED_READBACK) $(VIEWS_SIGNOFF_READBACK) scripts/views/check_views.py $(wildcard $(VIEWS_REPORT) $(VIEWS_FILL_RECORDS))
+	python3 scripts/views/check_views.py timing --tolerance-ps $(VIEWS_TOLERANCE_PS) --modes "$(VIEWS_MODES)" \
+		--fill-timing $(VIEWS_SLOW)=$(FILL_TIMING_DIR)/slow/slack.txt --fill-timing $(VIEWS_FAST)=$(FILL_TIMING_DIR)/fast/slack.txt \
+		--database $(FINAL_DIR)/9_final.odb --report $(VIEWS_REPORT) --def $(FINAL_DIR)/final.def \
+		--filled $(VIEWS_FILLED_READBACK) --signoff $(VIEWS_SIGNOFF_READBACK) > $@.tmp \
 		|| { cat $@.tmp; exit 1; }
 	cat $@.tmp
 	mv $@.tmp $@

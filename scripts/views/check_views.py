@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 
 import argparse
+import hashlib
 import json
 import pathlib
 import re
@@ -8,6 +9,8 @@ import statistics
 import sys
 
 READBACK = re.compile(r"^READBACK (\S+) (\S+) setup (\S+) hold (\S+)$", re.M)
+LIBERTY = re.compile(r"^READBACK LIBERTY (\S+)$", re.M)
+PARTIAL = re.compile(r"^Found (\d+) partially unannotated drivers", re.M)
 NETLIST = re.compile(r"^NETLIST READBACK (\S+) instances (\d+) ports (\d+) supplies ?(.*)$", re.M)
 CELL_RISE = re.compile(r"cell_rise\([^)]*\)\s*\{\s*values\(\"([-\d.eE+]+)")
 
@@ -17,46 +20,111 @@ def fail(message):
     sys.exit(1)
 
 
-def timing(args):
-    args.modes = args.modes.split()
-    report = pathlib.Path(args.report)
-    if not report.is_file():
-        fail(f"no sign-off report {report}; give SIGNOFF_OUT the run that signed this layout off")
-    figures = json.loads(report.read_text()).get("figures", {})
-    try:
-        signed = {"setup": float(figures["setup_slack_ns"]), "hold": float(figures["hold_slack_ns"])}
-    except (KeyError, TypeError, ValueError):
-        fail(f"{report} gives no setup_slack_ns and hold_slack_ns")
-
-    # Worst setup over the modes at the slow corner, worst hold at the fast one
+def readbacks(logs):
+    """Slack and Liberty files of each readback log, by mode and corner."""
     found = {}
-    for log in args.logs:
+    for log in logs:
         text = pathlib.Path(log).read_text()
         lines = READBACK.findall(text)
         if len(lines) != 1:
             fail(f"{log} holds {len(lines)} READBACK lines, not one")
+        partial = PARTIAL.search(text)
+        if not partial or int(partial.group(1)):
+            fail(f"{log}: some driver's net is only partly annotated, or the count is missing")
         mode, corner, setup, hold = lines[0]
-        found[(mode, corner)] = {"setup": float(setup), "hold": float(hold)}
-    measured = {}
-    for side, corner in (("setup", args.slow), ("hold", args.fast)):
-        values = [slacks[side] for (mode, name), slacks in found.items() if name == corner]
-        if len(values) != len(args.modes):
-            fail(f"{side}: {len(values)} of {len(args.modes)} modes read back at {corner}")
-        measured[side] = min(values)
+        libraries = {pathlib.Path(path).resolve() for path in LIBERTY.findall(text)}
+        found[(mode, corner)] = {"setup": float(setup), "hold": float(hold), "liberty": libraries}
+    return found
 
-    print(f"{'mode':6} {'corner':16} {'setup (ns)':>10} {'hold (ns)':>10}")
-    for (mode, corner), slacks in sorted(found.items()):
-        print(f"{mode:6} {corner:16} {slacks['setup']:10.4f} {slacks['hold']:10.4f}")
+
+def compare(title, found, reference, tolerance_ps):
+    """Print each figure beside its reference and return those that miss."""
+    if set(found) != set(reference):
+        fail(f"{title}: readbacks of {sorted(found)} against figures of {sorted(reference)}")
+    print(title)
+    print(f"{'mode':6} {'corner':16} {'check':6} {'views (ns)':>10} {'run (ns)':>10} {'difference (ps)':>16}")
     missed = []
-    for side in ("setup", "hold"):
-        difference = measured[side] - signed[side]
-        print(f"{side}: views {measured[side]:+.4f} ns, sign-off {signed[side]:+.4f} ns, "
-              f"difference {difference * 1000:+.1f} ps (tolerance {args.tolerance_ps:g} ps)")
-        if abs(difference) * 1000 > args.tolerance_ps:
-            missed.append(side)
+    for (mode, corner), expected in sorted(reference.items()):
+        for side in ("setup", "hold"):
+            measured = found[(mode, corner)][side]
+            difference = (measured - expected[side]) * 1000
+            print(f"{mode:6} {corner:16} {side:6} {measured:10.4f} {expected[side]:10.4f} {difference:+16.1f}")
+            if abs(difference) > tolerance_ps:
+                missed.append(f"{side} of {mode} at {corner}")
+    return missed
+
+
+def fill_timing_figures(pairs, database):
+    """Read make fill-timing's records, given as VIEW_CORNER=FILE."""
+    digest = hashlib.sha256(pathlib.Path(database).read_bytes()).hexdigest()
+    reference = {}
+    libraries = {}
+    for pair in pairs:
+        corner, _, path = pair.partition("=")
+        record = pathlib.Path(path)
+        if not record.is_file():
+            fail(f"no fill-timing record {record}; run make fill-timing on this layout first")
+        text = record.read_text()
+        found = re.search(r"^database \S+ sha256 (\w+)$", text, re.M)
+        if not found or found.group(1) != digest:
+            fail(f"{record} was written for another database than {database}")
+        fill = re.search(r"^fill (\d+)$", text, re.M)
+        if not fill or int(fill.group(1)) == 0:
+            fail(f"{record} was timed without metal fill")
+        slacks = re.findall(r"^slack (\S+) \S+ setup (\S+) hold (\S+)$", text, re.M)
+        if not slacks:
+            fail(f"{record} gives no slack")
+        for mode, setup, hold in slacks:
+            reference[(mode, corner)] = {"setup": float(setup), "hold": float(hold)}
+        libraries[corner] = {pathlib.Path(path).resolve() for path in re.findall(r"^liberty (\S+)$", text, re.M)}
+    return reference, libraries
+
+
+def signoff_figures(path, definition, corners, modes):
+    """Read the sign-off report, which must have timed this DEF."""
+    report = pathlib.Path(path)
+    if not report.is_file():
+        fail(f"no sign-off report {report}; give SIGNOFF_OUT the run that signed this layout off")
+    data = json.loads(report.read_text())
+    digest = hashlib.sha256(pathlib.Path(definition).read_bytes()).hexdigest()
+    read = {name: value for name, value in data.get("inputs", {}).items() if name.endswith(".def")}
+    if digest not in read.values():
+        fail(f"{report} timed another DEF than {definition} as it stands")
+    figures = data.get("figures", {})
+    reference = {}
+    for corner in corners:
+        for mode in modes:
+            try:
+                reference[(mode, corner)] = {side: float(figures[f"{side}_slack_{mode}_{corner}_ns"]) for side in ("setup", "hold")}
+            except (KeyError, TypeError, ValueError):
+                fail(f"{report} gives no setup and hold slack of mode {mode} at {corner}")
+    return reference
+
+
+def timing(args):
+    modes = args.modes.split()
+    missed = []
+
+    # Hand-off SPEF against make fill-timing, with the Liberty files that it read
+    filled = readbacks(args.filled)
+    reference, libraries = fill_timing_figures(args.fill_timing, args.database)
+    for (mode, corner), figures in filled.items():
+        if figures["liberty"] != libraries.get(corner):
+            fail(f"the readback of mode {mode} at {corner} read other Liberty files than fill-timing")
+    if {mode for mode, _ in filled} != set(modes):
+        fail(f"the hand-off SPEF was read back in modes {sorted({mode for mode, _ in filled})}, not {modes}")
+    missed += compare("pienza_stw_CORNER.spef against make fill-timing", filled, reference, args.tolerance_ps)
+    print()
+
+    # Sign-off extraction against the sign-off report
+    signed = readbacks(args.signoff)
+    corners = sorted({corner for _, corner in signed})
+    reference = signoff_figures(args.report, args.definition, corners, modes)
+    missed += compare("pienza_stw_CORNER_signoff_extraction.spef against sign-off", signed, reference, args.tolerance_ps)
+
     if missed:
-        fail(f"{' and '.join(missed)} read back from the views differ from {report}")
-    print("VIEWS CHECK PASS: timing")
+        fail(f"more than {args.tolerance_ps:g} ps from the run that the view matches: {', '.join(missed)}")
+    print(f"VIEWS CHECK PASS: timing, {len(filled) + len(signed)} readbacks within {args.tolerance_ps:g} ps")
 
 
 def liberty(args):
@@ -97,12 +165,15 @@ def main():
     parser = argparse.ArgumentParser()
     commands = parser.add_subparsers(dest="command", required=True)
     check = commands.add_parser("timing")
-    check.add_argument("--report", required=True)
     check.add_argument("--tolerance-ps", type=float, required=True)
-    check.add_argument("--slow", required=True)
-    check.add_argument("--fast", required=True)
     check.add_argument("--modes", required=True, help="mode names, separated by spaces")
-    check.add_argument("logs", nargs="+")
+    check.add_argument("--fill-timing", action="append", required=True, metavar="CORNER=RECORD",
+                       help="make fill-timing's record of a corner, under the views' corner name")
+    check.add_argument("--database", required=True, help="the final database that the views come from")
+    check.add_argument("--report", required=True, help="the sign-off report")
+    check.add_argument("--def", dest="definition", required=True, help="the final DEF that sign-off timed")
+    check.add_argument("--filled", nargs="+", required=True, help="readbacks of the hand-off SPEF")
+    check.add_argument("--signoff", nargs="+", required=True, help="readbacks of the sign-off extraction")
     check.set_defaults(run=timing)
     check = commands.add_parser("liberty")
     check.add_argument("models", nargs="+")

@@ -1,13 +1,15 @@
 source flow/views_corners.tcl
 set corner $::env(CORNER)
 set mode $::env(MODE)
+set cell_source [expr {[info exists ::env(CELL_LIBERTY)] ? $::env(CELL_LIBERTY) : "platform"}]
 
 # VIEWS
 foreach lef $lef_files {
     read_lef $lef
 }
-foreach liberty [corner_liberty $corner] {
+foreach liberty [corner_liberty $corner $cell_source] {
     read_liberty $liberty
+    puts "READBACK LIBERTY $liberty"
 }
 read_verilog $::env(NETLIST)
 link_design pienza_stw
