@@ -12,7 +12,7 @@ Measured figures come from the whole sign-off run ``final`` of ``make
 signoff`` on commit ``67f58db``, on the routed, filled and sealed layout of
 run 7, as recorded in ``runs/11_release.rst`` and ``runs/signoff.csv``,
 unless the text names
-another source. We give each figure once.
+another source. Each figure is given once.
 
 Supplies
 --------
@@ -111,8 +111,8 @@ two-flop synchronizers. While the clk domain is in reset, head_clk,
 adc_enc_clk and dac_sclk are held low. The ADC therefore has no encode clock,
 and returns no adc_clk, until rst_n has been released.
 
-We bring the chip up in this order, which is the one the bench's workload run
-follows:
+The chip is brought up in this order, which is the one the bench's workload
+run follows:
 
 1. Ramp VDD and IOVDD with rst_n low, test_mode, scan_en and bist_en low and
    spi_cs_n high. No order between the two supplies has been studied for this
