@@ -274,6 +274,34 @@ first. The frame layout and address map are in ``interface.rst``, SPI.
 - spi_miso is a plain output and is driven low while spi_cs_n is high. A
   second device on the same MISO line needs a buffer of its own on the board.
 
+The constraints time spi_mosi and spi_cs_n as valid 30 ns before the
+sampling edge (20 ns after the edge before it), but the chip needs far less.
+The table gives how long before the sampling rising edge of spi_sclk each
+input must arrive at its pin, at the slow corner with the func mode's
+uncertainty and derates, from the router's extraction of the final layout
+with its metal fill (``make spi-margin`` on release 1.0's layout).
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - check
+     - arrival before the sampling edge
+     - worst endpoint
+   * - spi_mosi
+     - setup
+     - 3.99 ns
+     - ``u_core.u_spi.receive_shift[0]``
+   * - spi_cs_n
+     - recovery
+     - 3.52 ns
+     - ``u_core.u_spi.response_shift[21]``
+
+A mode 0 host that changes spi_mosi at the falling edge of spi_sclk must
+therefore keep the period at or above 2 x (4.0 ns + its clock-to-output and
+board delay), which leaves it 21 ns at 20 MHz. The 20 ns lead of spi_cs_n
+covers its recovery.
+
 Test mode and scan
 ------------------
 
@@ -453,6 +481,45 @@ the SRAMs. The worst hold path above runs between two registers and does
 not rest on it, but the SRAM input pins, each kept at 0.125 ns or more by the
 flow's timer, do.
 
+Hand-off views
+--------------
+
+``make views`` writes the views of the final layout and reads each one
+back. The parasitics come in two sets, each at the slow, typical and fast
+corner, with the capacitance of one nominal extraction scaled by 1.12, 1.00
+and 0.88.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - extraction
+     - timed against
+   * - ``pienza_stw_<corner>.spef``
+     - the router's, of the final database with its metal fill, as
+       ``make fill-timing`` reads it; the hand-off view, which matches the
+       GDS
+     - ``make fill-timing``, with the kit's cell Liberty that it reads
+   * - ``pienza_stw_<corner>_signoff_extraction.spef``
+     - sign-off's, of ``final.def``, which leaves the fill out
+     - the sign-off report, with the platform's cell Liberty that sign-off
+       reads
+
+Every mode's worst setup and hold slack at slow and fast, timed from the
+netlist, SDC and SPEF views, must come within 5 ps of the run that the SPEF
+matches. On release 1.0's layout the filled view reads setup +0.656 ns at slow
+and hold +0.101 ns at fast, and sign-off's view +0.777 and +0.087 ns. The
+two cell Liberty revisions, which differ in pin capacitance, make more of that
+difference than the extraction does. Timed with the platform's Liberty
+(``scripts/views/readback_timing.tcl`` with ``CELL_LIBERTY=platform``), the
+filled view reads setup +0.81 ns at slow. The Liberty timing models are made
+from the filled view with the platform's Liberty.
+
+The filled view leaves out the 72 bond-pad nets, whose port, pad pin and
+bond pad are joined by abutment with no routed wire. The router's extraction
+puts about 1.6 pF on such a pad pin, where sign-off counts only the pin's
+Liberty capacitance, and a timer reading the view does the same.
+
 What is not signed off
 ----------------------
 
@@ -465,19 +532,17 @@ project check in its place.
   above Metal5 (``make check-floorplan-final``).
 - Sign-off's extraction leaves the metal fill out. ``make fill-timing``
   times every mode at slow and fast from the router's extraction with the
-  fill (``runs/08_fill_extraction.rst``), and the hand-off SPEF has no fill.
+  fill (``runs/08_fill_extraction.rst``), and the hand-off SPEF is that
+  extraction (Hand-off views).
 
 These points matter to integration and were not checked:
 
 - Supply sequencing and simultaneous switching of the outputs. The head bus
   switches up to 28 outputs at one head_clk edge, 12 on the north side with
   two I/O supply pairs and 16 on the east side with one.
-- SPI input timing against a mode 0 host at 20 MHz. The chip is timed for
-  spi_mosi and spi_cs_n valid 20 ns after a rising edge, that is 30 ns before
-  the next one, but such a host changes spi_mosi at the falling edge, 25 ns
-  after the rising edge plus its own clock-to-output. Until the chip's margin
-  on these pins is reported, a host that launches at the falling edge keeps
-  the spi_sclk period at or above 2 x (30 ns + its clock-to-output).
+- SPI timing with a particular host. The chip's own margin is given under SPI
+  host rules, but no host's clock-to-output or board delay was timed with
+  it.
 - Scan test patterns and fault coverage. ``make scan-capture-sim`` loads 32
   patterns, captures once and compares the response with the netlist before
   routing, but no ATPG was run. The SRAMs' A_BIST_EN follows a scan flop and
