@@ -105,8 +105,8 @@ TopMetal2 layers: 0 cells added, removed, resized or moved, 7 nets rerouted.
      - 0, match, 0
      - 0, match, 0
 
-Eleven endpoints fewer are timed: with test_mode held high in the shift mode,
-the gated BIST select is a constant there, and so are the logic cones it
-alone reaches. The synthesized netlist that sign-off's equivalence reads is
+Eleven endpoints fewer are timed. The likely cause is that the gated BIST
+select is a constant in the shift mode, where test_mode is held high; the
+endpoints were not traced. The synthesized netlist that sign-off's equivalence reads is
 release 1.1's RTL synthesized anew (28,170 cells against 28,015); it is never
 placed.
