@@ -103,9 +103,11 @@ def layer_keys(layout):
 
 # LAYER BY LAYER
 # Polygons are compared by a hierarchical XOR of the flattened top, texts by
-# their string and position. Every layer goes into the store before the first
-# comparison, because the store maps one layout's cells onto the other's only
-# once for all layers loaded at that time, and that mapping is most of the run.
+# their string and position. The routing layers are only counted, because
+# their XOR takes longer than that of all other layers and decides nothing.
+# Every layer goes into the store before the first comparison, because the
+# store maps one layout's cells onto the other's once for all the layers
+# loaded at that time, and that mapping is the longest step of the run.
 store = pya.DeepShapeStore()
 store.threads = min(int(threads), THREADS)
 
@@ -126,7 +128,7 @@ for key in sorted(layer_keys(old) | layer_keys(new)):
     old_shapes, old_texts = flat_count(old, old_counts, old_layer)
     new_shapes, new_texts = flat_count(new, new_counts, new_layer)
     loaded = None
-    if old_shapes and new_shapes:
+    if old_shapes and new_shapes and key not in allowed:
         polygons = old_shapes > old_texts or new_shapes > new_texts
         texts = old_texts > 0 or new_texts > 0
         loaded = load(old, old_layer, polygons, texts) + load(new, new_layer, polygons, texts)
@@ -134,15 +136,18 @@ for key in sorted(layer_keys(old) | layer_keys(new)):
 print(f"{len(layers)} layers loaded after {time.time() - started:.0f} s")
 
 print(f"{'layer':<24} {'gds':>7} {'shapes 1.0':>11} {'shapes 1.1':>11}  result")
-changed_allowed = 0
 for key, (old_shapes, new_shapes, loaded) in layers.items():
     name = names.get(key, "(not in the kit table)")
     line = f"{name:<24} {key[0]:>3}/{key[1]:<3} {old_shapes:>11} {new_shapes:>11}"
 
-    if loaded is None:
+    if old_shapes == 0 or new_shapes == 0:
         side = "1.0" if new_shapes == 0 else "1.1"
         print(f"{line}  FAIL: only in {side}")
         failures.append(key)
+        continue
+
+    if key in allowed:
+        print(f"{line}  may differ")
         continue
 
     old_polygons, old_texts, new_polygons, new_texts = loaded
@@ -151,15 +156,10 @@ for key, (old_shapes, new_shapes, loaded) in layers.items():
     text_difference += new_texts.not_(old_texts, pya.Region.SamePropertiesConstraint)
 
     if difference.is_empty() and text_difference.is_empty():
-        print(f"{line}  {'equal, may differ' if key in allowed else 'equal'}")
+        print(f"{line}  equal")
         continue
     area = difference.area() * old.dbu * old.dbu
-    detail = f"XOR {difference.count()} polygons, {area:.3f} um2, {text_difference.count()} texts"
-    if key in allowed:
-        print(f"{line}  differs, allowed ({detail})")
-        changed_allowed += 1
-        continue
-    print(f"{line}  FAIL: differs ({detail})")
+    print(f"{line}  FAIL: differs (XOR {difference.count()} polygons, {area:.3f} um2, {text_difference.count()} texts)")
     failures.append(key)
     shown = 0
     for marker in (difference + text_difference).flatten().each():
@@ -173,4 +173,5 @@ print(f"compared in {time.time() - started:.0f} s with {store.threads} threads")
 if failures:
     print("GDS BASE LAYERS FAIL: " + " ".join(f"{layer}/{datatype}" for layer, datatype in failures))
     sys.exit(1)
-print(f"GDS BASE LAYERS PASS: {changed_allowed} routing layers changed")
+compared = len(layers) - len([key for key in layers if key in allowed])
+print(f"GDS BASE LAYERS PASS: {compared} layers equal, {len(layers) - compared} routing layers not compared")
