@@ -148,7 +148,7 @@ include $(sort $(wildcard mk/*.mk))
 SIGNOFF_FLAGS ?=
 PROJECT_CHECKS ?= eco-equiv scan-sim scan-capture-sim scan-capture-fault bist-sim bist-sim-fault \
 	xcheck xcheck-netlist check-floorplan check-floorplan-final check-spares \
-	ir-scaled fill-timing views pinout-check spi-margin
+	ir-scaled fill-timing views pinout-check spi-margin base-compare base-compare-fault
 .PHONY: signoff
 signoff: base-rebuilt eco-gds eco-synth
 	status=0; \
