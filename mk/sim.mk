@@ -32,24 +32,16 @@ $(REFERENCE): $(STITCH_NETLIST) tb/scan/scan_capture_tb.sv scripts/scan_sim scri
 	NETLIST_SIM="$(NETLIST_SIM)" scripts/scan_sim capture $< $(CAPTURE_DIR)/reference
 
 # SCAN CAPTURE
-# The macros' A_BIST_EN comes from a scan flop, so it toggles in every shift
-# cycle. It has no timing arcs, and with layout delays it reaches the macro
-# ahead of the macro's clock, so the macros see another sequence of accesses
-# during shift than in the zero-delay reference. The registers behind the
-# macros are therefore left out of the timed comparisons, and their count of
-# differing bits is printed.
-TIMED_SCAN_MASK := u_template\.read_data|u_bank[01]\.read_data
-
+# Every run compares every scan flop and output pin, the read registers behind
+# the macros included.
 scan-capture-sim: $(REFERENCE) $(FINAL_DIR)/9_final.odb $(SDF_FILES)
 	NETLIST_SIM="$(NETLIST_SIM)" scripts/scan_sim capture $(FINAL_DIR)/final.v $(CAPTURE_DIR)/zero \
 		$(STITCH_NETLIST) $(REFERENCE)
 	mkdir -p $(CAPTURE_DIR)/slow $(CAPTURE_DIR)/fast
 	rm -f $(CAPTURE_DIR)/slow/timing_checks.txt $(CAPTURE_DIR)/fast/timing_checks.txt
-	SCAN_MASK='$(TIMED_SCAN_MASK)' \
 	NETLIST_SIM="$(call TIMED_SIM,max,scan_capture_tb.u_dut,$(SDF_DIR)/final_slow.sdf,$(CAPTURE_DIR)/slow/timing_checks.txt)" \
 		scripts/scan_sim capture $(FINAL_DIR)/final.v $(CAPTURE_DIR)/slow $(STITCH_NETLIST) $(REFERENCE)
 	$(call TIMING_CHECKS,$(CAPTURE_DIR)/slow/timing_checks.txt)
-	SCAN_MASK='$(TIMED_SCAN_MASK)' \
 	NETLIST_SIM="$(call TIMED_SIM,min,scan_capture_tb.u_dut,$(SDF_DIR)/final_fast.sdf,$(CAPTURE_DIR)/fast/timing_checks.txt)" \
 		scripts/scan_sim capture $(FINAL_DIR)/final.v $(CAPTURE_DIR)/fast $(STITCH_NETLIST) $(REFERENCE)
 	$(call TIMING_CHECKS,$(CAPTURE_DIR)/fast/timing_checks.txt)

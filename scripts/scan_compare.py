@@ -105,6 +105,11 @@ def unit_of(name):
     return parts[0]
 
 
+def register_of(name):
+    """Name a flop by its register, without bit index and cell suffix."""
+    return re.sub(r"(\[\d+\])?(\$\w+)?$", "", name, count=1)
+
+
 def command_lengths(args):
     chains = trace_chains(args.netlist)
     print(" ".join(f"+length{chain}={len(flops)}" for chain, flops in enumerate(chains)))
@@ -128,16 +133,11 @@ def command_compare(args):
     if patterns != reference_patterns:
         sys.exit(f"scan_compare: {patterns} patterns, reference {reference_patterns}")
 
-    masked_flops = set()
-    if args.mask:
-        masked_flops = {name for chain in chains for name, _ in chain if re.search(args.mask, name)}
-        if not masked_flops:
-            sys.exit(f"scan_compare: the mask {args.mask!r} matches no scan flop")
-
     # BIT FOR BIT
     compared = 0
+    compared_flop_bits = 0
     unknown = 0
-    masked_differences = 0
+    differing = collections.Counter()
     for pattern in range(patterns):
         if rows[pattern][("inputs", None)] != reference_rows[pattern][("inputs", None)]:
             failures.append(f"pattern {pattern}: the applied inputs differ")
@@ -152,18 +152,18 @@ def command_compare(args):
                 bits = bits[:lengths[key[1]]]
                 reference_bits = reference_bits[:lengths[key[1]]]
             for position, (bit, reference_bit) in enumerate(zip(bits, reference_bits)):
-                if key[0] == "unload" and chains[key[1]][lengths[key[1]] - 1 - position][0] in masked_flops:
-                    masked_differences += bit != reference_bit
-                    continue
                 compared += 1
+                compared_flop_bits += key[0] == "unload"
                 if bit not in "01" and reference_bit not in "01":
                     unknown += 1
                 if bit != reference_bit:
                     if key[0] == "unload":
                         flop = chains[key[1]][lengths[key[1]] - 1 - position][0]
                         where = f"chain {key[1]} flop {lengths[key[1]] - 1 - position} ({flop})"
+                        differing[register_of(flop)] += 1
                     else:
                         where = f"output bit {len(bits) - 1 - position}"
+                        differing["output pins"] += 1
                     failures.append(f"pattern {pattern} {where}: {bit}, reference {reference_bit}")
 
     # WHAT THE PATTERNS REACHED
@@ -196,11 +196,10 @@ def command_compare(args):
     flop_count = sum(lengths)
     exercised = sum(count for _, count in by_unit.values())
     print(f"scan capture: {patterns} patterns, chains of {lengths[0]}, {lengths[1]} and {lengths[2]} flops")
-    print(f"scan capture: {compared} bits compared chain by chain and at the outputs, {unknown} unknown in both views")
+    print(f"scan capture: {compared} bits compared ({compared_flop_bits / patterns:g} scan flops and "
+          f"{(compared - compared_flop_bits) / patterns:g} output pins in each of {patterns} patterns), "
+          f"{unknown} unknown in both views")
     print(f"scan capture: {exercised} of {flop_count} scan flops captured both values and a change")
-    if masked_flops:
-        print(f"scan capture: {len(masked_flops)} flops matching {args.mask!r} left out of the comparison, "
-              f"{masked_differences} of their bits differ from the reference view")
     print("unit                              flops  exercised")
     for unit in sorted(by_unit):
         print(f"{unit:32} {by_unit[unit][0]:6} {by_unit[unit][1]:10}")
@@ -212,8 +211,11 @@ def command_compare(args):
           "rate), or a stuck-at fault coverage figure (no fault simulation)")
     for failure in failures[:args.show]:
         print(f"scan capture: MISMATCH {failure}")
+    for register, count in differing.most_common():
+        print(f"scan capture: {count:6} differing bits in {register}")
     if failures:
-        print(f"scan capture: FAIL, {len(failures)} mismatches against the reference view")
+        print(f"scan capture: FAIL, {len(failures)} mismatches against the reference view "
+              f"({sum(differing.values())} of them differing bits)")
         return 1
     print("scan capture: PASS, every chain and output equals the reference view bit for bit")
     return 0
@@ -248,7 +250,6 @@ def main():
     compare.add_argument("reference_netlist")
     compare.add_argument("reference")
     compare.add_argument("--show", type=int, default=20, help="mismatches to list")
-    compare.add_argument("--mask", help="regular expression of scan flops left out of the comparison")
     plant = commands.add_parser("plant", help="write a copy of the netlist with one NAND turned into a NOR")
     plant.add_argument("netlist")
     plant.add_argument("output")
