@@ -28,12 +28,12 @@ $(STITCH_NETLIST): $(STITCH_ODB) scripts/write_netlist.tcl
 	mkdir -p $(CAPTURE_DIR)
 	ODB=$< VERILOG=$@ $(call PNR_RUN,scripts/write_netlist.tcl,$(CAPTURE_DIR)/stitch_netlist.log)
 
-$(REFERENCE): $(STITCH_NETLIST) tb/scan/scan_capture_tb.sv scripts/scan_sim scripts/scan_compare.py
+$(REFERENCE): $(STITCH_NETLIST) tb/scan/scan_capture_tb.sv tb/scan/macro_bist_enable.sv scripts/scan_sim scripts/scan_compare.py
 	NETLIST_SIM="$(NETLIST_SIM)" scripts/scan_sim capture $< $(CAPTURE_DIR)/reference
 
 # SCAN CAPTURE
 # Every run compares every scan flop and output pin, the read registers behind
-# the macros included.
+# the macros included, and fails if any macro's A_BIST_EN moves.
 scan-capture-sim: $(REFERENCE) $(FINAL_DIR)/9_final.odb $(SDF_FILES)
 	NETLIST_SIM="$(NETLIST_SIM)" scripts/scan_sim capture $(FINAL_DIR)/final.v $(CAPTURE_DIR)/zero \
 		$(STITCH_NETLIST) $(REFERENCE)
@@ -46,8 +46,13 @@ scan-capture-sim: $(REFERENCE) $(FINAL_DIR)/9_final.odb $(SDF_FILES)
 		scripts/scan_sim capture $(FINAL_DIR)/final.v $(CAPTURE_DIR)/fast $(STITCH_NETLIST) $(REFERENCE)
 	$(call TIMING_CHECKS,$(CAPTURE_DIR)/fast/timing_checks.txt)
 
+# $(1) holds a mismatch line for every difference, and each names a bit.
+DIFFERING_BITS_ONLY = grep -qE 'scan capture: FAIL, ([0-9]+) mismatches against the reference view \(\1 of them differing bits\)' $(1) \
+	|| { echo "$(1): not a failure of differing bits alone"; exit 1; }
+
 # The comparison must fail on a final netlist with one NAND turned into a NOR,
-# and on a reference with one flipped bit.
+# by differing bits alone and with the A_BIST_EN watch passing, and on a
+# reference with one flipped bit.
 scan-capture-fault: $(REFERENCE) $(FINAL_DIR)/9_final.odb
 	mkdir -p $(CAPTURE_DIR)/fault
 	python3 scripts/scan_compare.py plant $(FINAL_DIR)/final.v $(CAPTURE_DIR)/fault/final_planted.v
@@ -55,6 +60,8 @@ scan-capture-fault: $(REFERENCE) $(FINAL_DIR)/9_final.odb
 		$(CAPTURE_DIR)/fault $(STITCH_NETLIST) $(REFERENCE); then \
 	    echo "scan-capture-fault: the planted gate went unnoticed"; exit 1; \
 	fi
+	grep -q 'scan: A_BIST_EN held at 0 on all' $(CAPTURE_DIR)/fault/scan_sim.log
+	$(call DIFFERING_BITS_ONLY,$(CAPTURE_DIR)/fault/compare.log)
 	awk '$$2 == "unload" && $$3 == 1 && !done { $$4 = substr($$4, 1, 99) (substr($$4, 100, 1) == "1" ? "0" : "1") substr($$4, 101); done = 1 } { print }' \
 		$(REFERENCE) > $(CAPTURE_DIR)/fault/reference_flipped.txt
 	if python3 scripts/scan_compare.py compare $(STITCH_NETLIST) $(REFERENCE) \

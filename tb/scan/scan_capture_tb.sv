@@ -127,6 +127,7 @@ module scan_capture_tb;
     int chain_length [CHAINS];
     int shift_length;
     int patterns;
+    int sram_macros;
     int response;
     logic load_bits [CHAINS][$];
     logic unload_bits [CHAINS][$];
@@ -144,6 +145,7 @@ module scan_capture_tb;
             logic [2:0] bits;
             @(negedge clk);
             scan_en = 1'b1;
+            macro_bist_enable_pkg::phase = "shift";
             for (int chain = 0; chain < CHAINS; chain++) begin
                 unload_bits[chain].push_back(scan_out[chain]);
                 case (kind)
@@ -180,6 +182,7 @@ module scan_capture_tb;
         end
         {bist_en, adc_clk, adc_sel, adc_head, adc_fringe, spi_sclk, spi_cs_n, spi_mosi} = inputs;
         scan_en = 1'b0;
+        macro_bist_enable_pkg::phase = "capture";
         if (with_reset) begin
             rst_n = 1'b0;
         end
@@ -203,6 +206,10 @@ module scan_capture_tb;
         if (!$value$plusargs("patterns=%d", patterns)) begin
             patterns = 32;
         end
+        if (!$value$plusargs("sram_macros=%d", sram_macros)) begin
+            $fatal(1, "sram_macros plusarg missing");
+        end
+        $timeformat(-9, 3, " ns", 12);
         shift_length = 0;
         for (int chain = 0; chain < CHAINS; chain++) begin
             shift_length = chain_length[chain] > shift_length ? chain_length[chain] : shift_length;
@@ -218,6 +225,8 @@ module scan_capture_tb;
         repeat (4) @(negedge clk);
         rst_n = 1'b1;
         repeat (4) @(negedge clk);
+        macro_bist_enable_pkg::phase = "shift";
+        macro_bist_enable_pkg::armed = 1'b1;
 
         // PATTERNS
         // Patterns 0 to 2 are all zeros, all ones and a 0011 run, the rest
@@ -235,6 +244,11 @@ module scan_capture_tb;
         $fwrite(response, "end\n");
         $fclose(response);
         $display("scan capture: %0d patterns of %0d shifts written to %s", patterns, shift_length, file_name);
+
+        // SRAM BIST SELECT
+        // A change fails the run after the response is written, so that the
+        // comparison still runs.
+        void'(macro_bist_enable_pkg::report(sram_macros));
         $finish;
     end
 

@@ -7,6 +7,7 @@ module scan_chain_tb;
     localparam int CHAINS = 3;
 
     int scan_flops;
+    int sram_macros;
     int max_length;
 
     logic        clk = 1'b0;
@@ -71,7 +72,11 @@ module scan_chain_tb;
         if (!$value$plusargs("scan_flops=%d", scan_flops)) begin
             $fatal(1, "scan_flops plusarg missing");
         end
+        if (!$value$plusargs("sram_macros=%d", sram_macros)) begin
+            $fatal(1, "sram_macros plusarg missing");
+        end
         max_length = scan_flops + 16;
+        $timeformat(-9, 3, " ns", 12);
 
         // RESET
         // In test_mode every internal reset follows rst_n, so one pulse gives
@@ -79,6 +84,8 @@ module scan_chain_tb;
         repeat (4) @(negedge clk);
         rst_n = 1'b1;
         repeat (4) @(negedge clk);
+        macro_bist_enable_pkg::phase = "shift";
+        macro_bist_enable_pkg::armed = 1'b1;
 
         // FLUSH
         // Zeros fill every chain, then a single one is shifted in and timed
@@ -156,6 +163,9 @@ module scan_chain_tb;
             $error("chains are unbalanced: %0d, %0d and %0d flops", length[0], length[1], length[2]);
             errors++;
         end
+
+        // SRAM BIST SELECT
+        errors += macro_bist_enable_pkg::report(sram_macros);
 
         if (errors) begin
             $fatal(1, "scan: %0d checks failed", errors);
