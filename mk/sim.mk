@@ -28,34 +28,31 @@ $(STITCH_NETLIST): $(STITCH_ODB) scripts/write_netlist.tcl
 	mkdir -p $(CAPTURE_DIR)
 	ODB=$< VERILOG=$@ $(call PNR_RUN,scripts/write_netlist.tcl,$(CAPTURE_DIR)/stitch_netlist.log)
 
-$(REFERENCE): $(STITCH_NETLIST) tb/scan/scan_capture_tb.sv scripts/scan_sim scripts/scan_compare.py
+$(REFERENCE): $(STITCH_NETLIST) tb/scan/scan_capture_tb.sv tb/scan/macro_bist_enable.sv scripts/scan_sim scripts/scan_compare.py
 	NETLIST_SIM="$(NETLIST_SIM)" scripts/scan_sim capture $< $(CAPTURE_DIR)/reference
 
 # SCAN CAPTURE
-# The macros' A_BIST_EN comes from a scan flop, so it toggles in every shift
-# cycle. It has no timing arcs, and with layout delays it reaches the macro
-# ahead of the macro's clock, so the macros see another sequence of accesses
-# during shift than in the zero-delay reference. The registers behind the
-# macros are therefore left out of the timed comparisons, and their count of
-# differing bits is printed.
-TIMED_SCAN_MASK := u_template\.read_data|u_bank[01]\.read_data
-
+# Every run compares every scan flop and output pin, the read registers behind
+# the macros included, and fails if any macro's A_BIST_EN moves.
 scan-capture-sim: $(REFERENCE) $(FINAL_DIR)/9_final.odb $(SDF_FILES)
 	NETLIST_SIM="$(NETLIST_SIM)" scripts/scan_sim capture $(FINAL_DIR)/final.v $(CAPTURE_DIR)/zero \
 		$(STITCH_NETLIST) $(REFERENCE)
 	mkdir -p $(CAPTURE_DIR)/slow $(CAPTURE_DIR)/fast
 	rm -f $(CAPTURE_DIR)/slow/timing_checks.txt $(CAPTURE_DIR)/fast/timing_checks.txt
-	SCAN_MASK='$(TIMED_SCAN_MASK)' \
 	NETLIST_SIM="$(call TIMED_SIM,max,scan_capture_tb.u_dut,$(SDF_DIR)/final_slow.sdf,$(CAPTURE_DIR)/slow/timing_checks.txt)" \
 		scripts/scan_sim capture $(FINAL_DIR)/final.v $(CAPTURE_DIR)/slow $(STITCH_NETLIST) $(REFERENCE)
 	$(call TIMING_CHECKS,$(CAPTURE_DIR)/slow/timing_checks.txt)
-	SCAN_MASK='$(TIMED_SCAN_MASK)' \
 	NETLIST_SIM="$(call TIMED_SIM,min,scan_capture_tb.u_dut,$(SDF_DIR)/final_fast.sdf,$(CAPTURE_DIR)/fast/timing_checks.txt)" \
 		scripts/scan_sim capture $(FINAL_DIR)/final.v $(CAPTURE_DIR)/fast $(STITCH_NETLIST) $(REFERENCE)
 	$(call TIMING_CHECKS,$(CAPTURE_DIR)/fast/timing_checks.txt)
 
+# $(1) holds a mismatch line for every difference, and each names a bit.
+DIFFERING_BITS_ONLY = grep -qE 'scan capture: FAIL, ([0-9]+) mismatches against the reference view \(\1 of them differing bits\)' $(1) \
+	|| { echo "$(1): not a failure of differing bits alone"; exit 1; }
+
 # The comparison must fail on a final netlist with one NAND turned into a NOR,
-# and on a reference with one flipped bit.
+# by differing bits alone and with the A_BIST_EN watch passing, and on a
+# reference with one flipped bit.
 scan-capture-fault: $(REFERENCE) $(FINAL_DIR)/9_final.odb
 	mkdir -p $(CAPTURE_DIR)/fault
 	python3 scripts/scan_compare.py plant $(FINAL_DIR)/final.v $(CAPTURE_DIR)/fault/final_planted.v
@@ -63,6 +60,8 @@ scan-capture-fault: $(REFERENCE) $(FINAL_DIR)/9_final.odb
 		$(CAPTURE_DIR)/fault $(STITCH_NETLIST) $(REFERENCE); then \
 	    echo "scan-capture-fault: the planted gate went unnoticed"; exit 1; \
 	fi
+	grep -q 'scan: A_BIST_EN held at 0 on all' $(CAPTURE_DIR)/fault/scan_sim.log
+	$(call DIFFERING_BITS_ONLY,$(CAPTURE_DIR)/fault/compare.log)
 	awk '$$2 == "unload" && $$3 == 1 && !done { $$4 = substr($$4, 1, 99) (substr($$4, 100, 1) == "1" ? "0" : "1") substr($$4, 101); done = 1 } { print }' \
 		$(REFERENCE) > $(CAPTURE_DIR)/fault/reference_flipped.txt
 	if python3 scripts/scan_compare.py compare $(STITCH_NETLIST) $(REFERENCE) \
@@ -70,6 +69,50 @@ scan-capture-fault: $(REFERENCE) $(FINAL_DIR)/9_final.odb
 	    echo "scan-capture-fault: the flipped reference bit went unnoticed"; exit 1; \
 	fi
 	@echo "scan-capture-fault: both planted faults were found"
+
+# RELEASE 1.0 AGAINST RELEASE 1.1
+# Release 1.0's final netlist, with its own SDF, must fail the A_BIST_EN watch
+# in the shift bench, and both the watch and the timed comparison against
+# release 1.1's reference in the capture bench. Each failure must be that one
+# alone: a crash, a missing file or another failed check fails the target. The
+# slow corner is enough, since the macros' pins move at any delay.
+RELEASE_1_0_DIR ?= build/release-1.0
+RELEASE_1_0_SDF := $(RELEASE_1_0_DIR)/sdf/final_slow.sdf
+
+# $(1) reports every macro's pin moving and no other failed check.
+BIST_ENABLE_MOVED = grep -qE 'scan: A_BIST_EN changed [0-9]+ times on ([0-9]+) of \1 macros' $(1) \
+	&& ! grep -qE 'scan: (no SRAM macro found|A_BIST_EN watched on|the A_BIST_EN watch was never armed|A_BIST_EN was not 0)' $(1) \
+	|| { echo "$(1): not a failure of the A_BIST_EN watch alone"; exit 1; }
+
+.PHONY: scan-capture-release-1.0
+
+$(RELEASE_1_0_DIR)/sdf/final_%.sdf: PNR_THREADS := 4
+$(RELEASE_1_0_DIR)/sdf/final_%.sdf: $(FLOW_DIR)/9_final.odb scripts/write_sdf.tcl scripts/sdf_bist_clock.py
+	mkdir -p $(@D)
+	CORNER=$* FLOW_DIR=$(FLOW_DIR) SDF=$(@D)/final_$*_layout.sdf \
+		$(call PNR_RUN,scripts/write_sdf.tcl,$(@D)/final_$*.log)
+	python3 scripts/sdf_bist_clock.py $(@D)/final_$*_layout.sdf $@
+
+scan-capture-release-1.0: $(REFERENCE) $(FLOW_DIR)/9_final.odb $(RELEASE_1_0_SDF)
+	rm -rf $(RELEASE_1_0_DIR)/shift $(RELEASE_1_0_DIR)/slow
+	mkdir -p $(RELEASE_1_0_DIR)/slow
+	if NETLIST_SIM="$(NETLIST_SIM)" scripts/scan_sim $(FLOW_DIR)/final.v $(RELEASE_1_0_DIR)/shift > /dev/null; then \
+	    echo "scan-capture-release-1.0: the shift bench passed release 1.0"; exit 1; \
+	fi
+	grep -q 'scan: 1 checks failed' $(RELEASE_1_0_DIR)/shift/scan_sim.log
+	$(call BIST_ENABLE_MOVED,$(RELEASE_1_0_DIR)/shift/scan_sim.log)
+	if NETLIST_SIM="$(call TIMED_SIM,max,scan_capture_tb.u_dut,$(RELEASE_1_0_SDF),$(RELEASE_1_0_DIR)/slow/timing_checks.txt)" \
+		scripts/scan_sim capture $(FLOW_DIR)/final.v $(RELEASE_1_0_DIR)/slow $(STITCH_NETLIST) $(REFERENCE) \
+		> $(RELEASE_1_0_DIR)/slow/scan_sim.out 2>&1; then \
+	    echo "scan-capture-release-1.0: the timed capture passed release 1.0"; exit 1; \
+	fi
+	$(call TIMING_CHECKS,$(RELEASE_1_0_DIR)/slow/timing_checks.txt)
+	$(call BIST_ENABLE_MOVED,$(RELEASE_1_0_DIR)/slow/scan_sim.log)
+	$(call DIFFERING_BITS_ONLY,$(RELEASE_1_0_DIR)/slow/compare.log)
+	grep -om1 'scan: A_BIST_EN of .* changed to .*' $(RELEASE_1_0_DIR)/shift/scan_sim.log
+	grep -ohE 'scan: A_BIST_EN changed .*' $(RELEASE_1_0_DIR)/shift/scan_sim.log $(RELEASE_1_0_DIR)/slow/scan_sim.log
+	grep -E 'scan capture: (FAIL|.* differing bits in)' $(RELEASE_1_0_DIR)/slow/compare.log
+	@echo "scan-capture-release-1.0: release 1.0 fails the A_BIST_EN watch and the timed comparison, for those reasons alone"
 
 # MEMORY BIST
 bist-sim: $(FINAL_DIR)/9_final.odb $(SDF_FILES)
