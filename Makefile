@@ -142,18 +142,29 @@ include $(sort $(wildcard mk/*.mk))
 
 # WHOLE SIGN-OFF
 # Release 1.0's database rebuilt and checked, the ECO to release 1.1's merged
-# GDS, release 1.1's synthesis for sign-off's equivalence, the whole sign-off
-# run, then every project check. Each check runs even when an earlier one
+# GDS and release 1.1's synthesis for sign-off's equivalence; then the whole
+# sign-off run, with the project checks beside it. The checks that read the
+# sign-off report run after it. Each check runs even when an earlier one
 # failed, and the target fails if any did.
 SIGNOFF_FLAGS ?=
 PROJECT_CHECKS ?= eco-equiv scan-sim scan-capture-sim scan-capture-fault bist-sim bist-sim-fault \
 	xcheck xcheck-netlist check-floorplan check-floorplan-final check-spares \
-	ir-scaled fill-timing views pinout-check spi-margin base-compare base-compare-fault
+	fill-timing pinout-check spi-margin base-compare base-compare-fault \
+	scan-capture-release-1.0
+REPORT_CHECKS ?= ir-scaled views
 .PHONY: signoff
 signoff: base-rebuilt eco-gds eco-synth
 	status=0; \
-	signoff run $(SIGNOFF) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
+	rm -f $(SIGNOFF_OUT).log; \
+	( signoff run $(SIGNOFF) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) > $(SIGNOFF_OUT).log 2>&1 ) & signoff_pid=$$!; \
 	for check in $(PROJECT_CHECKS); do \
+	    echo "== $$check"; \
+	    $(MAKE) --no-print-directory $$check SIGNOFF_OUT=$(SIGNOFF_OUT) || { echo "== $$check FAILED"; status=1; }; \
+	done; \
+	wait $$signoff_pid || status=1; \
+	echo "== signoff run $(SIGNOFF)"; \
+	cat $(SIGNOFF_OUT).log; \
+	for check in $(REPORT_CHECKS); do \
 	    echo "== $$check"; \
 	    $(MAKE) --no-print-directory $$check SIGNOFF_OUT=$(SIGNOFF_OUT) || { echo "== $$check FAILED"; status=1; }; \
 	done; \
