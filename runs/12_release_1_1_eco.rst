@@ -110,3 +110,28 @@ select is a constant in the shift mode, where test_mode is held high; the
 endpoints were not traced. The synthesized netlist that sign-off's equivalence reads is
 release 1.1's RTL synthesized anew (28,170 cells against 28,015); it is never
 placed.
+
+Base layers
+-----------
+
+``make base-compare`` compared release 1.1's merged GDS with release 1.0's,
+each GDS layer and datatype on its own by an XOR over the flattened chip, and
+the components, rows and die of the two final DEFs (74 s). Every layer that
+is not a metal or via of the back end was equal, 24 in all, among them::
+
+   Activ 1/0 and its fill 1/22     6,608,360 and 71,764 shapes    equal
+   GatPoly 5/0 and its fill 5/22   5,289,278 and 71,764 shapes    equal
+   Cont 6/0                        17,922,959 shapes              equal
+   pSD, NWell, ThickGateOx, SalBlock, the seal ring, Passiv, texts equal
+
+Metal2 to Metal5 and Via1 to Via4 gained a few shapes (Metal2 12, Metal3 22,
+Metal4 15, Metal5 8, vias 18) and their fill lost a few (6, 25, 40 and 32).
+The 116,201 components and 680 rows of the DEFs were equal. ``make
+base-compare-fault`` saw the comparison fail on Activ alone for one 1 um
+Activ box added to a copy of the GDS (XOR 1 polygon, 1.000 um2), and on the
+location alone for one cell moved by a site in a copy of the DEF.
+
+Routing layers are counted but not compared, since they may differ, so a
+wire changed outside the ECO's nets would not show there; sign-off's frozen
+check holds TopMetal1 and TopMetal2. Equal geometry with another shape count
+passes by design, and texts are compared by string and place only.
