@@ -191,8 +191,10 @@ freeze. None needed an RTL change.
      - moderate
      - The flow's own extraction of the filled database times every mode at
        slow and fast (``make fill-timing``); listed as a tool row in
-       ``signoff/pending``.
-     - ``runs/08_fill_extraction.rst``; ``make fill-timing``
+       ``signoff/pending``. From release 1.1 the hand-off SPEF is that
+       extraction, so that it matches the GDS.
+     - ``runs/08_fill_extraction.rst``; ``make fill-timing``; ``make
+       views``
    * - C3
      - The routing check's top-layer item counts the bond pads' TopMetal2
        pins as signal nets above Metal5, whatever the routing does.
@@ -205,10 +207,12 @@ freeze. None needed an RTL change.
        out of reach of a mode 0 host that changes spi_mosi at the falling
        edge, 25 ns after the rising one at 20 MHz.
      - moderate
-     - None in the design; ``doc/integration.rst`` gives the host rule: a
-       host that launches at the falling edge keeps the spi_sclk period at
-       or above 2 x (30 ns + its clock-to-output).
-     - not tested; board rule only
+     - None in the design. The chip's own need is measured at the slow
+       corner: spi_mosi 3.99 ns and spi_cs_n 3.52 ns before the sampling
+       edge. ``doc/integration.rst`` gives the host rule from it: a host
+       that launches at the falling edge keeps the spi_sclk period at or
+       above 2 x (4.0 ns + its clock-to-output and board delay).
+     - ``make spi-margin``; no host was timed
    * - C5
      - The DAC scoreboard searched for an alignment of slot and position,
        so a mutant that shifted the actuator's update by a cycle survived.
