@@ -136,3 +136,25 @@ beside each run that decided something.
      - 0 (KLayout), LVS pass
      - 33,553 cells, 523,505 um2, 54.8%
      - ``11_release.rst``
+   * - 12
+     - 10314dd with ``eco/release-1.1.patch``, HEADS 8
+     - release 1.0 rebuilt exactly, the metal-only ECO of the BIST select,
+       whole sign-off
+     - +0.777 (sign-off)
+     - 0
+     - +0.087 (sign-off)
+     - 0
+     - 0 (KLayout), LVS pass
+     - 33,553 cells, 523,505 um2, 54.8%; 0 cells added or moved
+     - ``12_release_1_1_eco.rst``
+   * - 13
+     - as run 12
+     - scan capture with no mask and BIST on the ECO netlist; release 1.0
+       failing the scan checks
+     - --
+     - --
+     - --
+     - --
+     - --
+     - as run 12
+     - ``13_release_1_1_scan_bist.rst``
