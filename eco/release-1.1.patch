@@ -1,6 +1,6 @@
-diff -ruN a/rtl/reset_control.v b1/rtl/reset_control.v
+diff -ruN a/rtl/reset_control.v b/rtl/reset_control.v
 --- a/rtl/reset_control.v	2026-12-23 00:30:34.531512694 +0000
-+++ b1/rtl/reset_control.v	2026-12-23 01:46:05.525803588 +0000
++++ b/rtl/reset_control.v	2026-12-23 01:45:28.493528492 +0000
 @@ -25,6 +25,7 @@
      wire dp_source_rst_n;
      wire dp_sync_rst_n;
@@ -31,10 +31,32 @@ diff -ruN a/rtl/reset_control.v b1/rtl/reset_control.v
      // FIFO POINTERS
      reset_sync u_adc_ptr_sync (
          .clk       (adc_clk),
-diff -ruN a/tb/pienza_stw_tb.sv b1/tb/pienza_stw_tb.sv
+diff -ruN a/tb/pienza_stw_tb.sv b/tb/pienza_stw_tb.sv
 --- a/tb/pienza_stw_tb.sv	2026-12-23 00:30:34.531954923 +0000
-+++ b1/tb/pienza_stw_tb.sv	2026-12-23 01:46:05.773427096 +0000
-@@ -248,7 +248,7 @@
++++ b/tb/pienza_stw_tb.sv	2026-12-23 01:45:28.492536472 +0000
+@@ -151,6 +151,21 @@
+     set_adc_phase(adc_phase_ns);
+   end
+ 
++  // Moves every later adc_clk edge shift_ns later (less than one clk period), as a drift of
++  // the board's clock delay would. The change is made in the clk cycle after an adc_clk
++  // edge, so that the next edge is the one that moves.
++  task automatic delay_adc_clk(real shift_ns);
++    @(posedge adc_clk);
++    wait_cycles(1);
++    @(negedge clk);
++    adc_phase_ns = adc_phase_ns + shift_ns;
++    adc_offset_ns = adc_offset_ns + shift_ns;
++    if (adc_offset_ns >= period_ns) begin
++      adc_offset_ns = adc_offset_ns - period_ns;
++      adc_parity = adc_parity ^ 1;
++    end
++  endtask
++
+   always @(posedge clk) begin
+     if ((cyc & 1) == adc_parity) begin
+       fork
+@@ -248,7 +263,7 @@
        "rates":     test_rates();
        "lock":      test_lock();
        "adc_phase": test_adc_phase();
@@ -43,9 +65,9 @@ diff -ruN a/tb/pienza_stw_tb.sv b1/tb/pienza_stw_tb.sv
        "windows":   test_windows();
        "actuator":  test_actuator();
        "datapath":  test_datapath();
-diff -ruN a/tb/pienza_stw_tb_tests.svh b1/tb/pienza_stw_tb_tests.svh
+diff -ruN a/tb/pienza_stw_tb_tests.svh b/tb/pienza_stw_tb_tests.svh
 --- a/tb/pienza_stw_tb_tests.svh	2026-12-23 00:30:34.532175767 +0000
-+++ b1/tb/pienza_stw_tb_tests.svh	2026-12-23 01:46:05.774692709 +0000
++++ b/tb/pienza_stw_tb_tests.svh	2026-12-23 01:46:42.634694957 +0000
 @@ -941,6 +941,95 @@
      report_coverage("bist");
    endtask
@@ -142,3 +164,32 @@ diff -ruN a/tb/pienza_stw_tb_tests.svh b1/tb/pienza_stw_tb_tests.svh
    // RUN: WINDOWS
    task automatic test_windows();
      int words [$];
+@@ -1013,6 +1102,7 @@
+   task automatic test_actuator();
+     longint data;
+     int last;
++    real drift;
+     base.nominal = 32'h4123_4567;
+     base.slot_inc = 0;
+     write_timebase();
+@@ -1043,6 +1133,20 @@
+     last = dac_code.size() - 1;
+     if (data != dac_code[last] && data != dac_code[last - 1] && data != dac_code[last - 2])
+       fail($sformatf("DAC_CODE 0x%04h is none of the last frames", data));
++
++    // adc_clk drifting later during a fast move
++    // The read side keeps the schedule that it took at its start, 3 * period_ns - adc_offset_ns
++    // after each write. A drift of all but half a cycle of that leaves each write half a cycle
++    // ahead of its read, before the synchronizer shows it.
++    clear_status();
++    drift = 2.5 * period_ns - adc_offset_ns;
++    src.add_fringe(next_sample_after(cyc + 20), 0.1);
++    wait_cycles(40);
++    for (int step = 0; step < 3; step++) delay_adc_clk(drift / 3.0);
++    wait_cycles(100);
++    src.add_fringe(next_sample_after(cyc + 20), 0.0);
++    position_check("after a fast move with adc_clk drifted");
++    check_status("after the adc_clk drift", 'h30, 0);
+     stop_datapath();
+     check_dac("actuator");
+   endtask
