@@ -135,3 +135,9 @@ scheme = "other"
 from = ["u_core.u_registers.read_buffer"]
 to = ["u_core.u_spi.response_shift"]
 reason = "the read buffer is loaded at most 20 clk cycles (167 ns) after the 48th edge of the request frame, and spi_cs_n stays high for at least 250 ns before the next frame copies it at its first rising edge, so it is static when spi_sclk takes it"
+
+# FAULTS
+
+[[fault]]
+patch = "tests/faults/ungated_bist_select.patch"
+fails = "bench"
