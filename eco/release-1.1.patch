@@ -67,8 +67,8 @@ diff -ruN a/tb/pienza_stw_tb.sv b/tb/pienza_stw_tb.sv
        "datapath":  test_datapath();
 diff -ruN a/tb/pienza_stw_tb_tests.svh b/tb/pienza_stw_tb_tests.svh
 --- a/tb/pienza_stw_tb_tests.svh	2026-12-23 00:30:34.532175767 +0000
-+++ b/tb/pienza_stw_tb_tests.svh	2026-12-23 01:46:42.634694957 +0000
-@@ -941,6 +941,95 @@
++++ b/tb/pienza_stw_tb_tests.svh	2026-12-23 02:05:13.701147933 +0000
+@@ -941,6 +941,115 @@
      report_coverage("bist");
    endtask
  
@@ -158,13 +158,33 @@ diff -ruN a/tb/pienza_stw_tb_tests.svh b/tb/pienza_stw_tb_tests.svh
 +                     BIST_PASS_EDGES - BIST_SYNC_EDGES));
 +    #(period_ns * 0.2);
 +    bist_en = 0;
++    wait_cycles(10);
++
++    // test_mode rising during a pass aborts it, and its fall starts a new one
++    #(period_ns * 0.2);
++    bist_en = 1;
++    wait_cycles(1000);
++    wait_both_low();
++    test_mode = 1;
++    bist_done_edges(BIST_PASS_EDGES, edges);
++    if (edges >= 0) fail($sformatf("bist_done rose %0d cycles after test_mode rose during a pass", edges));
++    wait_both_low();
++    test_mode = 0;
++    dac_cut_cycle = cyc;
++    bist_done_edges(BIST_PASS_EDGES + 500, edges);
++    if (edges != BIST_PASS_EDGES - BIST_SYNC_EDGES)
++      fail($sformatf("bist_done rose %0d cycles after test_mode fell, not %0d", edges,
++                     BIST_PASS_EDGES - BIST_SYNC_EDGES));
++    reg_check(BIST_RESULT, 'h10000);
++    #(period_ns * 0.2);
++    bist_en = 0;
 +    reset_chip(4);
 +  endtask
 +
    // RUN: WINDOWS
    task automatic test_windows();
      int words [$];
-@@ -1013,6 +1102,7 @@
+@@ -1013,6 +1122,7 @@
    task automatic test_actuator();
      longint data;
      int last;
@@ -172,7 +192,7 @@ diff -ruN a/tb/pienza_stw_tb_tests.svh b/tb/pienza_stw_tb_tests.svh
      base.nominal = 32'h4123_4567;
      base.slot_inc = 0;
      write_timebase();
-@@ -1043,6 +1133,20 @@
+@@ -1043,6 +1153,20 @@
      last = dac_code.size() - 1;
      if (data != dac_code[last] && data != dac_code[last - 1] && data != dac_code[last - 2])
        fail($sformatf("DAC_CODE 0x%04h is none of the last frames", data));
