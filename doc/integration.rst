@@ -314,6 +314,9 @@ To enter test mode:
    directly.
 4. Hold scan_en high to shift and low to capture.
 
+To leave test mode, lower scan_en, hold rst_n low, lower test_mode and
+release rst_n. bist_en stays low until then (see Memory BIST).
+
 A full load takes 1,264 shift cycles, 63.2 us at 20 MHz. The scan simulation
 changes the inputs and samples scan_out at the falling edge of clk.
 scan_out is low while test_mode is low. The divider and output registers are
@@ -324,18 +327,29 @@ Memory BIST
 -----------
 
 BIST runs one March C- pass over all ten macros in parallel at 120 MHz, on
-their BIST ports. The tester or the station controller runs it as follows:
+their BIST ports. Since release 1.1 test_mode holds the macros' BIST select
+low, so BIST runs only with test_mode low. The tester or the station
+controller runs it as follows:
 
-1. With clk running and rst_n high, raise bist_en and hold it high. The
-   datapath is held in reset, so the heads write nothing and the DAC holds
-   0x8000. Register access over SPI goes on, but template and table
-   accesses are dropped with access_error.
-2. bist_done rises 5,125 clk cycles (about 42.7 us) after bist_en rises
-   (``interface.rst``), and bist_fail is valid with it.
-3. Read BIST_RESULT for the flag of each macro.
-4. Lower bist_en. bist_done and bist_fail fall about three clk cycles later,
-   while BIST_RESULT and STATUS[9:8] keep the result until the next pass or
-   rst_n.
+1. Coming from scan test, leave test mode first, as Test mode and scan
+   describes.
+2. With clk running, rst_n high and test_mode and scan_en low, raise bist_en
+   and hold it high. The datapath is held in reset, so the heads write
+   nothing and the DAC holds 0x8000. Register access over SPI goes on, but
+   template and table accesses are dropped with access_error.
+3. bist_done rises at the 5,126th clk edge (about 42.7 us) after bist_en
+   rises (``interface.rst``), and bist_fail is valid with it.
+4. Read BIST_RESULT for the flag of each macro.
+5. Lower bist_en. bist_done and bist_fail fall at the third clk edge after
+   it, while BIST_RESULT and STATUS[9:8] keep the result until the next pass
+   or rst_n.
+
+test_mode stays low from before bist_en rises until bist_en has fallen. With
+bist_en high and test_mode high no pass runs, the macros keep their words and
+bist_done and bist_fail stay low. Raising test_mode aborts a pass. Lowering
+test_mode while bist_en is high starts a pass at once, but that edge is not
+timed against clk, so the first accesses of the pass may be lost and its
+result does not count. Lower bist_en and raise it again instead.
 
 A fall of bist_en during a pass aborts it with done low, and each rise starts
 a new pass from the beginning. The pass leaves zero in every word of every
@@ -480,7 +494,7 @@ These points matter to integration and were not checked:
   the spi_sclk period at or above 2 x (30 ns + its clock-to-output).
 - Scan test patterns and fault coverage. ``make scan-capture-sim`` loads 32
   patterns, captures once and compares the response with the netlist before
-  routing, but no ATPG was run. The SRAMs' A_BIST_EN follows a scan flop and
-  toggles untimed during shift, so the 384 registers behind the macros must
-  be taken as unknown after a load at speed.
+  routing, but no ATPG was run. Since release 1.1 test_mode holds the
+  SRAMs' A_BIST_EN low through shift and capture, so the 384 registers
+  behind the macros need not be taken as unknown after a load.
 - The split of the workload power between VDD and IOVDD.

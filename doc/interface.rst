@@ -140,17 +140,17 @@ first unless a table says otherwise.
      - in
      - south
      - static
-     - runs memory BIST while high
+     - runs memory BIST while high; raised only while test_mode is low
    * - bist_done
      - out
      - south
      - level
-     - BIST finished; low while bist_en is low
+     - BIST finished; low while bist_en is low or test_mode is high
    * - bist_fail
      - out
      - south
      - level
-     - BIST found a fault; valid with bist_done, low while bist_en is low
+     - BIST found a fault; valid with bist_done, low while bist_done is low
 
 Port timing
 ~~~~~~~~~~~
@@ -437,11 +437,44 @@ A dropped read loads zero into the read buffer. A read of an unmapped address,
 of the template of an absent head, or of HEAD_OFFSET of an absent head returns
 zero without setting access_error.
 
+Memory BIST
+-----------
+
+bist_en rises only while test_mode and scan_en are low and rst_n is high.
+Edges below are rising edges of clk, counted from the change of the pin, so
+that edge 1 is the first after it.
+
+1. bist_en rises. The datapath enters reset, and template and table
+   accesses are refused (see Where requests meet).
+2. bist_done rises at edge 5,126 (42.7 us), and bist_fail is valid with it.
+   BIST_RESULT and STATUS[9:8] hold the result by then.
+3. bist_en falls. bist_done and bist_fail fall at edge 3.
+
+A good chip gives bist_fail low and BIST_RESULT = 0x0001_0000. The pass
+leaves zero in every word of every macro and in the word 0 copies.
 BIST_RESULT and STATUS[9:8] keep the result of the last pass after bist_en
 falls, until the next pass starts or rst_n. A fall of bist_en during a pass
-aborts it, and done stays low. bist_done and bist_fail follow bist_en through a
-synchronizer, so they fall about three clk cycles after it; a pass takes 5,125
-cycles from the rise of bist_en to bist_done.
+aborts it, and done stays low.
+
+test_mode gates the BIST select, so bist_en acts only while test_mode is low:
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - bist_en high while test_mode is high
+     - no pass starts; the macros stay on their function port and keep their
+       words; bist_done and bist_fail stay low; BIST_RESULT and STATUS[9:8]
+       are not changed by bist_en
+   * - test_mode rises during a pass
+     - the pass is aborted as by a fall of bist_en: bist_done and bist_fail
+       stay low, BIST_RESULT[16] is 0 and BIST_RESULT[9:0] keep the flags
+       found so far
+   * - test_mode falls while bist_en is high
+     - a pass starts at once, without the synchronizer, and bist_done rises
+       at edge 5,124 after the fall; that fall is not timed against clk, so
+       such a pass is no valid result
 
 Head bus
 --------
@@ -534,7 +567,7 @@ Resets
        demodulator and timebase see no samples; the FIFO pointers keep
        their rate
      - FIFO read side, datapath, registers
-   * - CONTROL.dp_reset (or bist_en high)
+   * - CONTROL.dp_reset (or bist_en high with test_mode low)
      - demodulator, timebase, actuator loop, head channels and DAC frame
        content
      - register file, SPI, ADC capture and FIFO, forwarded clocks

@@ -86,9 +86,13 @@ The read side starts when the synchronized write pointer first shows one
 entry, and from then on reads one entry every second clk cycle into a
 register, without waiting on the pointer again. Because adc_clk runs at
 exactly clk / 2, the occupancy, and so the latency from the pins, stays
-constant. The synchronized pointers only flag errors: an entry that is not yet
-visible when its read comes (two behind) sets fifo_underflow and stops the
-read side, which restarts as after reset. A write into an entry that the
+constant. A read takes its entry as the entry stands at the read's clk edge.
+If adc_clk drifts later after the start, an entry that adc_clk wrote before
+that edge is still delivered on schedule, before the synchronizer shows it,
+and the latency from the pins shrinks by the drift. The synchronized
+pointers only flag errors: an entry that is not yet visible when its read
+comes (two behind) sets fifo_underflow and stops the read side, which
+restarts as after reset. A write into an entry that the
 read side has not yet passed sets fifo_overflow. Either sets IRQ_STATUS[3].
 An invalid entry is read like any other but delivers no sample.
 
@@ -339,7 +343,52 @@ ten macros in parallel, on their BIST ports, at 120 MHz::
 with all-zero and all-one words. A read is compared with its expected word
 one cycle after the registered macro output. When the pass ends, done rises
 and fail tells whether any macro failed; BIST_RESULT holds each macro's flag.
-The pass takes about 5,150 cycles.
+The pass takes about 5,125 cycles.
+
+The synchronizer output (``bist_synced``) is gated with test_mode, and the
+gated signal ``bist_active = bist_synced & ~test_mode`` is the BIST select of
+every functional load:
+
+.. list-table::
+   :header-rows: 1
+
+   * - load
+     - what bist_active does there
+   * - A_BIST_EN of the ten macros
+     - moves the macro from its function port to its BIST port
+   * - BIST controller
+     - its rise starts a pass and its fall aborts one; it also qualifies
+       bist_done and bist_fail
+   * - register file
+     - template and table busy terms, which refuse SPI accesses to the macros
+   * - word 0 copies of the heads
+     - lets a BIST write to address 0 load the copy
+   * - datapath reset request
+     - holds the datapath in reset during BIST
+
+The gate is the change of release 1.1, made in the layout with two spare
+cells. Release 1.0 drove these loads from the synchronizer output itself.
+Its second flop is a scan flop and the macros' Liberty has no check on
+A_BIST_EN, so the ten pins followed scan data during shift, untimed, and with
+layout delays a macro could select its BIST port a cycle early in capture.
+The gate holds every load at 0 through shift and capture. Only the flop's
+scan output to the next flop of its chain stays on the ungated signal.
+
+In function and in BIST, test_mode is low, so every load sees exactly the
+synchronizer output and works as in release 1.0. In scan test the loads see
+0 in every capture, so scan capture no longer exercises their
+bist_active = 1 side: the BIST port select of the macros, the controller's
+start and pass terms, the busy refusals, the BIST write into the word 0
+copies and the BIST term of the datapath reset. Memory BIST at speed and the
+RTL bench cover them.
+
+bist_en rises only while test_mode is low. While test_mode is high, bist_en
+starts no pass, a pass under way is aborted as by a fall of bist_en, and the
+macros stay on their function port and keep their words. When test_mode
+falls with bist_en high, the select rises at once and a pass starts at the
+next clk edge without the synchronizer. That fall is not timed against clk,
+so the BIST procedure never relies on it. The interface note gives the pins
+and edges of each case.
 
 Latency from a clock-head sample to the head pins
 -------------------------------------------------
@@ -377,7 +426,7 @@ Resets
 
 rst_n is released into clk and adc_clk by two-flip-flop reset synchronizers.
 The datapath reset is the clk reset combined with CONTROL.dp_reset and
-bist_en, through its own synchronizer. In test_mode every internal
+the BIST select, through its own synchronizer. In test_mode every internal
 asynchronous reset, the SPI clear included, is driven from rst_n through a
 ``reset_mux``, so that scan shift and capture never reset a chain. The ADC
 and datapath resets, which combine register bits, pass a ``reset_mux`` ahead
@@ -438,7 +487,7 @@ Clocks and modes
      - 33.333 ns
 
 The modes are func, shift (test_mode 1, scan_en free, 20 MHz) and bist
-(bist_en 1).
+(bist_en 1, test_mode 0).
 
 Floorplan and sizes
 -------------------
