@@ -155,6 +155,7 @@ REPORT_CHECKS ?= ir-scaled views
 .PHONY: signoff
 signoff: base-rebuilt eco-gds eco-synth
 	status=0; \
+	mkdir -p $(dir $(SIGNOFF_OUT)); \
 	rm -f $(SIGNOFF_OUT).log; \
 	( signoff run $(SIGNOFF) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) > $(SIGNOFF_OUT).log 2>&1 ) & signoff_pid=$$!; \
 	for check in $(PROJECT_CHECKS); do \
