@@ -296,3 +296,58 @@ review, with the released design and its run records as input.
      - The interface and the integration notes state that bist_en rises only
        while test_mode is low, and the BIST procedure follows that order.
      - RTL bench (test=bist); BIST on the final netlist
+
+Findings in release 1.1
+-----------------------
+
+These came up in the tests and runs of release 1.1. None changed the design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - The template SRAM wrapper's read enable (``A_REN``, the inverted
+       write) stuck at 1 survives every test. With A_REN high during a
+       load write, the macro passes the written word to its output, so the
+       read register beside it holds that word. No output uses the register
+       after a write: the sequencer reads only while its head is enabled,
+       when loads are refused, and reads word 1 at least four cycles before
+       it uses the register; an SPI template read takes the word of its own
+       read two edges later; BIST reads through the BIST port.
+     - minor
+     - None; no test at the pins can tell the mutant apart. Listed as a
+       weakness.
+     - sign-off mutants (survivor of 20 in control logic)
+   * - F2
+     - After the board's adc_clk delay drifts later, the ADC FIFO reads an
+       entry half a clk cycle after it is written, before the synchronized
+       write pointer could have shown it. The crossing's stated scheme
+       (read only after the synchronized pointer shows the entry) then does
+       not hold strictly, and an entry written within a flop's setup time of
+       its read edge is safe only in zero-delay simulation.
+     - moderate
+     - None in the design. The specification states that a read takes its
+       entry as it stands at the read's clk edge, and the actuator run
+       drifts adc_clk to test it.
+     - test=actuator; not timed across the drift
+   * - F3
+     - With the BIST select held at 0 in test mode, the BIST controller,
+       the register file's busy terms and the datapath reset request never
+       see it at 1 in scan capture: 2,981 of 3,792 flops capture both values
+       and a change, against 2,994 in release 1.0.
+     - minor
+     - None; the loss is the price of a constant select.
+     - ``runs/13_release_1_1_scan_bist.rst``
+   * - F4
+     - A pass aborted by test_mode keeps the flags found so far in
+       BIST_RESULT, as the interface states, but the bench cannot read them
+       while test_mode is high and does not check them afterwards.
+     - minor
+     - None.
+     - not tested
