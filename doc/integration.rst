@@ -279,7 +279,8 @@ sampling edge (20 ns after the edge before it), but the chip needs far less.
 The table gives how long before the sampling rising edge of spi_sclk each
 input must arrive at its pin, at the slow corner with the func mode's
 uncertainty and derates, from the router's extraction of the final layout
-with its metal fill (``make spi-margin`` on release 1.0's layout).
+with its metal fill (``make spi-margin`` on release 1.1's layout, run 14,
+which gives the same figures as release 1.0's).
 
 .. list-table::
    :header-rows: 1
@@ -521,8 +522,9 @@ and 0.88.
 
 Every mode's worst setup and hold slack at slow and fast, timed from the
 netlist, SDC and SPEF views, must come within 5 ps of the run that the SPEF
-matches. On release 1.0's layout the filled view reads setup +0.656 ns at slow
-and hold +0.101 ns at fast, and sign-off's view +0.777 and +0.087 ns. The
+matches. On release 1.1's layout (run 14) the filled view reads setup +0.657
+ns at slow and hold +0.101 ns at fast (release 1.0: +0.656 and +0.101 ns),
+and sign-off's view +0.777 and +0.087 ns, as on release 1.0's. The
 two cell Liberty revisions, which differ in pin capacitance, make more of that
 difference than the extraction does. Timed with the platform's Liberty
 (``scripts/views/readback_timing.tcl`` with ``CELL_LIBERTY=platform``), the
