@@ -158,3 +158,13 @@ beside each run that decided something.
      - --
      - as run 12
      - ``13_release_1_1_scan_bist.rst``
+   * - 14
+     - 10314dd with ``eco/release-1.1.patch``, HEADS 8 (release a67c681)
+     - ``make signoff`` from a clean checkout, then the release run
+     - +0.777 (sign-off)
+     - 0
+     - +0.087 (sign-off)
+     - 0
+     - 0 (KLayout), LVS pass
+     - 33,553 cells, 523,505 um2, 54.8%
+     - ``14_release_1_1.rst``

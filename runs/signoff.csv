@@ -13,6 +13,6 @@ pienza_stw,multicycles,10
 pienza_stw,period_ns,8.333
 pienza_stw,power_mw,36.0701
 pienza_stw,setup_slack_ns,0.777161
-pienza_stw,synth_cells,28015
-pienza_stw,timed_endpoints,41447
-pienza_stw,wire_length_um,2.2041e+06
+pienza_stw,synth_cells,28170
+pienza_stw,timed_endpoints,41436
+pienza_stw,wire_length_um,2.20455e+06
