@@ -285,8 +285,10 @@ writes.
    * - 0x00
      - ID
      - RO
-     - 0x5354_0100 + HEADS
-     - chip identity and the number of head channels in bits 7:0
+     - 0x5354_0200 + HEADS
+     - chip identity, bits 15:8 the register map's release (0x02 from
+       release 2.0, with COMMAND.adc_restart and STATUS[13:10]), and the
+       number of head channels in bits 7:0
    * - 0x01
      - CONTROL
      - RW
@@ -299,7 +301,8 @@ writes.
      - WO
      - --
      - [0] swap: requests a correction bank swap; [1] clear: clears
-       the sticky bits of STATUS
+       the sticky bits of STATUS; [2] adc_restart: restarts the ADC FIFO's
+       read side as after reset, without a flag
    * - 0x03
      - STATUS
      - RO
@@ -307,7 +310,9 @@ writes.
      - [0] active_bank; [1] swap_pending; [2] lock_lost (sticky);
        [3] clamped (live); [4] fifo_underflow (sticky); [5] fifo_overflow
        (sticky); [6] access_error (sticky); [7] fifo_running (live);
-       [8] bist_done; [9] bist_fail
+       [8] bist_done; [9] bist_fail; [10] fifo_early (sticky): a FIFO read
+       found a seen fill of 2 or more; [13:11] fifo_fill (live): the seen
+       fill at the last read slot, 7 for 7 or more
    * - 0x04
      - IRQ_ENABLE
      - RW
@@ -542,6 +547,19 @@ Where requests meet
    * - SPI frame and register update by the core in the same cycle
      - a status bit set by the core and cleared by the host in the same
        cycle stays set
+   * - FIFO read slot with a seen fill of 0 (adc_clk's return drifted
+       later by 2T - p or more since the start, see the specification)
+     - no read; fifo_underflow (STATUS[4], IRQ_STATUS[3]); the read side
+       restarts at once, on its own
+   * - FIFO read slot with a seen fill of 7 or more (return drifted earlier
+       by p + 10 T or more, or adc_clk faster than clk / 2)
+     - no read; fifo_overflow (STATUS[5], IRQ_STATUS[3]); the read side
+       restarts at once, on its own
+   * - FIFO read with a seen fill of 2 to 6 (return drifted earlier by more
+       than p)
+     - the sample is read correctly, with a latency above the worst start
+       phase's; fifo_early (STATUS[10]) is set; the station restarts the
+       read side with COMMAND.adc_restart outside a write window
    * - bist_en raised during function
      - the datapath is held in reset while bist_en is high; SPI register
        access goes on; BIST restarts from the beginning at each rise
@@ -567,6 +585,11 @@ Resets
        demodulator and timebase see no samples; the FIFO pointers keep
        their rate
      - FIFO read side, datapath, registers
+   * - COMMAND.adc_restart
+     - the FIFO read side: the entries not yet read are dropped, and reads
+       start again one clk edge after the synchronized write pointer shows
+       the next entry, on a new schedule; no flag is raised
+     - ADC capture and FIFO writes, datapath, registers
    * - CONTROL.dp_reset (or bist_en high with test_mode low)
      - demodulator, timebase, actuator loop, head channels and DAC frame
        content

@@ -82,18 +82,62 @@ entries. While the ADC domain is in reset (rst_n, or CONTROL.adc_reset
 synchronized into adc_clk) the entries are written with valid low, so that
 the pointer keeps its rate and the read side keeps its schedule.
 
-The read side starts when the synchronized write pointer first shows one
-entry, and from then on reads one entry every second clk cycle into a
-register, without waiting on the pointer again. Because adc_clk runs at
-exactly clk / 2, the occupancy, and so the latency from the pins, stays
-constant. A read takes its entry as the entry stands at the read's clk edge.
-If adc_clk drifts later after the start, an entry that adc_clk wrote before
-that edge is still delivered on schedule, before the synchronizer shows it,
-and the latency from the pins shrinks by the drift. The synchronized
-pointers only flag errors: an entry that is not yet visible when its read
-comes (two behind) sets fifo_underflow and stops the read side, which
-restarts as after reset. A write into an entry that the
-read side has not yet passed sets fifo_overflow. Either sets IRQ_STATUS[3].
+The read side runs on clk. It starts one clk edge after the synchronized
+write pointer first shows an entry, and from then on has a read slot at every
+second clk edge, a schedule fixed in clk edges. The schedule is not moved by
+the pointer, because the ADC samples on adc_enc_clk, which the chip divides
+from clk: every sample is taken at a fixed clk edge, only its return
+(adc_clk and the bus) drifts with the board, and a fixed read schedule keeps
+each sample's processing edge, and so the timebase's mixing phase, fixed
+against its sampling edge.
+
+Each read slot is qualified by the synchronized write pointer. The seen fill
+is the write pointer as the synchronizer shows it, minus the read pointer,
+that is the number of written entries from the one that the slot would read
+on. A slot with a seen fill of 1 to 6 reads its entry into the read register
+and advances the read pointer. A slot with a seen fill of 0 is an underflow
+(the entry is not yet shown), and one with a seen fill of 7 or more an
+overflow (the writes are about to lap the entry). Either slot makes no read,
+sets fifo_underflow or fifo_overflow for one clk cycle (STATUS[4] or [5],
+sticky, and IRQ_STATUS[3]), and restarts the read side as after reset: the
+read pointer takes the write pointer as seen, and the read side starts again
+one clk edge after the pointer shows the next entry. The entries in between
+are dropped. COMMAND.adc_restart restarts the read side the same way without
+a flag. A read therefore never takes an entry within the synchronizer's two
+clk edges of its write, nor of the write that laps it, whatever the return
+delay does. The read pointer does not leave the clk domain, and the write
+side has no overflow check of its own.
+
+The slot's seen fill is kept in STATUS[13:11] (fifo_fill, 7 for 7 or more),
+and a read at a seen fill of 2 or more sets STATUS[10] (fifo_early, sticky).
+While the return delay stands as at the start, every read sees a fill of 1,
+and fifo_early stays clear (with the start phase within a few ps of a clk
+edge, the synchronizer may resolve a later write one edge early, see below).
+
+Return delay drift. Let T = 8.333 ns and let the start phase p (0 < p < T)
+be the time from a rising clk edge to the next rising adc_clk edge at the
+start of the read side. A drift d of the return delay after the start moves
+every later adc_clk edge by d (positive later). In zero-delay terms:
+
+* Later (d > 0): every read keeps its seen fill of 1 while d < 2T - p, that
+  is between 8.33 ns (p just below T) and 16.67 ns (p just above 0); the
+  samples' latency from the pins shrinks by d and no sample is lost. From
+  d = 2T - p on, the entry is not yet shown at its slot: fifo_underflow, and
+  the read side restarts at the new delay.
+* Earlier (d < 0): the read schedule stays, so the latency from the pins
+  grows by -d. fifo_early is set once -d exceeds p, which is where the
+  latency reaches its value at the worst start phase. The stated earlier
+  range is the one in which the latency figure of the bench stays within its
+  limit of 13 cycles at the worst start phase (see the latency section); past
+  it, samples are still delivered correctly and in order, with a latency
+  over the budget, until the seen fill reaches 7 at -d = p + 10 T (about
+  83 ns to 92 ns): fifo_overflow, and the read side restarts. The station
+  restarts the read side with COMMAND.adc_restart, outside a write window,
+  when it sees fifo_early (integration notes).
+* A frequency offset of adc_clk against clk / 2 is a drift that grows with
+  time and ends in one of the flags; at 300 ppm it drifts by one clk period
+  in about 28 us.
+
 An invalid entry is read like any other but delivers no sample.
 
 A delivered sample carries the clock-head value h = adc_head - 128 (8-bit

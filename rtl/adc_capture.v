@@ -1,4 +1,5 @@
-// ADC bus capture into an eight-entry FIFO read on a fixed schedule.
+// ADC bus capture into an eight-entry FIFO, read on a fixed schedule of clk
+// edges, each read qualified by the synchronized write pointer.
 module adc_capture (
     // ADC DOMAIN
     input  wire        adc_clk,
@@ -15,9 +16,12 @@ module adc_capture (
     output reg         sample_sel,
     output reg  [7:0]  sample_head,
     output reg  [11:0] sample_fringe,
+    input  wire        restart,
     output reg         fifo_running,
     output reg         fifo_underflow,
-    output reg         fifo_overflow
+    output reg         fifo_overflow,
+    output reg         fifo_early,
+    output reg  [2:0]  fifo_fill
 );
 
     // WRITE POINTER
@@ -59,16 +63,27 @@ module adc_capture (
     endgenerate
 
     // READ SCHEDULE
+    // The read side starts one clk edge after the synchronized write pointer
+    // first shows an entry, and then has a read slot every second clk edge.
+    // A slot takes its entry only if the pointer shows it with a seen fill of
+    // 1 to 6. A seen fill of 0 is an underflow and 7 or more an overflow:
+    // the slot then makes no read, raises its flag, and the read side
+    // restarts as after reset: it skips to the write pointer as seen and waits
+    // for the next entry to show. The host's restart command does the same
+    // without a flag.
     wire [3:0] write_gray_seen;
     wire [3:0] write_seen;
     wire [3:0] fill_seen;
-    wire       entry_visible;
+    wire       fill_empty;
+    wire       fill_full;
     wire       read_due;
     wire       read_underflow;
+    wire       read_overflow;
+    wire       read_restart;
     wire       read_now;
+    wire       read_start;
     wire [3:0] read_count_next;
     reg  [3:0] read_count;
-    reg  [3:0] read_gray;
     reg        read_wait;
 
     sync_2ff #(
@@ -86,28 +101,34 @@ module adc_capture (
     assign write_seen[0] = write_seen[1] ^ write_gray_seen[0];
     assign fill_seen     = write_seen - read_count;
 
-    // Once running, a read whose entry is not yet seen still goes ahead,
-    // because the synchronizer can lag by a cycle. Only a pointer seen two
-    // entries behind is an underflow.
-    assign entry_visible   = (fill_seen != 4'd0) & ~fill_seen[3];
+    assign fill_empty      = (fill_seen == 4'd0);
+    assign fill_full       = fill_seen[3] | (fill_seen[2:0] == 3'd7);
     assign read_due        = fifo_running & ~read_wait;
-    assign read_underflow  = read_due & fill_seen[3];
-    assign read_now        = fifo_running ? read_due & ~fill_seen[3] : entry_visible;
-    assign read_count_next = read_count + {3'd0, read_now};
+    assign read_underflow  = read_due & fill_empty;
+    assign read_overflow   = read_due & fill_full;
+    assign read_restart    = read_underflow | read_overflow | restart;
+    assign read_now        = read_due & ~fill_empty & ~fill_full & ~restart;
+    assign read_start      = ~fifo_running & ~fill_empty & ~restart;
+    assign read_count_next = read_restart ? write_seen : read_count + {3'd0, read_now};
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             fifo_running   <= 1'b0;
             fifo_underflow <= 1'b0;
+            fifo_overflow  <= 1'b0;
+            fifo_early     <= 1'b0;
+            fifo_fill      <= 3'd0;
             read_wait      <= 1'b0;
             read_count     <= 4'd0;
-            read_gray      <= 4'd0;
         end else begin
-            fifo_running   <= fifo_running ? ~read_underflow : entry_visible;
+            fifo_running   <= fifo_running ? ~read_restart : read_start;
             fifo_underflow <= read_underflow;
-            read_wait      <= read_now;
+            fifo_overflow  <= read_overflow;
+            fifo_early     <= read_now & (fill_seen[2:1] != 2'd0);
+            if (read_due)
+                fifo_fill <= fill_full ? 3'd7 : fill_seen[2:0];
+            read_wait      <= read_due & ~read_restart;
             read_count     <= read_count_next;
-            read_gray      <= read_count_next ^ {1'b0, read_count_next[3:1]};
         end
     end
 
@@ -129,56 +150,6 @@ module adc_capture (
                 sample_head   <= {~read_word[19], read_word[18:12]};
                 sample_fringe <= {~read_word[11], read_word[10:0]};
             end
-        end
-    end
-
-    // OVERFLOW CHECK
-    wire [3:0] read_gray_seen;
-    wire [3:0] read_seen;
-    wire [3:0] write_lead;
-    reg        overflow_toggle;
-
-    sync_2ff #(
-        .WIDTH (4)
-    ) u_read_sync (
-        .clk   (adc_clk),
-        .rst_n (adc_ptr_rst_n),
-        .d     (read_gray),
-        .q     (read_gray_seen)
-    );
-
-    assign read_seen[3] = read_gray_seen[3];
-    assign read_seen[2] = read_seen[3] ^ read_gray_seen[2];
-    assign read_seen[1] = read_seen[2] ^ read_gray_seen[1];
-    assign read_seen[0] = read_seen[1] ^ read_gray_seen[0];
-    assign write_lead   = write_count - read_seen;
-
-    // A lead of 15 is a read one entry ahead after an underflow, not a full FIFO.
-    always @(posedge adc_clk or negedge adc_ptr_rst_n) begin
-        if (!adc_ptr_rst_n)
-            overflow_toggle <= 1'b0;
-        else if (write_lead[3] && write_lead != 4'hf)
-            overflow_toggle <= ~overflow_toggle;
-    end
-
-    // OVERFLOW PULSE
-    wire overflow_toggle_seen;
-    reg  overflow_toggle_last;
-
-    sync_2ff u_overflow_sync (
-        .clk   (clk),
-        .rst_n (rst_n),
-        .d     (overflow_toggle),
-        .q     (overflow_toggle_seen)
-    );
-
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            overflow_toggle_last <= 1'b0;
-            fifo_overflow        <= 1'b0;
-        end else begin
-            overflow_toggle_last <= overflow_toggle_seen;
-            fifo_overflow        <= overflow_toggle_seen ^ overflow_toggle_last;
         end
     end
 

@@ -17,6 +17,7 @@ module register_file #(
     output wire                 tb_loop,
     output wire                 act_loop,
     output reg                  swap_request,
+    output reg                  adc_restart,
 
     // TIMEBASE SETTINGS
     output reg  [31:0]          tb_nominal,
@@ -58,6 +59,8 @@ module register_file #(
     input  wire                 fifo_underflow,
     input  wire                 fifo_overflow,
     input  wire                 fifo_running,
+    input  wire                 fifo_early,
+    input  wire [2:0]           fifo_fill,
     input  wire                 bist_active,
     input  wire                 bist_done,
     input  wire [9:0]           bist_fail_flags,
@@ -107,7 +110,7 @@ module register_file #(
     localparam [7:0] ADDR_ACT_SHIFT     = 8'h37;
     localparam [7:0] ADDR_DAC_CODE      = 8'h38;
 
-    localparam [31:0] CHIP_ID = 32'h5354_0100 + HEADS;
+    localparam [31:0] CHIP_ID = 32'h5354_0200 + HEADS;
     localparam [3:0]  HEAD_COUNT = HEADS[3:0];
 
     // READY LEVEL
@@ -290,10 +293,13 @@ module register_file #(
     wire status_clear = command_write & request_data[1];
 
     always @(posedge clk or negedge rst_n) begin
-        if (!rst_n)
+        if (!rst_n) begin
             swap_request <= 1'b0;
-        else
+            adc_restart <= 1'b0;
+        end else begin
             swap_request <= command_write & request_data[0];
+            adc_restart <= command_write & request_data[2];
+        end
     end
 
     // STICKY STATUS
@@ -302,6 +308,7 @@ module register_file #(
     reg sticky_underflow;
     reg sticky_overflow;
     reg sticky_access_error;
+    reg sticky_early;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -309,11 +316,13 @@ module register_file #(
             sticky_underflow <= 1'b0;
             sticky_overflow <= 1'b0;
             sticky_access_error <= 1'b0;
+            sticky_early <= 1'b0;
         end else begin
             sticky_lock_lost <= (sticky_lock_lost & ~status_clear) | lock_lost;
             sticky_underflow <= (sticky_underflow & ~status_clear) | fifo_underflow;
             sticky_overflow <= (sticky_overflow & ~status_clear) | fifo_overflow;
             sticky_access_error <= (sticky_access_error & ~status_clear) | access_refused;
+            sticky_early <= (sticky_early & ~status_clear) | fifo_early;
         end
     end
 
@@ -338,7 +347,7 @@ module register_file #(
 
     // REGISTER READ
     wire        bist_fail = bist_done & (|bist_fail_flags);
-    wire [31:0] status = {22'd0, bist_fail, bist_done, fifo_running, sticky_access_error,
+    wire [31:0] status = {18'd0, fifo_fill, sticky_early, bist_fail, bist_done, fifo_running, sticky_access_error,
                           sticky_overflow, sticky_underflow, clamped, sticky_lock_lost,
                           swap_pending, active_bank};
     wire        offset_selected = (register_index[7:3] == 5'b00101);

@@ -25,6 +25,7 @@ module reset_control (
     wire dp_source_rst_n;
     wire dp_sync_rst_n;
     wire spi_idle_n;
+    wire bist_synced;
 
     // CLK DOMAIN
     reset_sync u_clk_sync (
@@ -41,12 +42,19 @@ module reset_control (
     );
 
     // BIST ENABLE SYNCHRONIZER
+    // The second flop is in a scan chain and the SRAMs have no timing on
+    // A_BIST_EN, so its output is gated with test_mode to hold their BIST select
+    // low through shift and capture. Every functional load takes the gated
+    // signal (SRAM selects, BIST controller, register busy terms, word 0 copies,
+    // datapath reset request), and test_mode is low in function and in BIST.
     sync_2ff u_bist_sync (
         .clk   (clk),
         .rst_n (clk_rst_n),
         .d     (bist_en),
-        .q     (bist_active)
+        .q     (bist_synced)
     );
+
+    assign bist_active = bist_synced & ~test_mode;
 
     // FIFO POINTERS
     reset_sync u_adc_ptr_sync (

@@ -90,6 +90,7 @@ module stw_core #(
     wire                tb_loop;
     wire                act_loop;
     wire                swap_request;
+    wire                adc_restart;
     wire [31:0]         tb_nominal;
     wire [4:0]          tb_kp_shift;
     wire [4:0]          tb_ki_shift;
@@ -124,6 +125,8 @@ module stw_core #(
     wire                fifo_underflow;
     wire                fifo_overflow;
     wire                fifo_running;
+    wire                fifo_early;
+    wire [2:0]          fifo_fill;
     wire                bist_result_done;
     wire [9:0]          bist_fail_flags;
 
@@ -152,6 +155,7 @@ module stw_core #(
         .tb_loop             (tb_loop),
         .act_loop            (act_loop),
         .swap_request        (swap_request),
+        .adc_restart         (adc_restart),
         .tb_nominal          (tb_nominal),
         .tb_kp_shift         (tb_kp_shift),
         .tb_ki_shift         (tb_ki_shift),
@@ -185,6 +189,8 @@ module stw_core #(
         .fifo_underflow      (fifo_underflow),
         .fifo_overflow       (fifo_overflow),
         .fifo_running        (fifo_running),
+        .fifo_early          (fifo_early),
+        .fifo_fill           (fifo_fill),
         .bist_active         (bist_active),
         .bist_done           (bist_result_done),
         .bist_fail_flags     (bist_fail_flags),
@@ -220,9 +226,12 @@ module stw_core #(
         .sample_sel     (sample_sel),
         .sample_head    (sample_head),
         .sample_fringe  (sample_fringe),
+        .restart        (adc_restart),
         .fifo_running   (fifo_running),
         .fifo_underflow (fifo_underflow),
-        .fifo_overflow  (fifo_overflow)
+        .fifo_overflow  (fifo_overflow),
+        .fifo_early     (fifo_early),
+        .fifo_fill      (fifo_fill)
     );
 
     // DEMODULATOR

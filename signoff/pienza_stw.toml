@@ -1,40 +1,14 @@
 include = "signoff/pienza_stw.limits.toml"
 name = "pienza_stw"
-design = "eco/design.json"
+design = "design.json"
 
-# Release 1.1: the RTL and bench patched in eco/, and release 1.0's layout
-# changed by a metal-only ECO. The routed design is handed over as DEF, since
-# the open tools that sign-off runs cannot read the router's own database.
+# Release 2.0: the chip synthesized, placed and routed from the RTL in rtl/.
+# The routed design is handed over as DEF, since the open tools that sign-off
+# runs cannot read the router's own database.
 [files]
-synth = "build/eco/synth/pienza_stw.v"
-def = "build/eco/flow/final.def"
-gds = "build/eco/flow/final.gds"
-
-# METAL-ONLY ECO
-# Release 1.0's final layout, rebuilt exactly from its sources, is the start.
-# Only wires, vias and fill from Metal1 to Metal5 may change; the top metals
-# carry the grid and the pads.
-[frozen]
-start = "build/flow/final.def"
-keep = ["ports", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
-layers = ["TopMetal1", "TopMetal2"]
-reason = "release 1.1 gates the SRAMs' BIST select with test_mode by two spare cells of release 1.0, rewired in metal"
-
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
+synth = "build/synth/pienza_stw.v"
+def = "build/flow/final.def"
+gds = "build/flow/final.gds"
 
 # MODES
 
@@ -125,8 +99,8 @@ reason = "the layout flow swaps every flop for its mux-D scan twin after the flo
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core.u_adc.write_gray", "u_core.u_adc.read_gray", "u_core.u_adc.overflow_toggle", "u_core.u_spi.request_toggle", "u_core.u_registers.ready"]
-reason = "Gray-coded FIFO pointers, the overflow and SPI request toggles, and the register file's out-of-reset level, each into a two-flop synchronizer of the receiving clock"
+from = ["u_core.u_adc.write_gray", "u_core.u_spi.request_toggle", "u_core.u_registers.ready"]
+reason = "the Gray-coded FIFO write pointer, the SPI request toggle and the register file's out-of-reset level, each into a two-flop synchronizer of the receiving clock; the FIFO's read pointer stays in the core clock domain"
 
 [[crossing]]
 scheme = "other"
@@ -150,7 +124,7 @@ reason = "the chip reset and the ADC capture reset bit are asserted at once and 
 [[crossing]]
 scheme = "qualified"
 from = ["u_core.u_adc.entry[*].word"]
-reason = "FIFO entries, read on the core clock only after the synchronized write pointer has shown them"
+reason = "FIFO entries, read on the core clock in a read slot only when the synchronized write pointer shows the entry with a seen fill of 1 to 6, so that neither its write nor the write that laps it is within the synchronizer's two edges of the read; a seen fill of 0 or of 7 and more makes no read, raises fifo_underflow or fifo_overflow and restarts the read side"
 
 [[crossing]]
 scheme = "qualified"
