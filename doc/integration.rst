@@ -123,8 +123,9 @@ run follows:
    release and accepts a frame whose first edge comes at least 30 ns later,
    so the first frame starts no earlier than 55 ns after rst_n rises.
 4. The ADC, clocked by adc_enc_clk, returns adc_clk. The FIFO pointers leave
-   reset after two adc_clk edges, and the read side starts when the first
-   entry shows.
+   reset after two adc_clk edges, and the read side starts one clk edge
+   after the first entry shows. The return delay at this moment sets the
+   read schedule (see ADC return delay drift).
 5. CONTROL resets to 0x1, which holds the datapath in reset. Over SPI, write
    the timebase registers, load the head templates (word 0 included, since
    its register copy resets to END), write TRACK_ID, WEDGE_PERIOD,
@@ -185,13 +186,13 @@ cycle and give every clock 250 ps of setup and 50 ps of hold uncertainty.
 There is no separate allowance for board clock jitter.
 
 adc_clk must be the ADC's copy of adc_enc_clk at exactly its rate. The
-samples cross into clk through an eight-entry FIFO with Gray pointers and
-two-flop synchronizers, and the read side runs on a fixed schedule, so the
-occupancy and the latency stay constant for any phase of adc_clk. An ADC
-clocked from another source would drift against clk and set fifo_underflow
-or fifo_overflow (IRQ_STATUS[3]). The bench measured 11.3 core cycles from a
-clock-head sample at the ADC pins to the head pins (``runs/signoff.csv``),
-and 11.66 at worst over adc_clk phases (README), against a limit of 13.
+samples cross into clk through an eight-entry FIFO with a Gray write pointer
+and a two-flop synchronizer. The read side reads on a fixed schedule of clk
+edges, and every read is qualified by the synchronized write pointer, so a
+drift of the return delay (adc_clk and the bus together) changes the
+latency from the pins but never lets a read take an entry that is being
+written. The specification gives the drift ranges in ns for each start
+phase, and the bench's latency figures.
 
 head_clk, adc_enc_clk and dac_sclk are register outputs on clk that go
 straight to their pads. The clk-domain reset releases them at the same edge,
@@ -203,6 +204,36 @@ clock at its pin, so the board only sees the relation within each bus.
 head_data, head_gate and head_phase change only at a rising edge of head_clk,
 and dac_sync_n and dac_din only at a rising edge of dac_sclk. The bench
 asserts both at the ports.
+
+ADC return delay drift
+----------------------
+
+The read side sets its schedule when it starts, after rst_n or a restart.
+Later drift after that point shortens the latency and ends, at 2T minus the
+start phase (8.3 ns at the least), in fifo_underflow. Earlier drift lengthens
+the latency. Once it exceeds the start phase, the latency is above its value
+at the worst start phase and STATUS.fifo_early is set. From there the
+latency keeps growing with the drift, and fifo_overflow comes only after
+about ten more clk cycles of drift, well past the 14-cycle budget.
+
+A flag restarts the read side on its own. A few samples are then missing,
+and a write window in progress can lose its pattern. fifo_early restarts
+nothing. The station handles both between write windows:
+
+1. Enable IRQ_STATUS[3] to see fifo_underflow and fifo_overflow at once, and
+   read STATUS after every revolution or wedge group.
+2. If fifo_early is set, write COMMAND with adc_restart outside a write
+   window. The read side drops the entries not yet read and starts again one
+   clk edge after the next entry shows, with the latency of the present
+   return delay. The timebase misses a few samples and keeps its lock.
+3. Write COMMAND with clear to clear fifo_early and the flags, and
+   IRQ_STATUS[3] to clear the interrupt.
+4. If a flag was raised inside a write window, treat that window's pattern
+   as lost.
+
+A return delay that drifts steadily in one direction means that adc_clk is
+not the ADC's copy of adc_enc_clk. At 300 ppm it moves one clk period in
+about 28 us, so the flags repeat at that rate.
 
 Board timing budgets
 --------------------
