@@ -64,7 +64,7 @@ hints: ['in/stages']
 report_json: report.json
 log_file: equiv.log
 budget_wall_s: 1800
-threads: 8
+threads: ${EQUIV_THREADS:-8}
 JOB
 
 cd "$work"

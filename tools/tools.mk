@@ -23,4 +23,4 @@ TIMING_CHECKS  = test -s $(1) && test $$(wc -l < $(1)) -eq 1 || { echo "timing c
 
 # EQUIVALENCE
 EQUIV         := eqcheck
-EQUIV_RUN      = tools/equiv.sh $(1) $(2) $(3)
+EQUIV_RUN      = EQUIV_THREADS=$(PNR_THREADS) tools/equiv.sh $(1) $(2) $(3)
