@@ -10,16 +10,10 @@ NETLIST    := $(SYNTH_DIR)/pienza_stw.v
 FLOW_SETUP := flow/setup.tcl
 export FLOW_DIR
 
-# RELEASES
-# rtl/, tb/, constraints/ and flow/ are release 1.0's sources, and the stages
-# below rebuild its database in FLOW_DIR. Release 1.1 is made from that
-# database by the metal-only ECO in eco/ (mk/eco.mk), and its RTL and bench by
-# the patch there, applied to a copy. The checks read the layout in FINAL_DIR,
-# which is release 1.1's unless set otherwise.
-ECO_DIR    ?= build/eco
-ECO_FLOW   := $(ECO_DIR)/flow
-FINAL_DIR  ?= $(ECO_FLOW)
-STITCH_ODB ?= $(ECO_FLOW)/6_stitch.odb
+# The checks read the routed layout in FINAL_DIR, and the scan capture
+# reference is the stitched database of the same run.
+FINAL_DIR  ?= $(FLOW_DIR)
+STITCH_ODB ?= $(FLOW_DIR)/6_stitch.odb
 
 .PHONY: synth floorplan macros scan grid place place-timing flow early equiv check-floorplan clean-flow
 
@@ -101,15 +95,25 @@ $(FLOW_DIR)/8_eco.odb: $(FLOW_DIR)/8_route.odb flow/eco.tcl flow/scenes.tcl
 $(FLOW_DIR)/9_final.odb: $(FLOW_DIR)/8_eco.odb flow/finish.tcl flow/scenes.tcl flow/fill.json
 	SDC=$(SDC_FUNC) $(call PNR_RUN,flow/finish.tcl,$(FLOW_DIR)/9_final.log)
 
-# Release 1.0's layout and release 1.1's ECO layout are merged alike.
-$(FLOW_DIR)/final.gds $(ECO_FLOW)/final.gds: %/final.gds: %/9_final.odb scripts/stream_gds.py scripts/fill_gds.py
-	klayout -zz -r scripts/stream_gds.py -rd input_def=$*/final.def -rd output_gds=$*/merged.gds
+# The finishing stage writes these after its database.
+$(FLOW_DIR)/final.def $(FLOW_DIR)/final.v: $(FLOW_DIR)/9_final.odb ;
+
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/9_final.odb scripts/stream_gds.py scripts/fill_gds.py
+	klayout -zz -r scripts/stream_gds.py -rd input_def=$(FLOW_DIR)/final.def -rd output_gds=$(FLOW_DIR)/merged.gds
 	KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout PDK=ihp-sg13g2 klayout -n sg13g2 -zz \
 		-r $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts/sealring.py \
-		-rd width=$$(awk '/^DIEAREA/ {print $$7 / 1000}' $*/final.def) \
-		-rd height=$$(awk '/^DIEAREA/ {print $$8 / 1000}' $*/final.def) \
-		-rd input=$*/merged.gds -rd output=$*/sealed.gds
-	klayout -zz -r scripts/fill_gds.py -rd input=$*/sealed.gds -rd def=$*/final.def -rd output=$@
+		-rd width=$$(awk '/^DIEAREA/ {print $$7 / 1000}' $(FLOW_DIR)/final.def) \
+		-rd height=$$(awk '/^DIEAREA/ {print $$8 / 1000}' $(FLOW_DIR)/final.def) \
+		-rd input=$(FLOW_DIR)/merged.gds -rd output=$(FLOW_DIR)/sealed.gds
+	klayout -zz -r scripts/fill_gds.py -rd input=$(FLOW_DIR)/sealed.gds -rd def=$(FLOW_DIR)/final.def -rd output=$@
+
+# EQUIVALENCE OF THE FINAL NETLIST
+# The routed netlist against the RTL, with scan_en held at 0 and test_mode
+# free, so that the timing repair, the scan stitch and the spare cells are
+# covered as well.
+.PHONY: final-equiv
+final-equiv: $(FINAL_DIR)/9_final.odb $(NETLIST)
+	$(call EQUIV_RUN,$(FINAL_DIR)/final.v,$(SYNTH_DIR)/stages,$(RTL))
 
 scan-sim: $(FINAL_DIR)/9_final.odb
 	NETLIST_SIM="$(NETLIST_SIM)" scripts/scan_sim $(FINAL_DIR)/final.v $(FINAL_DIR)/scan
@@ -141,19 +145,18 @@ ir-scaled:
 include $(sort $(wildcard mk/*.mk))
 
 # WHOLE SIGN-OFF
-# Release 1.0's database rebuilt and checked, the ECO to release 1.1's merged
-# GDS and release 1.1's synthesis for sign-off's equivalence; then the whole
-# sign-off run, with the project checks beside it. The checks that read the
-# sign-off report run after it. Each check runs even when an earlier one
-# failed, and the target fails if any did.
+# The layout to its merged GDS, then the whole sign-off run with the project
+# checks beside it. The checks that read the sign-off report run after it.
+# Each check runs even when an earlier one failed, and the target fails if any
+# did.
 SIGNOFF_FLAGS ?=
-PROJECT_CHECKS ?= eco-equiv scan-sim scan-capture-sim scan-capture-fault bist-sim bist-sim-fault \
-	xcheck xcheck-netlist check-floorplan check-floorplan-final check-spares \
-	fill-timing pinout-check spi-margin base-compare base-compare-fault \
-	scan-capture-release-1.0
+PROJECT_CHECKS ?= final-equiv scan-sim scan-capture-sim scan-capture-fault \
+	bist-sim bist-sim-fault xcheck xcheck-netlist check-floorplan check-floorplan-final \
+	check-spares fill-timing pinout-check spi-margin
+# drift-sim (mk/drift.mk) joins PROJECT_CHECKS here.
 REPORT_CHECKS ?= ir-scaled views
 .PHONY: signoff
-signoff: base-rebuilt eco-gds eco-synth
+signoff: gds
 	status=0; \
 	mkdir -p $(dir $(SIGNOFF_OUT)); \
 	rm -f $(SIGNOFF_OUT).log; \

@@ -70,50 +70,6 @@ scan-capture-fault: $(REFERENCE) $(FINAL_DIR)/9_final.odb
 	fi
 	@echo "scan-capture-fault: both planted faults were found"
 
-# RELEASE 1.0 AGAINST RELEASE 1.1
-# Release 1.0's final netlist, with its own SDF, must fail the A_BIST_EN watch
-# in the shift bench, and both the watch and the timed comparison against
-# release 1.1's reference in the capture bench. Each failure must be that one
-# alone: a crash, a missing file or another failed check fails the target. The
-# slow corner is enough, since the macros' pins move at any delay.
-RELEASE_1_0_DIR ?= build/release-1.0
-RELEASE_1_0_SDF := $(RELEASE_1_0_DIR)/sdf/final_slow.sdf
-
-# $(1) reports every macro's pin moving and no other failed check.
-BIST_ENABLE_MOVED = grep -qE 'scan: A_BIST_EN changed [0-9]+ times on ([0-9]+) of \1 macros' $(1) \
-	&& ! grep -qE 'scan: (no SRAM macro found|A_BIST_EN watched on|the A_BIST_EN watch was never armed|A_BIST_EN was not 0)' $(1) \
-	|| { echo "$(1): not a failure of the A_BIST_EN watch alone"; exit 1; }
-
-.PHONY: scan-capture-release-1.0
-
-$(RELEASE_1_0_DIR)/sdf/final_%.sdf: PNR_THREADS := 4
-$(RELEASE_1_0_DIR)/sdf/final_%.sdf: $(FLOW_DIR)/9_final.odb scripts/write_sdf.tcl scripts/sdf_bist_clock.py
-	mkdir -p $(@D)
-	CORNER=$* FLOW_DIR=$(FLOW_DIR) SDF=$(@D)/final_$*_layout.sdf \
-		$(call PNR_RUN,scripts/write_sdf.tcl,$(@D)/final_$*.log)
-	python3 scripts/sdf_bist_clock.py $(@D)/final_$*_layout.sdf $@
-
-scan-capture-release-1.0: $(REFERENCE) $(FLOW_DIR)/9_final.odb $(RELEASE_1_0_SDF)
-	rm -rf $(RELEASE_1_0_DIR)/shift $(RELEASE_1_0_DIR)/slow
-	mkdir -p $(RELEASE_1_0_DIR)/slow
-	if NETLIST_SIM="$(NETLIST_SIM)" scripts/scan_sim $(FLOW_DIR)/final.v $(RELEASE_1_0_DIR)/shift > /dev/null; then \
-	    echo "scan-capture-release-1.0: the shift bench passed release 1.0"; exit 1; \
-	fi
-	grep -q 'scan: 1 checks failed' $(RELEASE_1_0_DIR)/shift/scan_sim.log
-	$(call BIST_ENABLE_MOVED,$(RELEASE_1_0_DIR)/shift/scan_sim.log)
-	if NETLIST_SIM="$(call TIMED_SIM,max,scan_capture_tb.u_dut,$(RELEASE_1_0_SDF),$(RELEASE_1_0_DIR)/slow/timing_checks.txt)" \
-		scripts/scan_sim capture $(FLOW_DIR)/final.v $(RELEASE_1_0_DIR)/slow $(STITCH_NETLIST) $(REFERENCE) \
-		> $(RELEASE_1_0_DIR)/slow/scan_sim.out 2>&1; then \
-	    echo "scan-capture-release-1.0: the timed capture passed release 1.0"; exit 1; \
-	fi
-	$(call TIMING_CHECKS,$(RELEASE_1_0_DIR)/slow/timing_checks.txt)
-	$(call BIST_ENABLE_MOVED,$(RELEASE_1_0_DIR)/slow/scan_sim.log)
-	$(call DIFFERING_BITS_ONLY,$(RELEASE_1_0_DIR)/slow/compare.log)
-	grep -om1 'scan: A_BIST_EN of .* changed to .*' $(RELEASE_1_0_DIR)/shift/scan_sim.log
-	grep -ohE 'scan: A_BIST_EN changed .*' $(RELEASE_1_0_DIR)/shift/scan_sim.log $(RELEASE_1_0_DIR)/slow/scan_sim.log
-	grep -E 'scan capture: (FAIL|.* differing bits in)' $(RELEASE_1_0_DIR)/slow/compare.log
-	@echo "scan-capture-release-1.0: release 1.0 fails the A_BIST_EN watch and the timed comparison, for those reasons alone"
-
 # MEMORY BIST
 bist-sim: $(FINAL_DIR)/9_final.odb $(SDF_FILES)
 	NETLIST_SIM="$(NETLIST_SIM)" scripts/bist_sim $(FINAL_DIR)/final.v $(BIST_DIR)/zero
