@@ -150,7 +150,7 @@ include $(sort $(wildcard mk/*.mk))
 # Each check runs even when an earlier one failed, and the target fails if any
 # did.
 SIGNOFF_FLAGS ?=
-PROJECT_CHECKS ?= final-equiv scan-sim scan-capture-sim scan-capture-fault \
+PROJECT_CHECKS ?= final-equiv scan-sim scan-capture-sim scan-capture-fault scan-bist-enable-fault \
 	bist-sim bist-sim-fault xcheck xcheck-netlist check-floorplan check-floorplan-final \
 	check-spares fill-timing pinout-check spi-margin
 # drift-sim (mk/drift.mk) joins PROJECT_CHECKS here.

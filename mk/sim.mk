@@ -70,6 +70,40 @@ scan-capture-fault: $(REFERENCE) $(FINAL_DIR)/9_final.odb
 	fi
 	@echo "scan-capture-fault: both planted faults were found"
 
+# A_BIST_EN WATCH
+# A copy of the final netlist with every macro's A_BIST_EN moved back to the
+# ungated output of the BIST enable synchronizer, a scan flop, must fail the
+# watch in the shift bench and in the capture bench at zero delay. Each failure
+# must be that one alone: a crash, a missing file or another failed check
+# fails the target.
+BIST_ENABLE_FAULT_DIR ?= $(CAPTURE_DIR)/bist_enable_fault
+PLANTED_NETLIST := $(BIST_ENABLE_FAULT_DIR)/final_planted.v
+
+# $(1) reports every macro's pin moving and no other failed check.
+BIST_ENABLE_MOVED = grep -qE 'scan: A_BIST_EN changed [0-9]+ times on ([0-9]+) of \1 macros' $(1) \
+	&& ! grep -qE 'scan: (no SRAM macro found|A_BIST_EN watched on|the A_BIST_EN watch was never armed|A_BIST_EN was not 0)' $(1) \
+	|| { echo "$(1): not a failure of the A_BIST_EN watch alone"; exit 1; }
+
+.PHONY: scan-bist-enable-fault
+scan-bist-enable-fault: $(FINAL_DIR)/9_final.odb scripts/plant_bist_enable.py
+	rm -rf $(BIST_ENABLE_FAULT_DIR)
+	mkdir -p $(BIST_ENABLE_FAULT_DIR)
+	python3 scripts/plant_bist_enable.py $(FINAL_DIR)/final.v $(PLANTED_NETLIST)
+	if NETLIST_SIM="$(NETLIST_SIM)" scripts/scan_sim $(PLANTED_NETLIST) $(BIST_ENABLE_FAULT_DIR)/shift > /dev/null; then \
+	    echo "scan-bist-enable-fault: the shift bench passed the ungated A_BIST_EN"; exit 1; \
+	fi
+	grep -q 'scan: 1 checks failed' $(BIST_ENABLE_FAULT_DIR)/shift/scan_sim.log
+	$(call BIST_ENABLE_MOVED,$(BIST_ENABLE_FAULT_DIR)/shift/scan_sim.log)
+	if NETLIST_SIM="$(NETLIST_SIM)" scripts/scan_sim capture $(PLANTED_NETLIST) $(BIST_ENABLE_FAULT_DIR)/capture \
+		> $(BIST_ENABLE_FAULT_DIR)/capture.out 2>&1; then \
+	    echo "scan-bist-enable-fault: the capture bench passed the ungated A_BIST_EN"; exit 1; \
+	fi
+	grep -q 'scan capture: .* patterns of .* shifts written' $(BIST_ENABLE_FAULT_DIR)/capture/scan_sim.log
+	$(call BIST_ENABLE_MOVED,$(BIST_ENABLE_FAULT_DIR)/capture/scan_sim.log)
+	grep -om1 'scan: A_BIST_EN of .* changed to .*' $(BIST_ENABLE_FAULT_DIR)/shift/scan_sim.log
+	grep -ohE 'scan: A_BIST_EN changed .*' $(BIST_ENABLE_FAULT_DIR)/shift/scan_sim.log $(BIST_ENABLE_FAULT_DIR)/capture/scan_sim.log
+	@echo "scan-bist-enable-fault: the ungated A_BIST_EN fails the watch in both benches, for that reason alone"
+
 # MEMORY BIST
 bist-sim: $(FINAL_DIR)/9_final.odb $(SDF_FILES)
 	NETLIST_SIM="$(NETLIST_SIM)" scripts/bist_sim $(FINAL_DIR)/final.v $(BIST_DIR)/zero
