@@ -1,0 +1,30 @@
+# EARLIER RELEASES
+# Each release is cloned from this repository's history at its own commit into
+# build/release-VERSION and built there by its own make, with results under
+# build/release-VERSION/build. Release 1.1's make eco-gds rebuilds release
+# 1.0's database first and checks it against release 1.0's checksums, then
+# runs the metal-only ECO into build/eco/flow.
+RELEASE_1.0_COMMIT := 67f58db
+RELEASE_1.0_GOALS  ?= gds
+RELEASE_1.1_COMMIT := a67c681
+RELEASE_1.1_GOALS  ?= eco-gds
+
+.PHONY: release-1.0 release-1.1
+
+# The release's make is started afresh with its own settings (the router on 8
+# threads, as the release was laid out) and none of this make's flags or
+# variables, since a FINAL_DIR or PNR_THREADS given here would change what it
+# builds. make -n therefore only lists it.
+RELEASE_MAKE ?= make
+
+release-1.0 release-1.1: release-%:
+	git rev-parse --quiet --verify "$(RELEASE_$*_COMMIT)^{commit}" > /dev/null \
+	    || { echo "release-$*: commit $(RELEASE_$*_COMMIT) is not in this clone's history, which a shallow clone lacks"; exit 1; }
+	if [ ! -d build/release-$*/.git ]; then \
+	    rm -rf build/release-$*; \
+	    git clone --quiet --no-checkout --no-hardlinks . build/release-$* && \
+	    git -C build/release-$* checkout --quiet --detach $(RELEASE_$*_COMMIT) || exit 1; \
+	fi
+	test "$$(git -C build/release-$* rev-parse HEAD)" = "$$(git rev-parse $(RELEASE_$*_COMMIT)^{commit})" \
+	    || { echo "release-$*: build/release-$* holds another commit; remove it"; exit 1; }
+	env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL -u FLOW_DIR $(RELEASE_MAKE) -C build/release-$* $(RELEASE_$*_GOALS)
