@@ -21,6 +21,10 @@ TIMED_SIM      = $(SIM) sim -tchk_xgen -tchk_report $(4) -sdf $(1):$(2)=$(3) --t
 # The report holds a header line and one line a violation.
 TIMING_CHECKS  = test -s $(1) && test $$(wc -l < $(1)) -eq 1 || { echo "timing checks: $(1) is missing or lists violations"; head -20 $(1); exit 1; }
 
+# The report exists, and every violation it lists is at an instance whose
+# name matches the extended regular expression $(2).
+TIMING_CHECKS_AT = test -s $(1) && test $$(tail -n +2 $(1) | cut -f 2 | grep -c -v -E -e '$(2)') -eq 0 || { echo "timing checks: $(1) is missing or lists violations outside $(2)"; head -20 $(1); exit 1; }
+
 # EQUIVALENCE
 EQUIV         := eqcheck
 EQUIV_RUN      = tools/equiv.sh $(1) $(2) $(3)
