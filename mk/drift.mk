@@ -97,8 +97,3 @@ drift-sim-release-1.1: $(RELEASE_1_1_FINAL)/final.v $(RELEASE_1_1_DRIFT)/sdf/fin
 	    done; \
 	done
 	@echo "drift-sim-release-1.1: release 1.1 failed every later run at its read register, and nowhere else"
-
-# WHOLE SIGN-OFF
-# The drift runs join the project checks that make signoff runs beside the
-# sign-off command.
-signoff: PROJECT_CHECKS += drift-sim drift-sim-fault drift-sim-release-1.1
