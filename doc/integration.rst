@@ -210,11 +210,12 @@ ADC return delay drift
 
 The read side sets its schedule when it starts, after rst_n or a restart.
 Later drift after that point shortens the latency and ends, at 2T minus the
-start phase (8.3 ns at the least), in fifo_underflow. Earlier drift lengthens
-the latency. Once it exceeds the start phase, the latency is above its value
-at the worst start phase and STATUS.fifo_early is set. From there the
-latency keeps growing with the drift, and fifo_overflow comes only after
-about ten more clk cycles of drift, well past the 14-cycle budget.
+start phase p (8.3 ns at the least), in fifo_underflow. Earlier drift
+lengthens the latency. Once it exceeds p, STATUS.fifo_early is set, at
+least 7.0 ns of drift before the bench's latency figure reaches 13 cycles.
+From there the latency keeps growing with the drift, and fifo_overflow comes
+only after about ten more clk cycles of drift, well past the 14-cycle
+budget.
 
 A flag restarts the read side on its own. A few samples are then missing,
 and a write window in progress can lose its pattern. fifo_early restarts

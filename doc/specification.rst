@@ -125,15 +125,15 @@ every later adc_clk edge by d (positive later). In zero-delay terms:
   d = 2T - p on, the entry is not yet shown at its slot: fifo_underflow, and
   the read side restarts at the new delay.
 * Earlier (d < 0): the read schedule stays, so the latency from the pins
-  grows by -d. fifo_early is set once -d exceeds p, which is where the
-  latency reaches its value at the worst start phase. The stated earlier
-  range is the one in which the latency figure of the bench stays within its
-  limit of 13 cycles at the worst start phase (see the latency section); past
-  it, samples are still delivered correctly and in order, with a latency
-  over the budget, until the seen fill reaches 7 at -d = p + 10 T (about
-  83 ns to 92 ns): fifo_overflow, and the read side restarts. The station
-  restarts the read side with COMMAND.adc_restart, outside a write window,
-  when it sees fifo_early (integration notes).
+  grows by -d. The stated earlier range is 7.0 ns, in which the bench's
+  latency figure stays within its limit of 13 cycles at the worst start
+  phase (see the latency section). fifo_early is set once -d exceeds p, at
+  least 7.0 ns of drift before the figure reaches 13 cycles. Past the range,
+  samples are still delivered correctly and in order, with a latency over
+  the budget, until the seen fill reaches 7 at -d = p + 10 T (83 ns to
+  92 ns): fifo_overflow, and the read side restarts. The station restarts
+  the read side with COMMAND.adc_restart, outside a write window, when it
+  sees fifo_early (integration notes).
 * A frequency offset of adc_clk against clk / 2 is a drift that grows with
   time and ends in one of the flags; at 300 ppm it drifts by one clk period
   in about 28 us.
@@ -445,8 +445,9 @@ most 9.67 ns (1.16 cycles) for the capturing edge. After that edge:
 
    * - step
      - clk edges
-   * - write pointer seen through the synchronizer, then the registered read
-     - 3 to 4
+   * - write pointer through the synchronizer, the start edge, and the
+       registered read (at the start of the read side)
+     - 4
    * - mixer product
      - 1
    * - loop filter and increment
@@ -458,12 +459,41 @@ most 9.67 ns (1.16 cycles) for the capturing edge. After that edge:
    * - write-gate compare and head register
      - 1
    * - word register at the next head_clk rise
-     - 1 to 2
+     - 0 or 2
 
-That is 9 to 11 edges, or at most 12.2 cycles from the pins, measured by the
-testbench in zero-delay simulation against a limit of 13. The output path
-from the launching clk edge through the pad into 5 pF is below one cycle and
-takes the fourteenth.
+The read slots fall either on the clk edges that raise head_clk or on those
+between, depending on the adc_clk phase at the start, and so does the wait
+for the word register. With q the time from a clk edge that raises head_clk
+to the next rising adc_clk edge at the start of the read side, the bench
+measures, in zero-delay simulation, from the sample's presentation at the
+pins to the clk edge that launches the word at the head pins:
+
+.. list-table::
+   :header-rows: 1
+
+   * - q at the start
+     - read slots on
+     - latency (clk cycles)
+   * - 0 to 8.333 ns
+     - the falls of head_clk
+     - 11.16 - q / T, from 11.16 down to 10.16
+   * - 8.333 to 16.667 ns
+     - the rises of head_clk
+     - 13.16 - q / T, from 12.16 down to 11.16
+
+The worst start phase, q just above T, gives 12.16 cycles against the
+testbench limit of 13. Release 1.1 read one edge earlier, which cost the
+same phase 0 or 2 edges less. The output path from the launching clk edge
+through the pad into 5 pF is below one cycle and takes the fourteenth.
+
+The read schedule stays fixed while the return delay drifts, so an earlier
+drift of x ns adds x / T cycles to these figures, and a later drift takes
+them off until the underflow. The stated earlier range is 7.0 ns, the drift
+at which the worst start phase reaches 13.00 cycles. fifo_early is set once
+the earlier drift exceeds p (see ADC capture), where the latency has reached
+11.16 cycles with read slots on the falls of head_clk and 12.16 with read
+slots on the rises, so at least 7.0 ns of earlier drift remain between the
+flag and 13 cycles.
 
 Resets
 ------
