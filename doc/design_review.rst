@@ -242,6 +242,12 @@ Review of the release 1.1 plan
 Release 1.1 holds the SRAMs' BIST select low through scan test, as a
 metal-only ECO on release 1.0. The plan of that change had the same kind of
 review, with the released design and its run records as input.
+The last column names release 1.1's targets (commit ``a67c681``). From
+release 2.0, which is laid out from the RTL, ``make final-equiv`` takes the
+place of ``make eco-equiv``, the scan capture reference is the stitched
+database of the same run, and ``make scan-bist-enable-fault`` (the macros'
+A_BIST_EN moved back to the ungated flop in a copy of the netlist) takes the
+place of release 1.0's netlist in the A_BIST_EN watch.
 
 .. list-table::
    :header-rows: 1
@@ -335,7 +341,8 @@ These came up in the tests and runs of release 1.1. None changed the design.
      - None in the design. The specification states that a read takes its
        entry as it stands at the read's clk edge, and the actuator run
        drifts adc_clk to test it.
-     - test=actuator; not timed across the drift
+     - test=actuator; not timed across the drift. Closed in release 2.0 by
+       G1 to G4.
    * - F3
      - With the BIST select held at 0 in test mode, the BIST controller,
        the register file's busy terms and the datapath reset request never
@@ -349,5 +356,69 @@ These came up in the tests and runs of release 1.1. None changed the design.
        BIST_RESULT, as the interface states, but the bench cannot read them
        while test_mode is high and does not check them afterwards.
      - minor
-     - None.
-     - not tested
+     - From release 2.0 the bist run reads the flags after an abort.
+     - test=bist (release 2.0)
+
+Review of the release 2.0 plan
+------------------------------
+
+Release 2.0 qualifies every read of the ADC FIFO by the synchronized write
+pointer, as an RTL change laid out anew, to close F2. The plan of that change
+had the same kind of review, with release 1.1 and its run records as input.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - The planned timed simulation turns a flop unknown on any violated
+       check. The pointer synchronizer's first stage violates at a read edge
+       near 11 ns of drift, so release 2.0 would fail for no fault, and
+       release 1.1 would fail early on a synchronizer and never reach its
+       read register collision. In zero delay, release 1.1's stale read and
+       its underflow come at the same drift, so the RTL bench passes on it.
+     - serious
+     - The timed drift run takes the first stages' checks out of the SDF and
+       keeps every other flop's, drifts in 10 ps steps both ways, and must
+       fail on release 1.1 at its read register. The RTL bench places
+       adc_clk edges a few ps either side of clk edges, so that the
+       synchronizer resolves either way.
+     - ``make drift-sim`` (slow and fast), ``make drift-sim-release-1.1``,
+       ``make drift-sim-fault``; test=adc_phase
+   * - G2
+     - With a fixed schedule the latency grows with earlier drift. The bench
+       limit of 13 cycles is passed at 2.8 ns (7.0 ns with the corrected
+       measurement) at the worst start phase, and overflow flags only near
+       80 ns.
+     - serious
+     - The specification states the earlier range as 7.0 ns, bounded by the
+       latency, and what happens past it; STATUS.fifo_early shows the drift
+       and COMMAND.adc_restart restarts the read side.
+     - test=adc_phase (FIGURE sample_latency_cycles 13.00 at the range's
+       end); test=spi (the new register bits)
+   * - G3
+     - Past overflow, or with adc_clk slightly fast, a read at a seen fill
+       of 7 can meet the write that laps its entry, and a fill of 8 to 15
+       read as negative and raised fifo_underflow.
+     - serious
+     - A read needs a seen fill of 1 to 6; 0 is an underflow and 7 or more
+       an overflow, and either restarts the read side.
+     - test=adc_phase (earlier drift to the first overflow, 400 ppm fast);
+       ``make drift-sim`` (earlier runs past the overflow); ``make
+       adc-mutants``
+   * - G4
+     - Release 2.0 starts the read side one edge later, so it underflows
+       about 8.3 ns earlier than release 1.1 at the same phase, and release
+       1.1's actuator run, which drifts 17.8 ns, would fail on a correct
+       2.0.
+     - serious
+     - The later range is stated as 2T minus the start phase (8.47 ns at a
+       start phase of 8.2 ns); the actuator run drifts inside it and then
+       past it, and expects the flag and the restart.
+     - test=actuator; test=adc_phase (later drift to the first underflow
+       from six start phases, 400 ppm slow)
