@@ -152,7 +152,7 @@ include $(sort $(wildcard mk/*.mk))
 SIGNOFF_FLAGS ?=
 PROJECT_CHECKS ?= final-equiv scan-sim scan-capture-sim scan-capture-fault scan-bist-enable-fault \
 	bist-sim bist-sim-fault xcheck xcheck-netlist check-floorplan check-floorplan-final \
-	check-spares fill-timing pinout-check spi-margin drift-sim drift-sim-fault drift-sim-release-1.1
+	check-spares fill-timing pinout-check spi-margin drift-sim drift-sim-fault drift-sim-release-1.1 adc-mutants
 REPORT_CHECKS ?= ir-scaled views
 .PHONY: signoff
 signoff: gds
