@@ -311,8 +311,7 @@ sampling edge (20 ns after the edge before it), but the chip needs far less.
 The table gives how long before the sampling rising edge of spi_sclk each
 input must arrive at its pin, at the slow corner with the func mode's
 uncertainty and derates, from the router's extraction of the final layout
-with its metal fill (``make spi-margin`` on release 1.1's layout, run 14,
-which gives the same figures as release 1.0's).
+with its metal fill (``make spi-margin`` on release 2.0's layout, run 15).
 
 .. list-table::
    :header-rows: 1
@@ -323,12 +322,12 @@ which gives the same figures as release 1.0's).
      - worst endpoint
    * - spi_mosi
      - setup
-     - 3.99 ns
-     - ``u_core.u_spi.receive_shift[0]``
+     - 3.93 ns
+     - ``u_core.u_spi.received_word[0]``
    * - spi_cs_n
      - recovery
-     - 3.52 ns
-     - ``u_core.u_spi.response_shift[21]``
+     - 3.58 ns
+     - ``u_core.u_spi.receive_shift[17]``
 
 A mode 0 host that changes spi_mosi at the falling edge of spi_sclk must
 therefore keep the period at or above 2 x (4.0 ns + its clock-to-output and
@@ -511,12 +510,13 @@ Timing margins
      - worst path
    * - setup, all modes
      - slow (1.08 V, 125 C)
-     - +0.777 ns
+     - +0.822 ns
      - read of head 2's template into its register
    * - hold, all modes
      - fast (1.32 V, -40 C)
      - +0.087 ns
-     - between two read registers of head 5's template
+     - scan shift between two timebase flops (slot_phase[24] to [25]) on
+       leaves of the clock tree 207 ps apart
 
 The ECO stage keeps 0.125 ns of hold by the flow's timer at every SRAM input
 pin (``runs/07_rebuild_and_sram_hold.rst``). The kit's fast
@@ -554,13 +554,13 @@ and 0.88.
 
 Every mode's worst setup and hold slack at slow and fast, timed from the
 netlist, SDC and SPEF views, must come within 5 ps of the run that the SPEF
-matches. On release 1.1's layout (run 14) the filled view reads setup +0.657
-ns at slow and hold +0.101 ns at fast (release 1.0: +0.656 and +0.101 ns),
-and sign-off's view +0.777 and +0.087 ns, as on release 1.0's. The
+matches. On release 2.0's layout (run 15) the filled view reads setup +0.666
+ns at slow and hold +0.103 ns at fast (release 1.1: +0.657 and +0.101 ns),
+and sign-off's view +0.822 and +0.087 ns. The
 two cell Liberty revisions, which differ in pin capacitance, make more of that
 difference than the extraction does. Timed with the platform's Liberty
 (``scripts/views/readback_timing.tcl`` with ``CELL_LIBERTY=platform``), the
-filled view reads setup +0.81 ns at slow. The Liberty timing models are made
+filled view of release 1.1's layout read setup +0.81 ns at slow. The Liberty timing models are made
 from the filled view with the platform's Liberty.
 
 The filled view leaves out the 72 bond-pad nets, whose port, pad pin and

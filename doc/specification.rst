@@ -410,8 +410,9 @@ every functional load:
    * - datapath reset request
      - holds the datapath in reset during BIST
 
-The gate is the change of release 1.1, made in the layout with two spare
-cells. Release 1.0 drove these loads from the synchronizer output itself.
+The gate came with release 1.1, where it was made in the layout from two
+spare cells, and is synthesized with the rest of the RTL from release 2.0.
+Release 1.0 drove these loads from the synchronizer output itself.
 Its second flop is a scan flop and the macros' Liberty has no check on
 A_BIST_EN, so the ten pins followed scan data during shift, untimed, and with
 layout delays a macro could select its BIST port a cycle early in capture.
@@ -596,6 +597,7 @@ kept free of cells beside the process-monitor keep-out at the top edge, and
 a soft placement blockage keeps the mouth into the north-east corner open
 for the wires to the pads there.
 
-Margins: the routed design meets setup at the slow corner with 0.777 ns to
-spare (9.3% of the 8.333 ns period) and hold at the fast corner with
-0.055 ns, and the IR drop at the workload's power is 0.31% of the supply.
+Margins of release 2.0 (sign-off slack on its final layout, ``runs/``):
+setup at the slow corner with 0.822 ns to spare (9.9% of the 8.333 ns
+period) and hold at the fast corner with 0.087 ns. The IR drop and power are
+given with the release's sign-off run in the README.
