@@ -422,3 +422,59 @@ had the same kind of review, with release 1.1 and its run records as input.
        past it, and expects the flag and the restart.
      - test=actuator; test=adc_phase (later drift to the first underflow
        from six start phases, 400 ppm slow)
+
+Findings in release 2.0
+-----------------------
+
+These came up in the tests and runs of release 2.0. None changed the design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - H1
+     - The read register's load condition of the fringe field inverted
+       (``if (read_now)`` for sample_fringe) survives every test. The
+       mutant loads the entry at the edge before its read slot and holds it
+       through the slot. Since a read needs the entry shown by the
+       synchronizer, the entry was written at least two edges before the
+       slot, so the word is the same, and the demodulator takes it only
+       with sample_valid.
+     - minor
+     - None; no test at the pins can tell the mutant apart. Listed as a
+       weakness.
+     - sign-off mutants (survivor of 20 in control logic, with F1)
+   * - H2
+     - The bench's latency figure at the earlier end of the stated range is
+       13.00 cycles, exactly the limit, since the range is defined by it.
+       Sign-off's bench_max_sample_latency_cycles is therefore 13.0.
+     - minor
+     - None; every start phase stays at 12.16 cycles or below.
+     - test=adc_phase
+   * - H3
+     - The timed drift run drops every scan data (SCD) check from its SDF
+       copy, since the cell models check SCD with scan_en low and an entry
+       flop on adc_clk is the scan predecessor of a read register flop. The
+       first stages of the pointer synchronizer take old or new data in the
+       simulator's event order, not at random, 72 port-to-pad delays of the
+       SDF are not applied (as in the scan and BIST runs), the run covers
+       two start phases with a step change of delay and no frequency
+       offset, and after a flag any of the 16 latest samples is accepted as
+       the first one.
+     - minor
+     - None; scan_en is held low through the run. The RTL bench covers six
+       start phases, 400 ppm both ways and the exact restart point.
+     - ``make drift-sim``; test=adc_phase
+   * - H4
+     - In test_mode with spi_cs_n high, spi_miso shifts out the read buffer
+       on clk, because the spi_cs_n clear is held off by the reset bypass.
+       The interface does not state it; the bench resets the chip after its
+       test_mode abort case.
+     - minor
+     - None; spi_miso is not read in test mode.
+     - seen in test=bist; not tested further

@@ -312,7 +312,8 @@ writes.
        (sticky); [6] access_error (sticky); [7] fifo_running (live);
        [8] bist_done; [9] bist_fail; [10] fifo_early (sticky): a FIFO read
        found a seen fill of 2 or more; [13:11] fifo_fill (live): the seen
-       fill at the last read slot, 7 for 7 or more
+       fill at the last read slot, 7 for 7 or more (after a flag, the first
+       slot of the restarted read side overwrites it within a few cycles)
    * - 0x04
      - IRQ_ENABLE
      - RW
