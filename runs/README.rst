@@ -168,3 +168,14 @@ beside each run that decided something.
      - 0 (KLayout), LVS pass
      - 33,553 cells, 523,505 um2, 54.8%
      - ``14_release_1_1.rst``
+   * - 15
+     - bd0f02d, HEADS 8 (release 2.0)
+     - synthesis and layout anew from the 2.0 RTL; ``make signoff`` from a
+       clean checkout, then the release run
+     - +0.822 (sign-off)
+     - 0
+     - +0.087 (sign-off)
+     - 0
+     - 0 (KLayout), LVS pass
+     - 33,535 cells, 522,411 um2, 54.8%
+     - ``15_release_2_0.rst``
