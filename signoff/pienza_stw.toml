@@ -137,6 +137,18 @@ from = ["u_core.u_registers.read_buffer"]
 to = ["u_core.u_spi.response_shift"]
 reason = "the read buffer is loaded at most 20 clk cycles (167 ns) after the 48th edge of the request frame, and spi_cs_n stays high for at least 250 ns before the next frame copies it at its first rising edge, so it is static when spi_sclk takes it"
 
+# POWER
+# The power figure and the IR drop taken at it cover the tracking stretch of
+# the workload run: from the release of the datapath reset at the flops
+# (dp_rst_n rises at 356,914.889 ns, all eight heads enabled, both loops
+# closed) to the CONTROL write that asserts the datapath reset again at
+# 431,528.571 ns. The run before it is SPI configuration. make power-window
+# reads both times from the run and checks them against this window.
+[power]
+workload = "test=workload"
+from_ns = 356915
+to_ns = 431528
+
 # FAULTS
 
 [[fault]]
