@@ -55,22 +55,35 @@ module actuator_loop (
     end
 
     // SAMPLE
+    // Each register group below is clocked only at the phases that load it.
     reg        loop_active;
     reg [15:0] fraction;
+    wire       sample_clk;
 
     always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
+        if (!rst_n)
             table_request <= 1'b0;
+        else
+            table_request <= (phase == PHASE_SAMPLE);
+    end
+
+    clock_gate u_sample_gate (
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .enable      (phase == PHASE_SAMPLE),
+        .test_enable (scan_enable),
+        .gated_clk   (sample_clk)
+    );
+
+    always @(posedge sample_clk or negedge rst_n) begin
+        if (!rst_n) begin
             table_slot    <= 9'd0;
             loop_active   <= 1'b0;
             fraction      <= 16'd0;
         end else begin
-            table_request <= (phase == PHASE_SAMPLE);
-            if (phase == PHASE_SAMPLE) begin
-                table_slot    <= slot;
-                loop_active   <= loop_enable;
-                fraction      <= slot_fraction;
-            end
+            table_slot    <= slot;
+            loop_active   <= loop_enable;
+            fraction      <= slot_fraction;
         end
     end
 
@@ -79,6 +92,7 @@ module actuator_loop (
     // below a 16x16 multiply.
     wire        multiplier_clk;
     wire        multiplier_enable;
+    wire        operand_clk;
     reg  [23:0] operand_a;
     reg  [15:0] operand_b;
     reg  [28:0] partial_low;
@@ -92,18 +106,27 @@ module actuator_loop (
 
     clock_gate u_multiplier_gate (
         .clk         (clk),
+        .rst_n       (rst_n),
         .enable      (multiplier_enable),
         .test_enable (scan_enable),
         .gated_clk   (multiplier_clk)
     );
 
-    always @(posedge multiplier_clk or negedge rst_n) begin
+    // The operands take a second gate inside the multiplier's window, and
+    // its term keeps the window, so that both gates open together.
+    clock_gate u_operand_gate (
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .enable      (multiplier_enable & (phase == PHASE_TABLE || phase == PHASE_STATE ||
+                                           phase == PHASE_INTEGRAL || phase == PHASE_DERIVATIVE)),
+        .test_enable (scan_enable),
+        .gated_clk   (operand_clk)
+    );
+
+    always @(posedge operand_clk or negedge rst_n) begin
         if (!rst_n) begin
-            operand_a    <= 24'd0;
-            operand_b    <= 16'd0;
-            partial_low  <= 29'd0;
-            partial_high <= 28'd0;
-            product      <= 40'd0;
+            operand_a <= 24'd0;
+            operand_b <= 16'd0;
         end else begin
             case (phase)
                 PHASE_TABLE: begin
@@ -118,15 +141,20 @@ module actuator_loop (
                     operand_a <= integral;
                     operand_b <= ki;
                 end
-                PHASE_DERIVATIVE: begin
+                default: begin
                     operand_a <= derivative;
                     operand_b <= kd;
                 end
-                default: begin
-                    operand_a <= operand_a;
-                    operand_b <= operand_b;
-                end
             endcase
+        end
+    end
+
+    always @(posedge multiplier_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            partial_low  <= 29'd0;
+            partial_high <= 28'd0;
+            product      <= 40'd0;
+        end else begin
             partial_low  <= $signed({1'b0, operand_a[11:0]}) * $signed(operand_b);
             partial_high <= $signed(operand_a[23:12]) * $signed(operand_b);
             product      <= {partial_high, 12'd0} + {{11{partial_low[28]}}, partial_low};
@@ -148,16 +176,37 @@ module actuator_loop (
 
     assign error_limited = (error_sum[33:23] == {11{error_sum[23]}}) ? error_sum[23:0] : {error_sum[33], {23{~error_sum[33]}}};
 
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
+    wire error_sum_clk;
+    wire error_clk;
+
+    clock_gate u_error_sum_gate (
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .enable      (phase == PHASE_SAMPLE || phase == PHASE_TABLE || phase == PHASE_CORRECTION),
+        .test_enable (scan_enable),
+        .gated_clk   (error_sum_clk)
+    );
+
+    always @(posedge error_sum_clk or negedge rst_n) begin
+        if (!rst_n)
             error_sum <= 34'd0;
-            error     <= 24'd0;
-        end else begin
-            if (phase == PHASE_SAMPLE || phase == PHASE_TABLE || phase == PHASE_CORRECTION)
-                error_sum <= sum_base + sum_addend + {33'd0, phase == PHASE_SAMPLE};
-            if (phase == PHASE_ERROR)
-                error <= error_limited;
-        end
+        else
+            error_sum <= sum_base + sum_addend + {33'd0, phase == PHASE_SAMPLE};
+    end
+
+    clock_gate u_error_gate (
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .enable      (phase == PHASE_ERROR),
+        .test_enable (scan_enable),
+        .gated_clk   (error_clk)
+    );
+
+    always @(posedge error_clk or negedge rst_n) begin
+        if (!rst_n)
+            error <= 24'd0;
+        else
+            error <= error_limited;
     end
 
     // LOOP STATE
@@ -172,12 +221,22 @@ module actuator_loop (
     assign integral_limited = (integral_sum[24] == integral_sum[23]) ? integral_sum[23:0] : {integral_sum[24], {23{~integral_sum[24]}}};
     assign change_limited   = (error_change[24] == error_change[23]) ? error_change[23:0] : {error_change[24], {23{~error_change[24]}}};
 
-    always @(posedge clk or negedge rst_n) begin
+    wire state_clk;
+
+    clock_gate u_state_gate (
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .enable      (phase == PHASE_STATE),
+        .test_enable (scan_enable),
+        .gated_clk   (state_clk)
+    );
+
+    always @(posedge state_clk or negedge rst_n) begin
         if (!rst_n) begin
             integral   <= 24'd0;
             derivative <= 24'd0;
             error_prev <= 24'd0;
-        end else if (phase == PHASE_STATE) begin
+        end else begin
             integral   <= loop_active ? integral_limited : 24'd0;
             derivative <= change_limited;
             error_prev <= loop_active ? error : 24'd0;
@@ -192,20 +251,46 @@ module actuator_loop (
     assign control_base = (phase == PHASE_FIRST_TERM) ? 42'd0 : control_sum;
     assign code_limited = (control_sum[41:15] == {27{control_sum[15]}}) ? control_sum[15:0] : {control_sum[41], {15{~control_sum[41]}}};
 
+    wire control_clk;
+    wire code_clk;
+
     always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            control_sum <= 42'd0;
-            dac_code    <= 16'h8000;
-            code_valid  <= 1'b0;
-        end else begin
+        if (!rst_n)
+            code_valid <= 1'b0;
+        else
             code_valid <= (phase == PHASE_CODE);
-            if (phase >= PHASE_FIRST_TERM && phase <= PHASE_LAST_TERM)
-                control_sum <= control_base + {{2{product[39]}}, product};
-            if (phase == PHASE_SHIFT)
-                control_sum <= $signed(control_sum) >>> out_shift;
-            if (phase == PHASE_CODE)
-                dac_code <= loop_active ? {~code_limited[15], code_limited[14:0]} : 16'h8000;
-        end
+    end
+
+    clock_gate u_control_gate (
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .enable      (phase >= PHASE_FIRST_TERM && phase <= PHASE_SHIFT),
+        .test_enable (scan_enable),
+        .gated_clk   (control_clk)
+    );
+
+    always @(posedge control_clk or negedge rst_n) begin
+        if (!rst_n)
+            control_sum <= 42'd0;
+        else if (phase == PHASE_SHIFT)
+            control_sum <= $signed(control_sum) >>> out_shift;
+        else
+            control_sum <= control_base + {{2{product[39]}}, product};
+    end
+
+    clock_gate u_code_gate (
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .enable      (phase == PHASE_CODE),
+        .test_enable (scan_enable),
+        .gated_clk   (code_clk)
+    );
+
+    always @(posedge code_clk or negedge rst_n) begin
+        if (!rst_n)
+            dac_code <= 16'h8000;
+        else
+            dac_code <= loop_active ? {~code_limited[15], code_limited[14:0]} : 16'h8000;
     end
 
 endmodule

@@ -3,6 +3,7 @@
 module adc_capture (
     // ADC DOMAIN
     input  wire        adc_clk,
+    input  wire        scan_en,
     input  wire        adc_ptr_rst_n,
     input  wire        adc_rst_n,
     input  wire        adc_sel,
@@ -50,11 +51,20 @@ module adc_capture (
     generate
         for (index = 0; index < 8; index = index + 1) begin : entry
             reg [21:0] word;   // valid, sel, head, fringe
+            wire       write_clk;
 
-            always @(posedge adc_clk or negedge adc_ptr_rst_n) begin
+            clock_gate u_gate (
+                .clk         (adc_clk),
+                .rst_n       (adc_ptr_rst_n),
+                .enable      (write_count[2:0] == index),
+                .test_enable (scan_en),
+                .gated_clk   (write_clk)
+            );
+
+            always @(posedge write_clk or negedge adc_ptr_rst_n) begin
                 if (!adc_ptr_rst_n)
                     word <= 22'd0;
-                else if (write_count[2:0] == index)
+                else
                     word <= {adc_rst_n, adc_sel, adc_head, adc_fringe};
             end
 

@@ -65,6 +65,7 @@ module cordic_stage #(
 
     clock_gate u_gate (
         .clk         (clk),
+        .rst_n       (rst_n),
         .enable      (start | busy),
         .test_enable (scan_enable),
         .gated_clk   (stage_clk)

@@ -2,6 +2,7 @@
 module correction_banks (
     input  wire        clk,
     input  wire        rst_n,
+    input  wire        scan_en,
 
     // BANK SWAP
     input  wire        dp_in_reset,
@@ -117,6 +118,8 @@ module correction_banks (
     assign table_word     = table_bank ? macro_read_data1 : macro_read_data0;
     assign load_bank_word = load_bank ? macro_read_data1 : macro_read_data0;
 
+    wire load_read_clk;
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             table_bank       <= 1'b0;
@@ -124,7 +127,6 @@ module correction_banks (
             load_half        <= 1'b0;
             load_read_stage1 <= 1'b0;
             load_read_stage2 <= 1'b0;
-            load_read_data   <= 32'd0;
         end else begin
             load_read_stage1 <= load_enable & ~load_write;
             load_read_stage2 <= load_read_stage1;
@@ -134,9 +136,22 @@ module correction_banks (
                 load_bank <= ~active_bank;
                 load_half <= load_addr[0];
             end
-            if (load_read_stage2)
-                load_read_data <= load_half ? load_bank_word[63:32] : load_bank_word[31:0];
         end
+    end
+
+    clock_gate u_load_read_gate (
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .enable      (load_read_stage2),
+        .test_enable (scan_en),
+        .gated_clk   (load_read_clk)
+    );
+
+    always @(posedge load_read_clk or negedge rst_n) begin
+        if (!rst_n)
+            load_read_data <= 32'd0;
+        else
+            load_read_data <= load_half ? load_bank_word[63:32] : load_bank_word[31:0];
     end
 
 endmodule

@@ -3,6 +3,7 @@ module dac_serializer (
     input  wire        clk,
     input  wire        rst_n,
     input  wire        dp_rst_n,
+    input  wire        scan_en,
 
     input  wire [15:0] code,
     input  wire        code_valid,
@@ -62,17 +63,30 @@ module dac_serializer (
     assign frame_start = sclk_rise & ~frame_active & (frame_pending | code_valid);
     assign start_code  = code_valid ? code : frame_code;
 
+    wire        frame_code_clk;
+
     always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            frame_code    <= 16'h8000;
+        if (!rst_n)
             frame_pending <= 1'b1;
-        end else begin
+        else
             frame_pending <= (frame_pending | code_valid | dp_reset_entry) & ~frame_start;
-            if (dp_reset_entry)
-                frame_code <= 16'h8000;
-            else if (code_valid)
-                frame_code <= code;
-        end
+    end
+
+    clock_gate u_frame_code_gate (
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .enable      (dp_reset_entry | code_valid),
+        .test_enable (scan_en),
+        .gated_clk   (frame_code_clk)
+    );
+
+    always @(posedge frame_code_clk or negedge rst_n) begin
+        if (!rst_n)
+            frame_code <= 16'h8000;
+        else if (dp_reset_entry)
+            frame_code <= 16'h8000;
+        else
+            frame_code <= code;
     end
 
     // FRAME SHIFT
@@ -83,17 +97,15 @@ module dac_serializer (
 
     assign frame_stop = sclk_rise & frame_active & ((bits_left == 4'd0) | frame_pending);
 
+    wire frame_shift_clk;
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             frame_active <= 1'b0;
-            frame_shift  <= 15'd0;
-            bits_left    <= 4'd0;
             dac_sync_n   <= 1'b1;
             dac_din      <= 1'b0;
         end else if (frame_start) begin
             frame_active <= 1'b1;
-            frame_shift  <= start_code[14:0];
-            bits_left    <= 4'd15;
             dac_sync_n   <= 1'b0;
             dac_din      <= start_code[15];
         end else if (frame_stop) begin
@@ -101,9 +113,28 @@ module dac_serializer (
             dac_sync_n   <= 1'b1;
             dac_din      <= 1'b0;
         end else if (sclk_rise & frame_active) begin
+            dac_din     <= frame_shift[14];
+        end
+    end
+
+    clock_gate u_frame_shift_gate (
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .enable      (frame_start | (sclk_rise & frame_active & ~frame_stop)),
+        .test_enable (scan_en),
+        .gated_clk   (frame_shift_clk)
+    );
+
+    always @(posedge frame_shift_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            frame_shift <= 15'd0;
+            bits_left   <= 4'd0;
+        end else if (frame_start) begin
+            frame_shift <= start_code[14:0];
+            bits_left   <= 4'd15;
+        end else begin
             frame_shift <= {frame_shift[13:0], 1'b0};
             bits_left   <= bits_left - 4'd1;
-            dac_din     <= frame_shift[14];
         end
     end
 

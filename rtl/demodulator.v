@@ -47,19 +47,33 @@ module demodulator (
 
     assign offset = sample_sel ? cosine_offset : sine_offset;
 
+    // Each stage's registers are clocked only when its valid input is high.
+    wire difference_clk;
+
     always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            difference_valid <= 1'b0;
+        else
+            difference_valid <= take_sine | take_cosine;
+    end
+
+    clock_gate u_difference_gate (
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .enable      (sample_valid),
+        .test_enable (scan_enable),
+        .gated_clk   (difference_clk)
+    );
+
+    always @(posedge difference_clk or negedge rst_n) begin
         if (!rst_n) begin
-            difference_valid  <= 1'b0;
             difference_cosine <= 1'b0;
             difference        <= 13'd0;
             gain              <= 16'd0;
         end else begin
-            difference_valid <= take_sine | take_cosine;
-            if (sample_valid) begin
-                difference_cosine <= sample_sel;
-                difference        <= {sample_fringe[11], sample_fringe} - {offset[11], offset};
-                gain              <= sample_sel ? cosine_gain : sine_gain;
-            end
+            difference_cosine <= sample_sel;
+            difference        <= {sample_fringe[11], sample_fringe} - {offset[11], offset};
+            gain              <= sample_sel ? cosine_gain : sine_gain;
         end
     end
 
@@ -67,18 +81,30 @@ module demodulator (
     reg        product_valid;
     reg        product_cosine;
     reg [28:0] product;
+    wire       product_clk;
 
     always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            product_valid <= 1'b0;
+        else
+            product_valid <= difference_valid;
+    end
+
+    clock_gate u_product_gate (
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .enable      (difference_valid),
+        .test_enable (scan_enable),
+        .gated_clk   (product_clk)
+    );
+
+    always @(posedge product_clk or negedge rst_n) begin
         if (!rst_n) begin
-            product_valid  <= 1'b0;
             product_cosine <= 1'b0;
             product        <= 29'd0;
         end else begin
-            product_valid <= difference_valid;
-            if (difference_valid) begin
-                product_cosine <= difference_cosine;
-                product        <= $signed(difference) * $signed({1'b0, gain});
-            end
+            product_cosine <= difference_cosine;
+            product        <= $signed(difference) * $signed({1'b0, gain});
         end
     end
 
@@ -96,22 +122,48 @@ module demodulator (
     assign scaled          = in_range ? product[25:10] : {product[28], {15{~product[28]}}};
     assign cosine_negative = scaled[15];
 
+    wire sine_clk;
+    wire rotate_clk;
+
     always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            sine_scaled  <= 16'd0;
+        if (!rst_n)
             cordic_start <= 1'b0;
-            cordic_x     <= 18'd0;
-            cordic_y     <= 18'd0;
-            cordic_z     <= 16'd0;
-        end else begin
+        else
             cordic_start <= product_valid & product_cosine;
-            if (product_valid & ~product_cosine)
-                sine_scaled <= scaled;
-            if (product_valid & product_cosine) begin
-                cordic_x <= cosine_negative ? 18'd0 - {{2{scaled[15]}}, scaled} : {{2{scaled[15]}}, scaled};
-                cordic_y <= cosine_negative ? 18'd0 - {{2{sine_scaled[15]}}, sine_scaled} : {{2{sine_scaled[15]}}, sine_scaled};
-                cordic_z <= cosine_negative ? 16'h8000 : 16'h0000;
-            end
+    end
+
+    clock_gate u_sine_gate (
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .enable      (product_valid & ~product_cosine),
+        .test_enable (scan_enable),
+        .gated_clk   (sine_clk)
+    );
+
+    always @(posedge sine_clk or negedge rst_n) begin
+        if (!rst_n)
+            sine_scaled <= 16'd0;
+        else
+            sine_scaled <= scaled;
+    end
+
+    clock_gate u_rotate_gate (
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .enable      (product_valid & product_cosine),
+        .test_enable (scan_enable),
+        .gated_clk   (rotate_clk)
+    );
+
+    always @(posedge rotate_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            cordic_x <= 18'd0;
+            cordic_y <= 18'd0;
+            cordic_z <= 16'd0;
+        end else begin
+            cordic_x <= cosine_negative ? 18'd0 - {{2{scaled[15]}}, scaled} : {{2{scaled[15]}}, scaled};
+            cordic_y <= cosine_negative ? 18'd0 - {{2{sine_scaled[15]}}, sine_scaled} : {{2{sine_scaled[15]}}, sine_scaled};
+            cordic_z <= cosine_negative ? 16'h8000 : 16'h0000;
         end
     end
 
@@ -150,21 +202,47 @@ module demodulator (
     // UNWRAP
     reg        delta_valid;
     reg [15:0] delta;
+    wire       delta_clk;
+    wire       position_clk;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             delta_valid    <= 1'b0;
-            delta          <= 16'd0;
             position_valid <= 1'b0;
-            position       <= 32'd0;
         end else begin
             delta_valid    <= chain_start[4];
             position_valid <= delta_valid;
-            if (chain_start[4])
-                delta <= chain_z[79:64] - position[15:0];
-            if (delta_valid)
-                position <= position + {{16{delta[15]}}, delta};
         end
+    end
+
+    clock_gate u_delta_gate (
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .enable      (chain_start[4]),
+        .test_enable (scan_enable),
+        .gated_clk   (delta_clk)
+    );
+
+    always @(posedge delta_clk or negedge rst_n) begin
+        if (!rst_n)
+            delta <= 16'd0;
+        else
+            delta <= chain_z[79:64] - position[15:0];
+    end
+
+    clock_gate u_position_gate (
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .enable      (delta_valid),
+        .test_enable (scan_enable),
+        .gated_clk   (position_clk)
+    );
+
+    always @(posedge position_clk or negedge rst_n) begin
+        if (!rst_n)
+            position <= 32'd0;
+        else
+            position <= position + {{16{delta[15]}}, delta};
     end
 
 endmodule

@@ -55,27 +55,69 @@ module head_channel (
     wire        wedge_start = strobe & (rev_start ? offset_match : count_match);
     wire [9:0]  wedge_sector = rev_start ? 10'd0 : sector;
 
+    // The count moves at each strobe, and the start and sector only at a
+    // wedge or revolution start.
+    wire        schedule_step = strobe & (rev_start | count_match);
+    wire        count_clk;
+    wire        start_clk;
+    wire        sector_clk;
+
     always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            count <= 24'd0;
-            start_before <= 24'd0;
-            sector <= 10'd0;
+        if (!rst_n)
             schedule_reset <= 1'b1;
-        end else begin
+        else
             schedule_reset <= 1'b0;
-            if (schedule_reset) begin
-                start_before <= offset_before;
-            end else if (strobe) begin
-                count <= rev_start ? 24'd0 : count + 24'd1;
-                if (rev_start) begin
-                    sector <= offset_match ? 10'd1 : 10'd0;
-                    start_before <= offset_match ? offset_after : offset_before;
-                end else if (count_match) begin
-                    sector <= sector_after;
-                    start_before <= start_after;
-                end
-            end
-        end
+    end
+
+    clock_gate u_count_gate (
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .enable      (strobe & ~schedule_reset),
+        .test_enable (scan_en),
+        .gated_clk   (count_clk)
+    );
+
+    always @(posedge count_clk or negedge rst_n) begin
+        if (!rst_n)
+            count <= 24'd0;
+        else
+            count <= rev_start ? 24'd0 : count + 24'd1;
+    end
+
+    clock_gate u_start_gate (
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .enable      (schedule_reset | schedule_step),
+        .test_enable (scan_en),
+        .gated_clk   (start_clk)
+    );
+
+    always @(posedge start_clk or negedge rst_n) begin
+        if (!rst_n)
+            start_before <= 24'd0;
+        else if (schedule_reset)
+            start_before <= offset_before;
+        else if (rev_start)
+            start_before <= offset_match ? offset_after : offset_before;
+        else
+            start_before <= start_after;
+    end
+
+    clock_gate u_sector_gate (
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .enable      (schedule_step & ~schedule_reset),
+        .test_enable (scan_en),
+        .gated_clk   (sector_clk)
+    );
+
+    always @(posedge sector_clk or negedge rst_n) begin
+        if (!rst_n)
+            sector <= 10'd0;
+        else if (rev_start)
+            sector <= offset_match ? 10'd1 : 10'd0;
+        else
+            sector <= sector_after;
     end
 
     // TEMPLATE MEMORY
@@ -111,16 +153,25 @@ module head_channel (
     // so a wedge start can open the window in the very cycle the enable
     // rises without waiting for an SRAM read.
     reg  [31:0] first_word;
+    wire        first_word_clk;
 
     wire        load_first = load_enable & load_write & (load_addr == 9'd0);
     wire        bist_first = bist_en & bist_enable & bist_write & (bist_addr == 9'd0);
 
-    always @(posedge clk or negedge memory_rst_n) begin
+    clock_gate u_first_word_gate (
+        .clk         (clk),
+        .rst_n       (memory_rst_n),
+        .enable      (bist_first | load_first),
+        .test_enable (scan_en),
+        .gated_clk   (first_word_clk)
+    );
+
+    always @(posedge first_word_clk or negedge memory_rst_n) begin
         if (!memory_rst_n)
             first_word <= 32'd0;
         else if (bist_first)
             first_word <= bist_write_data;
-        else if (load_first)
+        else
             first_word <= load_data;
     end
 
@@ -129,6 +180,7 @@ module head_channel (
 
     clock_gate u_clock_gate (
         .clk         (clk),
+        .rst_n       (rst_n),
         .enable      (enable),
         .test_enable (scan_en),
         .gated_clk   (gated_clk)
@@ -223,29 +275,73 @@ module head_channel (
     assign sequence_address = fetch_base[8:0];
 
     always @(posedge gated_clk or negedge rst_n) begin
-        if (!rst_n) begin
+        if (!rst_n)
             window_open <= 1'b0;
+        else
+            window_open <= window_open_next;
+    end
+
+    // FIELD REGISTERS
+    // These gates keep the head enable in their terms, so that the field
+    // state holds while the head is off, as behind the head's own gate.
+    wire step_clk;
+    wire field_clk;
+    wire sector_copy_clk;
+
+    clock_gate u_step_gate (
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .enable      (enable & (load_field | advance)),
+        .test_enable (scan_en),
+        .gated_clk   (step_clk)
+    );
+
+    always @(posedge step_clk or negedge rst_n) begin
+        if (!rst_n) begin
             field_remaining <= 12'd0;
             bit_select <= 4'd0;
+        end else if (load_field) begin
+            field_remaining <= next_last;
+            bit_select <= next_select;
+        end else begin
+            field_remaining <= remaining_next;
+            bit_select <= select_next;
+        end
+    end
+
+    clock_gate u_field_gate (
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .enable      (enable & load_field),
+        .test_enable (scan_en),
+        .gated_clk   (field_clk)
+    );
+
+    always @(posedge field_clk or negedge rst_n) begin
+        if (!rst_n) begin
             field_pattern <= 16'd0;
             field_kind <= 2'd0;
-            window_sector <= 10'd0;
             fetch_address <= 10'd1;
         end else begin
-            window_open <= window_open_next;
-            if (load_field) begin
-                field_remaining <= next_last;
-                bit_select <= next_select;
-                field_pattern <= next_pattern;
-                field_kind <= next_kind;
-                fetch_address <= fetch_base + 10'd1;
-            end else if (advance) begin
-                field_remaining <= remaining_next;
-                bit_select <= select_next;
-            end
-            if (open_window)
-                window_sector <= wedge_sector;
+            field_pattern <= next_pattern;
+            field_kind <= next_kind;
+            fetch_address <= fetch_base + 10'd1;
         end
+    end
+
+    clock_gate u_sector_copy_gate (
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .enable      (enable & open_window),
+        .test_enable (scan_en),
+        .gated_clk   (sector_copy_clk)
+    );
+
+    always @(posedge sector_copy_clk or negedge rst_n) begin
+        if (!rst_n)
+            window_sector <= 10'd0;
+        else
+            window_sector <= wedge_sector;
     end
 
     // HEAD REGISTER

@@ -50,6 +50,7 @@ module memory_bist #(
     // CLOCK GATE
     clock_gate u_gate (
         .clk         (clk),
+        .rst_n       (rst_n),
         .enable      (start | running),
         .test_enable (scan_en),
         .gated_clk   (gated_clk)

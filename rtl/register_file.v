@@ -4,6 +4,7 @@ module register_file #(
 ) (
     input  wire                 clk,
     input  wire                 rst_n,
+    input  wire                 scan_en,
 
     // SPI REQUEST
     input  wire [47:0]          request_word,
@@ -140,22 +141,35 @@ module register_file #(
     reg         request_write;
     reg  [14:0] request_addr;
     reg  [31:0] request_data;
+    wire        request_clk;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             toggle_last <= 1'b0;
             request_valid <= 1'b0;
+        end else begin
+            toggle_last <= toggle_seen;
+            request_valid <= new_request;
+        end
+    end
+
+    clock_gate u_request_gate (
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .enable      (new_request),
+        .test_enable (scan_en),
+        .gated_clk   (request_clk)
+    );
+
+    always @(posedge request_clk or negedge rst_n) begin
+        if (!rst_n) begin
             request_write <= 1'b0;
             request_addr <= 15'd0;
             request_data <= 32'd0;
         end else begin
-            toggle_last <= toggle_seen;
-            request_valid <= new_request;
-            if (new_request) begin
-                request_write <= request_word[47];
-                request_addr <= request_word[46:32];
-                request_data <= request_word[31:0];
-            end
+            request_write <= request_word[47];
+            request_addr <= request_word[46:32];
+            request_data <= request_word[31:0];
         end
     end
 
@@ -181,83 +195,163 @@ module register_file #(
     wire       access_refused = (template_access & template_busy) | (table_access & table_busy);
 
     // RW REGISTERS
+    // Every setting is clocked only when the host writes its address.
+    localparam [63:0] SETTING_ADDRESSES = 64'h00FB_FF0F_000F_0012;
+
     reg  [3:0]  control;
     reg  [3:0]  irq_enable;
+    wire [63:0] setting_clk;
 
     assign dp_reset = control[0];
     assign adc_reset = control[1];
     assign tb_loop = control[2];
     assign act_loop = control[3];
 
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
+    genvar a;
+    generate
+        for (a = 0; a < 64; a = a + 1) begin : g_setting
+            if (SETTING_ADDRESSES[a]) begin : g_gated
+                clock_gate u_gate (
+                    .clk         (clk),
+                    .rst_n       (rst_n),
+                    .enable      (register_write && register_index == a),
+                    .test_enable (scan_en),
+                    .gated_clk   (setting_clk[a])
+                );
+            end else begin : g_none
+                assign setting_clk[a] = 1'b0;
+            end
+        end
+    endgenerate
+
+    always @(posedge setting_clk[ADDR_CONTROL] or negedge rst_n) begin
+        if (!rst_n)
             control <= 4'b0001;
+        else
+            control <= request_data[3:0];
+    end
+
+    always @(posedge setting_clk[ADDR_IRQ_ENABLE] or negedge rst_n) begin
+        if (!rst_n)
             irq_enable <= 4'd0;
+        else
+            irq_enable <= request_data[3:0];
+    end
+
+    always @(posedge setting_clk[ADDR_TB_NOMINAL] or negedge rst_n) begin
+        if (!rst_n)
             tb_nominal <= 32'h4000_0000;
+        else
+            tb_nominal <= request_data;
+    end
+
+    always @(posedge setting_clk[ADDR_TB_GAINS] or negedge rst_n) begin
+        if (!rst_n) begin
             tb_kp_shift <= 5'd0;
             tb_ki_shift <= 5'd0;
             tb_divider_exponent <= 3'd0;
+        end else begin
+            tb_kp_shift <= request_data[4:0];
+            tb_ki_shift <= request_data[12:8];
+            tb_divider_exponent <= request_data[18:16];
+        end
+    end
+
+    always @(posedge setting_clk[ADDR_TB_REV_BITS] or negedge rst_n) begin
+        if (!rst_n)
             tb_rev_bits <= 24'h07_A120;
+        else
+            tb_rev_bits <= request_data[23:0];
+    end
+
+    always @(posedge setting_clk[ADDR_TB_SLOT_INC] or negedge rst_n) begin
+        if (!rst_n)
             tb_slot_inc <= 32'd0;
+        else
+            tb_slot_inc <= request_data;
+    end
+
+    always @(posedge setting_clk[ADDR_HEAD_ENABLE] or negedge rst_n) begin
+        if (!rst_n)
             head_enable <= {HEADS{1'b0}};
+        else
+            head_enable <= request_data[HEADS-1:0];
+    end
+
+    always @(posedge setting_clk[ADDR_TRACK_ID] or negedge rst_n) begin
+        if (!rst_n)
             track_id <= 16'd0;
+        else
+            track_id <= request_data[15:0];
+    end
+
+    always @(posedge setting_clk[ADDR_WEDGE_PERIOD] or negedge rst_n) begin
+        if (!rst_n)
             wedge_period <= 24'h00_1000;
+        else
+            wedge_period <= request_data[23:0];
+    end
+
+    always @(posedge setting_clk[ADDR_WEDGE_COUNT] or negedge rst_n) begin
+        if (!rst_n)
             wedge_count <= 10'h080;
+        else
+            wedge_count <= request_data[9:0];
+    end
+
+    always @(posedge setting_clk[ADDR_DEMOD_OFFSET] or negedge rst_n) begin
+        if (!rst_n) begin
             sine_offset <= 12'd0;
             cosine_offset <= 12'd0;
+        end else begin
+            sine_offset <= request_data[11:0];
+            cosine_offset <= request_data[27:16];
+        end
+    end
+
+    always @(posedge setting_clk[ADDR_DEMOD_GAIN] or negedge rst_n) begin
+        if (!rst_n) begin
             sine_gain <= 16'h4000;
             cosine_gain <= 16'h4000;
-            target <= 32'd0;
-            act_kp <= 16'd0;
-            act_ki <= 16'd0;
-            act_kd <= 16'd0;
-            act_shift <= 5'd0;
-        end else if (register_write) begin
-            case (register_index)
-                ADDR_CONTROL:
-                    control <= request_data[3:0];
-                ADDR_IRQ_ENABLE:
-                    irq_enable <= request_data[3:0];
-                ADDR_TB_NOMINAL:
-                    tb_nominal <= request_data;
-                ADDR_TB_GAINS: begin
-                    tb_kp_shift <= request_data[4:0];
-                    tb_ki_shift <= request_data[12:8];
-                    tb_divider_exponent <= request_data[18:16];
-                end
-                ADDR_TB_REV_BITS:
-                    tb_rev_bits <= request_data[23:0];
-                ADDR_TB_SLOT_INC:
-                    tb_slot_inc <= request_data;
-                ADDR_HEAD_ENABLE:
-                    head_enable <= request_data[HEADS-1:0];
-                ADDR_TRACK_ID:
-                    track_id <= request_data[15:0];
-                ADDR_WEDGE_PERIOD:
-                    wedge_period <= request_data[23:0];
-                ADDR_WEDGE_COUNT:
-                    wedge_count <= request_data[9:0];
-                ADDR_DEMOD_OFFSET: begin
-                    sine_offset <= request_data[11:0];
-                    cosine_offset <= request_data[27:16];
-                end
-                ADDR_DEMOD_GAIN: begin
-                    sine_gain <= request_data[15:0];
-                    cosine_gain <= request_data[31:16];
-                end
-                ADDR_TARGET:
-                    target <= request_data;
-                ADDR_ACT_KP:
-                    act_kp <= request_data[15:0];
-                ADDR_ACT_KI:
-                    act_ki <= request_data[15:0];
-                ADDR_ACT_KD:
-                    act_kd <= request_data[15:0];
-                ADDR_ACT_SHIFT:
-                    act_shift <= request_data[4:0];
-                default: ;
-            endcase
+        end else begin
+            sine_gain <= request_data[15:0];
+            cosine_gain <= request_data[31:16];
         end
+    end
+
+    always @(posedge setting_clk[ADDR_TARGET] or negedge rst_n) begin
+        if (!rst_n)
+            target <= 32'd0;
+        else
+            target <= request_data;
+    end
+
+    always @(posedge setting_clk[ADDR_ACT_KP] or negedge rst_n) begin
+        if (!rst_n)
+            act_kp <= 16'd0;
+        else
+            act_kp <= request_data[15:0];
+    end
+
+    always @(posedge setting_clk[ADDR_ACT_KI] or negedge rst_n) begin
+        if (!rst_n)
+            act_ki <= 16'd0;
+        else
+            act_ki <= request_data[15:0];
+    end
+
+    always @(posedge setting_clk[ADDR_ACT_KD] or negedge rst_n) begin
+        if (!rst_n)
+            act_kd <= 16'd0;
+        else
+            act_kd <= request_data[15:0];
+    end
+
+    always @(posedge setting_clk[ADDR_ACT_SHIFT] or negedge rst_n) begin
+        if (!rst_n)
+            act_shift <= 5'd0;
+        else
+            act_shift <= request_data[4:0];
     end
 
     // HEAD OFFSETS AND PER-HEAD VIEWS
@@ -269,10 +363,10 @@ module register_file #(
             if (h < HEADS) begin : g_present
                 reg [23:0] offset;
 
-                always @(posedge clk or negedge rst_n) begin
+                always @(posedge setting_clk[8'h28 + h] or negedge rst_n) begin
                     if (!rst_n)
                         offset <= 24'd0;
-                    else if (register_write && register_index == 8'h28 + h)
+                    else
                         offset <= request_data[23:0];
                 end
 
@@ -333,16 +427,31 @@ module register_file #(
     wire [3:0] irq_clear = irq_clear_write ? request_data[3:0] : 4'd0;
     wire [3:0] irq_set = {fifo_underflow | fifo_overflow, bist_done & ~bist_done_last, lock_lost, swap_taken};
 
+    wire       irq_clk;
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            irq_status <= 4'd0;
             bist_done_last <= 1'b0;
             host_irq <= 1'b0;
         end else begin
-            irq_status <= (irq_status & ~irq_clear) | irq_set;
             bist_done_last <= bist_done;
             host_irq <= |(irq_status & irq_enable);
         end
+    end
+
+    clock_gate u_irq_gate (
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .enable      (irq_clear_write | (|irq_set)),
+        .test_enable (scan_en),
+        .gated_clk   (irq_clk)
+    );
+
+    always @(posedge irq_clk or negedge rst_n) begin
+        if (!rst_n)
+            irq_status <= 4'd0;
+        else
+            irq_status <= (irq_status & ~irq_clear) | irq_set;
     end
 
     // REGISTER READ
@@ -388,29 +497,56 @@ module register_file #(
     end
 
     // LOAD PORTS
+    wire template_port_clk;
+    wire table_port_clk;
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             template_enable <= {HEADS{1'b0}};
+            table_enable <= 1'b0;
+        end else begin
+            template_enable <= template_granted ? ({{(HEADS - 1){1'b0}}, 1'b1} << template_head) : {HEADS{1'b0}};
+            table_enable <= table_granted;
+        end
+    end
+
+    clock_gate u_template_port_gate (
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .enable      (template_granted),
+        .test_enable (scan_en),
+        .gated_clk   (template_port_clk)
+    );
+
+    always @(posedge template_port_clk or negedge rst_n) begin
+        if (!rst_n) begin
             template_write <= 1'b0;
             template_addr <= 9'd0;
             template_data <= 32'd0;
-            table_enable <= 1'b0;
+        end else begin
+            template_write <= request_write;
+            template_addr <= request_addr[8:0];
+            template_data <= request_data;
+        end
+    end
+
+    clock_gate u_table_port_gate (
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .enable      (table_granted),
+        .test_enable (scan_en),
+        .gated_clk   (table_port_clk)
+    );
+
+    always @(posedge table_port_clk or negedge rst_n) begin
+        if (!rst_n) begin
             table_write <= 1'b0;
             table_addr <= 10'd0;
             table_data <= 32'd0;
         end else begin
-            template_enable <= template_granted ? ({{(HEADS - 1){1'b0}}, 1'b1} << template_head) : {HEADS{1'b0}};
-            table_enable <= table_granted;
-            if (template_granted) begin
-                template_write <= request_write;
-                template_addr <= request_addr[8:0];
-                template_data <= request_data;
-            end
-            if (table_granted) begin
-                table_write <= request_write;
-                table_addr <= request_addr[9:0];
-                table_data <= request_data;
-            end
+            table_write <= request_write;
+            table_addr <= request_addr[9:0];
+            table_data <= request_data;
         end
     end
 
@@ -423,22 +559,35 @@ module register_file #(
     wire      direct_read = read_request & ~template_granted & ~table_granted;
     wire [31:0] direct_value = register_access ? register_value : 32'd0;
     wire [31:0] template_word = template_all[template_head * 32 +: 32];
+    wire        read_buffer_clk;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             template_return <= 3'd0;
             table_return <= 4'd0;
-            read_buffer <= 32'd0;
         end else begin
             template_return <= {template_return[1:0], read_request & template_granted};
             table_return <= {table_return[2:0], read_request & table_granted};
-            if (direct_read)
-                read_buffer <= direct_value;
-            else if (template_return[2])
-                read_buffer <= template_word;
-            else if (table_return[3])
-                read_buffer <= table_read_data;
         end
+    end
+
+    clock_gate u_read_buffer_gate (
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .enable      (direct_read | template_return[2] | table_return[3]),
+        .test_enable (scan_en),
+        .gated_clk   (read_buffer_clk)
+    );
+
+    always @(posedge read_buffer_clk or negedge rst_n) begin
+        if (!rst_n)
+            read_buffer <= 32'd0;
+        else if (direct_read)
+            read_buffer <= direct_value;
+        else if (template_return[2])
+            read_buffer <= template_word;
+        else
+            read_buffer <= table_read_data;
     end
 
 endmodule

@@ -3,6 +3,7 @@ module spi_slave (
     input  wire        spi_sclk,
     input  wire        rst_n,
     input  wire        spi_clear_n,
+    input  wire        scan_en,
     input  wire        spi_mosi,
     output reg         spi_miso,
     input  wire        ready,
@@ -66,11 +67,24 @@ module spi_slave (
     end
 
     // RECEIVED WORD AND REQUEST TOGGLE
-    always @(posedge spi_sclk or negedge rst_n) begin
+    // The word's gate opens from this clock's own bit counter and accept flag.
+    // spi_sclk is still while the chip reset is asserted, so the gate takes
+    // no reset term.
+    wire word_clk;
+
+    clock_gate u_word_gate (
+        .clk         (spi_sclk),
+        .rst_n       (1'b1),
+        .enable      (bit_count == 6'd47 && accepted),
+        .test_enable (scan_en),
+        .gated_clk   (word_clk)
+    );
+
+    always @(posedge word_clk or negedge rst_n) begin
         if (!rst_n) begin
             received_word <= {48{1'b0}};
             request_toggle <= 1'b0;
-        end else if (bit_count == 6'd47 && accepted) begin
+        end else begin
             received_word <= {receive_shift, spi_mosi};
             request_toggle <= ~request_toggle;
         end

@@ -77,6 +77,7 @@ module stw_core #(
     spi_slave u_spi (
         .spi_sclk       (spi_sclk),
         .rst_n          (rst_n),
+        .scan_en        (scan_en),
         .spi_clear_n    (spi_clear_n),
         .spi_mosi       (spi_mosi),
         .spi_miso       (spi_miso),
@@ -146,6 +147,7 @@ module stw_core #(
     ) u_registers (
         .clk                 (clk),
         .rst_n               (clk_rst_n),
+        .scan_en             (scan_en),
         .request_word        (request_word),
         .request_toggle      (request_toggle),
         .ready               (ready),
@@ -222,6 +224,7 @@ module stw_core #(
         .adc_fringe     (adc_fringe),
         .clk            (clk),
         .rst_n          (clk_rst_n),
+        .scan_en        (scan_en),
         .sample_valid   (sample_valid),
         .sample_sel     (sample_sel),
         .sample_head    (sample_head),
@@ -262,6 +265,7 @@ module stw_core #(
     timebase u_timebase (
         .clk              (clk),
         .rst_n            (dp_rst_n),
+        .scan_en          (scan_en),
         .sample_valid     (sample_valid),
         .sample_head      (sample_head),
         .nominal          (tb_nominal),
@@ -341,6 +345,7 @@ module stw_core #(
     correction_banks u_banks (
         .clk              (clk),
         .rst_n            (clk_rst_n),
+        .scan_en          (scan_en),
         .dp_in_reset      (~dp_rst_n),
         .swap_request     (swap_request),
         .rev_start        (rev_start),
@@ -368,6 +373,7 @@ module stw_core #(
     dac_serializer u_dac (
         .clk        (clk),
         .rst_n      (clk_rst_n),
+        .scan_en    (scan_en),
         .dp_rst_n   (dp_rst_n),
         .code       (dac_code),
         .code_valid (code_valid),

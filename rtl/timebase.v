@@ -2,6 +2,7 @@
 module timebase (
     input  wire        clk,
     input  wire        rst_n,
+    input  wire        scan_en,
     input  wire        sample_valid,
     input  wire [7:0]  sample_head,
     input  wire [31:0] nominal,
@@ -117,16 +118,28 @@ module timebase (
 
     reg  signed [15:0] product;
     reg                product_valid;
+    wire               product_clk;
 
     always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            product <= 16'sd0;
+        if (!rst_n)
             product_valid <= 1'b0;
-        end else begin
+        else
             product_valid <= sample_valid;
-            if (sample_valid)
-                product <= mixer_product[15:0];
-        end
+    end
+
+    clock_gate u_product_gate (
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .enable      (sample_valid),
+        .test_enable (scan_en),
+        .gated_clk   (product_clk)
+    );
+
+    always @(posedge product_clk or negedge rst_n) begin
+        if (!rst_n)
+            product <= 16'sd0;
+        else
+            product <= mixer_product[15:0];
     end
 
     // LOOP FILTER
@@ -154,19 +167,33 @@ module timebase (
     wire raw_above = ~raw[34] & ((raw[33:32] != 2'b00) | (raw[31] & (raw[30:0] != 31'd0)));
     wire [31:0] inc_clamped = raw_negative ? 32'd0 : raw_above ? 32'h8000_0000 : raw[31:0];
 
+    wire integrator_clk;
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             inc <= 32'd0;
-            integ <= 32'd0;
             clamped <= 1'b0;
         end else begin
             inc <= inc_clamped;
             clamped <= raw_negative | raw_above;
-            if (!loop_enable)
-                integ <= 32'd0;
-            else if (product_valid)
-                integ <= integ_saturated;
         end
+    end
+
+    clock_gate u_integrator_gate (
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .enable      (~loop_enable | product_valid),
+        .test_enable (scan_en),
+        .gated_clk   (integrator_clk)
+    );
+
+    always @(posedge integrator_clk or negedge rst_n) begin
+        if (!rst_n)
+            integ <= 32'd0;
+        else if (!loop_enable)
+            integ <= 32'd0;
+        else
+            integ <= integ_saturated;
     end
 
     // Every clamped cycle sets the sticky status again.
@@ -182,12 +209,11 @@ module timebase (
     reg         nco_carry;
     reg         nco_revolution;
     reg  [31:0] nco_increment;
+    wire        count_clk;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             accumulator <= 32'd0;
-            count <= 24'd0;
-            slot_phase <= 32'd0;
             nco_carry <= 1'b0;
             nco_revolution <= 1'b0;
             nco_increment <= 32'd0;
@@ -196,10 +222,26 @@ module timebase (
             nco_carry <= carry;
             nco_revolution <= carry & revolution_end;
             nco_increment <= inc;
-            if (carry) begin
-                count <= revolution_end ? 24'd0 : count_next;
-                slot_phase <= revolution_end ? 32'd0 : slot_phase_next;
-            end
+        end
+    end
+
+    // The bit count and slot phase move only at an NCO carry, a little
+    // under half of the cycles at the usual increments.
+    clock_gate u_count_gate (
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .enable      (carry),
+        .test_enable (scan_en),
+        .gated_clk   (count_clk)
+    );
+
+    always @(posedge count_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            count <= 24'd0;
+            slot_phase <= 32'd0;
+        end else begin
+            count <= revolution_end ? 24'd0 : count_next;
+            slot_phase <= revolution_end ? 32'd0 : slot_phase_next;
         end
     end
 
