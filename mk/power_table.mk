@@ -33,3 +33,24 @@ power-table-fault:
 	grep -q '^POWER TABLE FAIL' $(POWER_TABLE_DIR)/fault/zeroed/power_table.log
 	grep 'total differs' $(POWER_TABLE_DIR)/fault/zeroed/power_table.log
 	@echo "power-table-fault: the dropped lines and the zeroed lines both failed the table"
+
+# LEAF CLOCK BUFFER SLEW
+# Slew at the leaf buffers and their sinks from the flow's extraction, as
+# built and with every leaf buffer swapped for LEAF_SWAP, at the typical and
+# slow corners.
+LEAF_SLEW_DIR ?= build/check/leaf_slew
+LEAF_SWAP     ?= sg13g2_buf_2
+.PHONY: leaf-slew
+leaf-slew:
+	test -f $(FINAL_DIR)/final.def -a -f $(FINAL_DIR)/final.spef || { echo "leaf-slew: no final.def and final.spef in $(FINAL_DIR)"; exit 1; }
+	mkdir -p $(LEAF_SLEW_DIR)
+	status=0; \
+	for corner in typ_1p20V_25C slow_1p08V_125C; do \
+	    for swap in "" $(LEAF_SWAP); do \
+	        log=$(LEAF_SLEW_DIR)/$${corner}_$${swap:-built}.log; \
+	        CORNER=$$corner SWAP=$$swap DEF=$(FINAL_DIR)/final.def SPEF=$(FINAL_DIR)/final.spef SDC=$(SDC_FUNC) \
+	            openroad -exit -no_splash -threads 1 scripts/leaf_slew.tcl > $$log 2>&1 || status=1; \
+	        grep -A5 '^LEAF SLEW' $$log || status=1; \
+	    done; \
+	done; \
+	exit $$status
