@@ -4,6 +4,7 @@ module head_output #(
 ) (
     input  wire             clk,
     input  wire             rst_n,       // clk-domain reset, so head_clk keeps running
+    input  wire             scan_en,
     input  wire [HEADS-1:0] level,
     input  wire [HEADS-1:0] gate,
     input  wire             strobe,      // registered once after the timebase, like level and gate
@@ -27,14 +28,23 @@ module head_output #(
     reg [HEADS-1:0] early_gate;
     reg             early_strobe;
     reg [2:0]       early_code;
+    wire            early_clk;
 
-    always @(posedge clk or negedge rst_n) begin
+    clock_gate u_early_gate (
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .enable      (head_clk),
+        .test_enable (scan_en),
+        .gated_clk   (early_clk)
+    );
+
+    always @(posedge early_clk or negedge rst_n) begin
         if (!rst_n) begin
             early_level <= {HEADS{1'b0}};
             early_gate <= {HEADS{1'b0}};
             early_strobe <= 1'b0;
             early_code <= 3'd0;
-        end else if (head_clk) begin
+        end else begin
             early_level <= level;
             early_gate <= gate;
             early_strobe <= strobe;

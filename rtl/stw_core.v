@@ -441,6 +441,7 @@ module stw_core #(
     ) u_head_output (
         .clk        (clk),
         .rst_n      (clk_rst_n),
+        .scan_en    (scan_en),
         .level      (head_level),
         .gate       (head_window),
         .strobe     (head_strobe),
