@@ -25,9 +25,10 @@ foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
 # global route. With 0.65 and 0.5 held back there, upright overflow was left
 # where the head logic meets the north block's east end and beside the
 # keep-out, one track on Metal2 and one on Metal4, so the route keeps less in
-# hand. Detailed routing needs only seconds here.
+# hand. With the gated registers one upright Metal2 edge in the north block
+# was a track short at 0.45. Detailed routing needs only seconds here.
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
-set_global_routing_layer_adjustment Metal2 0.45
+set_global_routing_layer_adjustment Metal2 0.4
 set_global_routing_layer_adjustment Metal3 0.35
 set_global_routing_layer_adjustment Metal4-Metal5 0.1
 
