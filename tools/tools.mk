@@ -28,3 +28,8 @@ TIMING_CHECKS_AT = test -s $(1) && test $$(tail -n +2 $(1) | cut -f 2 | grep -c 
 # EQUIVALENCE
 EQUIV         := eqcheck
 EQUIV_RUN      = EQUIV_THREADS=$(PNR_THREADS) tools/equiv.sh $(1) $(2) $(3)
+
+# Equivalence of two RTL trees with the clock gates read as load enables:
+# $(1) work folder, $(2) paired or a mode for free registers, $(3) the older
+# tree, $(4) the newer one. The exit is the checker's (0 equal, 1 different).
+EQUIV_RTL_RUN  = EQUIV_THREADS=$(PNR_THREADS) tools/equiv_rtl.sh $(1) $(2) $(3) $(4)
