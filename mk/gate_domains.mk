@@ -20,7 +20,7 @@ gate-domains: $(GATE_DOMAIN_NETLIST) scripts/gate_enable_domains.py
 # The planted fault gates FIFO entry 0 on adc_clk with a clk register in the
 # enable. Its own synthesis must fail the query at that gate, and at no other.
 GATE_FAULT_PATCH := tests/faults/cross_domain_gate_enable.patch
-GATE_FAULT_GATE  := u_core.u_adc.entry[0].gated.u_entry_gate.u_gate
+GATE_FAULT_GATE  := u_core.u_adc.entry[0].u_gate.u_gate
 GATE_FAULT_DIR   := build/gate_domains_fault
 
 $(GATE_FAULT_DIR)/synth/pienza_stw.v: $(RTL) $(GATE_FAULT_PATCH) $(SYNTH_SCRIPT) $(SDC_ALL)

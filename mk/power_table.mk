@@ -3,7 +3,7 @@
 # (POWER_DIR) against the layout it was taken on (FINAL_DIR). With
 # COMPARE_POWER_DIR and COMPARE_FINAL_DIR the two layouts are set side by side.
 POWER_DIR         ?= $(SIGNOFF_OUT)
-POWER_LABEL       ?= 2.0
+POWER_LABEL       ?= 2.1
 COMPARE_POWER_DIR ?=
 COMPARE_FINAL_DIR ?=
 COMPARE_LABEL     ?= 2.1
