@@ -478,3 +478,138 @@ These came up in the tests and runs of release 2.0. None changed the design.
      - minor
      - None; spi_miso is not read in test mode.
      - seen in test=bist; not tested further
+
+Review of the release 2.1 plan
+------------------------------
+
+Release 2.1 clocks the registers that hold through clock gates, to lower the
+core power while tracking, as an RTL change laid out anew. The plan had the
+same kind of review, with release 2.0, its power report and its activity as
+input. P4 was weighed and not taken.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - Sign-off's power figure and the IR drop taken at it averaged the whole
+       workload run, of which the datapath is out of reset for the last
+       74.6 us of 432 us. The tracking power was understated by a third, and
+       bank duties over the whole run would be diluted sixfold.
+     - serious
+     - The power window covers the tracking stretch, 356,915 ns to
+       431,528 ns, read from the locked run; release 2.0 was measured again
+       on it (47.34 mW, core 30.80 mW, IR 0.467% at 1.25 times) and the
+       target and the duties are taken over it.
+     - ``make power-window`` and ``power-window-fault``; sign-off power and
+       ir; ``doc/bank_duty_2_0.rst``; ``runs/16_release_2_1.rst``
+   * - P2
+     - A register-by-register proof against release 2.0 cannot pair a
+       register added for a late enable or a flop that records an SRAM read,
+       and the SRAM read registers follow the macro output at every edge.
+     - serious
+     - No register was added, so the proof pairs all 3,782 registers. The
+       384 SRAM read registers stay on the free clock (J2).
+     - ``make equiv-2-0`` (strict, register by register) and
+       ``equiv-2-0-fault``
+   * - P3
+     - Reading gates as load enables is a cycle model, and the RTL runs are
+       at zero delay, so an adc_clk gate enabled from clk would pass every
+       planned check.
+     - serious
+     - Every enable comes from registers of its own clock; a netlist query
+       traces each of the 129 gates' enable cones.
+     - ``make gate-domains``; ``make gate-domains-fault`` on a planted
+       adc_clk gate enabled from the clk register fifo_running
+   * - P4
+     - The locked pending list allows any row, and no power goal is locked.
+     - weighed
+     - Not taken. The release records the power against the target, and
+       only release 2.0's two tool rows stand at the release.
+     - ``runs/16_release_2_1.rst``; README
+
+Findings of release 2.1
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - finding
+     - severity
+     - fix or decision
+     - covered by
+   * - J1
+     - The first gated RTL failed eleven of the twelve bench runs. The bench
+       starts with rst_n already low, so the reset synchronizer's output has
+       no falling edge in a two-state simulator, and a gated register whose
+       gate stays shut through reset never took its reset value (CONTROL
+       came up 0, releasing the datapath).
+     - serious
+     - Every gate also opens while its registers' own reset is asserted. The
+       equivalence checker compares data pins whatever the reset does, so
+       the proof against release 2.0 runs on a copy with that term taken out
+       of the wrapper; the term itself is covered by the bench, the
+       gate-level runs from random and all-ones starts, and the pin
+       comparison.
+     - bench; sign-off gatesim; ``make port-compare``
+   * - J2
+     - The 384 SRAM read registers load the macro output at every edge. A
+       gate on a flop that records a read changes what they hold after a
+       write or a BIST access, which the proof with the macros as boxes
+       cannot follow.
+     - minor
+     - Left on the free clock, listed in the bank duty table at duty 1.0.
+       They take 1.9 mW of the 7.3 mW of flip-flop power while tracking.
+     - ``doc/bank_duty_2_1.rst``
+   * - J3
+     - Smaller leaf buffers: 148 of 570 leaf buffers could take the 2x buffer
+       with at most 0.12 ns of slew at their sinks at the slow corner, but
+       the free clk leaves' power fell only from 2.333 mW to 2.322 mW, most
+       of it being wire and pin load, and repair added 0.084 mW of buffers.
+     - minor
+     - Not taken; the tree keeps the 4x, 8x and 16x buffers.
+     - ``make leaf-slew``; the measured run in ``runs/16_release_2_1.rst``
+   * - J4
+     - The 59 spare flops hang on clk leaves and take 0.378 mW while
+       tracking, 2.4% of the core power.
+     - minor
+     - They stay on the tree, so that a metal-only ECO can use them without
+       a new clock connection, within the fanout limit of their leaves.
+     - ``make power-table``
+   * - J5
+     - Banks at a duty of one half sit either side of the rule by an edge:
+       the ADC read register and the head output registers load at 0.5001
+       and stay on the free clock; the demodulator's difference, gain and
+       product (0.4999) and the head output's earlier-cycle registers
+       (0.4999) are gated.
+     - minor
+     - As stated; each is in the duty table.
+     - ``doc/bank_duty_2_0.rst``, ``doc/bank_duty_2_1.rst``
+   * - J6
+     - Setup is 20 ps short of release 2.0's margin: head 6's template
+       macro is clocked 85 ps later than before and its read register 61 ps
+       later. Hold at the fast corner is 3 ps short, on the scan shift path
+       from the actuator's error_sum[3] to the DAC's frame_pending.
+     - minor
+     - Both stand; no path is below zero.
+     - sign-off slack
+   * - J7
+     - Three mutants that drop a reset survive sign-off's draw on release 2.1
+       (27 of 30 caught, 18 of 20 in control logic with F1 and H1):
+       template_data and dac_code, which are gated, and sample_head. The
+       gates of the first two are open while the reset is asserted, and
+       their D inputs are then their reset values (request_data is reset,
+       and dac_code takes mid-scale while loop_active is reset), so they
+       differ only before the first clock edge of a reset. sample_head is
+       read only with sample_valid, which it is loaded with.
+     - minor
+     - None; no input sequence tells them apart at the pins after the
+       reset's first edge. Listed as weaknesses.
+     - sign-off mutants

@@ -73,34 +73,51 @@ The input cell (sg13g2_IOPadIn) has no pull resistor, so the board must drive
 or tie every input. In function, test_mode, scan_en, bist_en and scan_in[2:0]
 are held low.
 
-Power at the workload
----------------------
+Power while tracking
+--------------------
 
-The workload is the bench's workload run, in which all eight heads write
-with both loops closed and tracking. The sign-off command's power check runs it on the
-final netlist with extracted parasitics at the typical corner (1.20 V, 25 C),
-with the 5 pF board load on every output.
+The power figure is taken over the tracking stretch of the bench's workload
+run: from the release of the datapath reset, with all eight heads enabled and
+both loops closed, to the host write that asserts the datapath reset again
+(356,915 ns to 431,528 ns of the 432,012 ns run, set in the sign-off
+configuration and checked by ``make power-window``). The run before it is
+SPI configuration, in which the datapath is held in reset, so a figure over
+the whole run understates the power of a tracking chip. The sign-off
+command's power check runs the workload on the final netlist with extracted
+parasitics at the typical corner (1.20 V, 25 C), with the 5 pF board load on
+every output.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - value
-     - source
-   * - power at the workload
-     - 36.07 mW
-     - run ``final`` at ``67f58db``, ``power_mw`` in ``runs/signoff.csv``
+     - release 2.0
+     - release 2.1
+   * - power while tracking
+     - 47.34 mW
+     - 32.36 mW
+   * - of which output and input pads
+     - 16.53 mW
+     - 16.53 mW
+   * - core (power less pads)
+     - 30.80 mW
+     - 15.84 mW
    * - static IR drop at that power
-     - 0.305% of the supply
-     - ``make ir-scaled`` on run ``final``, ``runs/11_release.rst``
-   * - static IR drop at 1.25 times that power (45.09 mW)
-     - 0.381%, against 2%
-     - as above
+     - 0.374% of the supply
+     - 0.176%
+   * - static IR drop at 1.25 times that power
+     - 0.467%, against 2%
+     - 0.220%, against 2%
 
-Static drop scales with current, so the 2% limit at 1.25 times the workload
-power is 1.6% at the workload power, which is the locked limit on
+Release 2.0's figures come from its layout measured over the same window,
+release 2.1's from its release run (``runs/16_release_2_1.rst``). Over the
+whole run release 2.0 gave 35.75 mW and 0.311% at 1.25 times, which is not
+the tracking power. Static drop scales with current, so the 2% limit at 1.25
+times the tracking power is 1.6% at that power, the locked limit on
 sign-off's own figure. The recorded figures do not split the power between
-VDD and IOVDD, so the I/O supply should not be sized from this number.
+VDD and IOVDD, so the I/O supply should not be sized from this number; the
+pads draw about half of the tracking power, almost all of it in driving the
+board load of the outputs.
 
 Power-up and reset
 ------------------
@@ -596,4 +613,4 @@ These points matter to integration and were not checked:
   routing, but no ATPG was run. Since release 1.1 test_mode holds the
   SRAMs' A_BIST_EN low through shift and capture, so the 384 registers
   behind the macros need not be taken as unknown after a load.
-- The split of the workload power between VDD and IOVDD.
+- The split of the tracking power between VDD and IOVDD.

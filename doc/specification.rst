@@ -536,6 +536,63 @@ active one. Every flop of the FIFO's pointer synchronizers resets with rst_n,
 so that a pulse too short to meet any clock edge still clears both pointers
 as each side sees them, and no overflow or underflow is flagged after it.
 
+Clock gating
+------------
+
+A register that holds its value is clocked through a clock gate
+(``clock_gate``, on the kit's latch-based sg13g2_slgcp_1) whose enable is the
+register's load condition, and its D input is the new value alone. The gate
+takes the enable in the low phase of its clock, so a bank loads at exactly the
+edges at which release 2.0's hold multiplexer took the new value, and no edge
+count at a pin or in a register changes. From release 2.1 the chip has 129
+gates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - gated banks and their enables
+   * - register file
+     - each setting (CONTROL, IRQ_ENABLE, timebase, head, demodulator and
+       actuator settings, the eight HEAD_OFFSET registers) on a write of
+       its address; the request on a new request; the template and table
+       load ports on a granted access; the read buffer on a direct read or
+       a returned word; IRQ_STATUS on a set or a host clear
+   * - ADC capture
+     - each FIFO entry on adc_clk when the write pointer selects it
+   * - head channel
+     - the bit count on a strobe; the next start with its reset load and
+       the sector on a wedge or revolution start; the word 0 copy on a
+       write of word 0; the field step, field and sector copy registers with
+       the head enable in their terms, beside the head's own gate
+   * - timebase
+     - the mixer product on a sample; the integrator on a product or an
+       open loop; the bit count and slot phase on an NCO carry
+   * - demodulator
+     - each stage outside the CORDIC on its valid input, as the CORDIC
+       stages already were
+   * - actuator loop
+     - each state group at the phases that load it; the operands inside the
+       multiplier's gate
+   * - DAC, correction banks, head output, SPI slave
+     - frame code and frame shift; the load read return; the earlier-cycle
+       registers on the head_clk phase; the received word on spi_sclk
+       at the 48th edge of an accepted frame
+
+Every enable is formed from registers of the gate's own clock, and scan_en
+is the test enable of every gate, so all gates are open in shift and the
+gated registers stay in the scan chains. A gate also stays open while the
+reset of its registers is asserted. The registers hold their reset value
+then anyway, and a simulation that starts with the reset already low would
+otherwise give them no edge on which to take it. The SPI gate has no reset
+term, since spi_sclk is still during the chip reset.
+
+Registers that load at every edge stay on the free clock: the timebase
+accumulator and increment, counters, pointers, synchronizers, shift
+registers, the head output registers, and the SRAM read registers, which
+follow the macro output at every edge. ``doc/bank_duty_2_1.rst`` gives the
+load duty of every bank over the power window.
+
 Clocks and modes
 ----------------
 
@@ -597,7 +654,7 @@ kept free of cells beside the process-monitor keep-out at the top edge, and
 a soft placement blockage keeps the mouth into the north-east corner open
 for the wires to the pads there.
 
-Margins of release 2.0 (sign-off slack on its final layout, ``runs/``):
-setup at the slow corner with 0.822 ns to spare (9.9% of the 8.333 ns
-period) and hold at the fast corner with 0.087 ns. The IR drop and power are
+Margins of release 2.1 (sign-off slack on its final layout, ``runs/``):
+setup at the slow corner with 0.802 ns to spare (9.6% of the 8.333 ns
+period) and hold at the fast corner with 0.084 ns. The IR drop and power are
 given with the release's sign-off run in the README.
