@@ -640,7 +640,7 @@ cells 411,918 um2 and macros 937,964 um2 (eight 512x32 and two 512x64), so::
 The core sits at 514.08 um from the die's edge on each side, which leaves
 the pad ring's wires a band of about 180 um inside the I/O cells. The
 routed design adds scan flops, the clock tree, repair buffers, spare groups
-and decap, and reaches 523,389 um2 of cells; the utilization of the core by
+and decap, and in release 2.1 reaches 483,075 um2 of cells; the utilization of the core by
 cells and macros is then 55%.
 
 The head templates stand in two blocks along the head pins: heads 4 to 7

@@ -179,3 +179,15 @@ beside each run that decided something.
      - 0 (KLayout), LVS pass
      - 33,535 cells, 522,411 um2, 54.8%
      - ``15_release_2_0.rst``
+   * - 16
+     - 9093f94, then e34c66c, HEADS 8 (release 2.1 e34c66c)
+     - clock gating of the registers that hold, synthesis and layout anew;
+       power over the tracking window; ``make signoff`` from a clean
+       checkout, then the release run
+     - +0.802 (sign-off)
+     - 0
+     - +0.084 (sign-off)
+     - 0
+     - 0 (KLayout), LVS pass
+     - 28,796 cells, 483,075 um2, 55.3%
+     - ``16_release_2_1.rst``
