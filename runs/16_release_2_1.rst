@@ -48,7 +48,7 @@ Verdicts
      - SIGNOFF OPEN, 30 checks passed (on ``9093f94``)
      - routing: top_layer, a 'tool:' row
    * - ``--release`` (``release``)
-     - SIGNOFF FAIL (release run in progress when written)
+     - SIGNOFF FAIL, 30 checks passed (on ``e34c66c``)
      - routing: top_layer, failed by the release bars
 
 Sign-off report
