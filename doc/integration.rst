@@ -354,29 +354,39 @@ covers its recovery.
 Test mode and scan
 ------------------
 
-Every flop of the design is a mux-D scan flop, and the flops are stitched by
-location into three balanced chains. The scan simulation of the final netlist shifts a flush and a
-pseudo-random pattern through each of them.
+Every flop of the design is a mux-D scan flop, and the 3,782 scan flops are
+stitched by location into three chains. The chains shift together, so a load
+takes as many shift cycles as the longest chain. The table is traced from
+the final netlist, and ``make scan-chains-check`` fails when it no longer
+matches.
 
 .. list-table::
    :header-rows: 1
 
    * - chain
-     - input
-     - output
+     - scan input
+     - scan output
      - flops
+     - shift cycles a load
+     - load at 20 MHz
    * - 0
-     - scan_in[0]
-     - scan_out[0]
-     - 1,264
+     - ``scan_in[0]``
+     - ``scan_out[0]``
+     - 1,260
+     - 1,261
+     - 63.05 us
    * - 1
-     - scan_in[1]
-     - scan_out[1]
-     - 1,264
+     - ``scan_in[1]``
+     - ``scan_out[1]``
+     - 1,261
+     - 1,261
+     - 63.05 us
    * - 2
-     - scan_in[2]
-     - scan_out[2]
-     - 1,264
+     - ``scan_in[2]``
+     - ``scan_out[2]``
+     - 1,261
+     - 1,261
+     - 63.05 us
 
 To enter test mode:
 
@@ -394,11 +404,12 @@ To enter test mode:
 To leave test mode, lower scan_en, hold rst_n low, lower test_mode and
 release rst_n. bist_en stays low until then (see Memory BIST).
 
-A full load takes 1,264 shift cycles, 63.2 us at 20 MHz. The scan simulation
-changes the inputs and samples scan_out at the falling edge of clk.
-scan_out is low while test_mode is low. The divider and output registers are
-in the chains, so during shift head_clk, adc_enc_clk, dac_sclk and the bus
-pins follow scan data and the board's ADC and DAC see arbitrary clocks.
+A full load takes 1,261 shift cycles, 63.05 us at 20 MHz. scan_out is low
+while test_mode is low. The divider and output registers are in the chains,
+so during shift head_clk, adc_enc_clk, dac_sclk and the bus pins follow scan
+data and the board's ADC and DAC see arbitrary clocks. Since release 1.1
+test_mode holds the SRAMs' A_BIST_EN low through shift and capture, so the
+macros stay on their function port.
 
 Memory BIST
 -----------
