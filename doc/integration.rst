@@ -119,6 +119,50 @@ VDD and IOVDD, so the I/O supply should not be sized from this number; the
 pads draw about half of the tracking power, almost all of it in driving the
 board load of the outputs.
 
+The window holds the loops' acquisition and the gaps between write windows,
+so its power is not the power of all heads writing. Each head's write gate
+(head_gate) is high for less than a fifth of the window, as the table shows,
+and at most three of the eight gates are high at once. The locked workload
+run holds no stretch with all eight gates high, so sign-off's power and IR
+cannot be taken over one. The IR figures above, which the README's IR row
+gives, are those of the window, and the requirement's basis (1.25 times the
+power of all heads writing while both loops track) has not been measured.
+
+.. list-table:: Write gates over the window (``make power-window``)
+   :header-rows: 1
+
+   * - head
+     - write gate high
+     - write windows opened
+   * - 0
+     - 19.38%
+     - 8
+   * - 1
+     - 18.21%
+     - 8
+   * - 2
+     - 17.20%
+     - 7
+   * - 3
+     - 17.18%
+     - 7
+   * - 4
+     - 17.20%
+     - 7
+   * - 5
+     - 17.18%
+     - 7
+   * - 6
+     - 17.15%
+     - 7
+   * - 7
+     - 17.13%
+     - 7
+
+The duties are measured in the workload run by the bound window monitor,
+which records head_gate at the pins, and ``make power-window`` fails when
+the table is not the run's.
+
 Power-up and reset
 ------------------
 

@@ -5,7 +5,8 @@ module window_monitor (
     input wire       dp_reset,
     input wire [7:0] head_enable,
     input wire       tb_loop,
-    input wire       act_loop
+    input wire       act_loop,
+    input wire [7:0] head_gate
 );
 
     always @(negedge dp_reset)
@@ -20,6 +21,10 @@ module window_monitor (
     always @(negedge dp_rst_n)
         $display("WINDOW dp_rst_n_fall_ns %0.3f", $realtime);
 
+    // WRITE GATES AT THE PINS
+    always @(head_gate)
+        $display("WINDOW head_gate_ns %0.3f gates %b", $realtime, head_gate);
+
     final
         $display("WINDOW end_ns %0.3f", $realtime);
 
@@ -31,5 +36,6 @@ bind stw_core window_monitor u_window_monitor (
     .dp_reset    (dp_reset),
     .head_enable (head_enable),
     .tb_loop     (tb_loop),
-    .act_loop    (act_loop)
+    .act_loop    (act_loop),
+    .head_gate   (head_gate)
 );
