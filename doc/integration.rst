@@ -506,6 +506,134 @@ loaded again before the heads are enabled.
    * - IRQ_STATUS[2]
      - BIST done, raises host_irq when enabled
 
+Test program
+------------
+
+A production test runs four steps in this order. The first three run in
+test mode at the 20 MHz shift rate from one test setup, and memory BIST runs
+after leaving test mode, at 120 MHz.
+
+1. Chain integrity shift. A known sequence is shifted through every chain
+   and compared at scan_out, so that a broken or shortened chain is found
+   before any pattern is judged.
+2. Reset patterns. Each loads the chains, pulses rst_n low and unloads,
+   which shows the reset pins of the flops and the reset tree stuck at their
+   inactive value.
+3. Stuck-at patterns. Each loads the chains, captures once and unloads.
+4. Memory BIST at speed, as Memory BIST describes.
+
+.. list-table:: Pin settings
+   :header-rows: 1
+
+   * - pin
+     - chain integrity shift
+     - reset patterns
+     - stuck-at patterns
+     - memory BIST
+   * - clk
+     - 20 MHz
+     - 20 MHz in shift, no edge while rst_n is low
+     - 20 MHz, one edge in capture
+     - 120 MHz
+   * - rst_n
+     - high after the test setup
+     - high, pulsed low between load and unload
+     - high
+     - high
+   * - test_mode
+     - high
+     - high
+     - high
+     - low
+   * - scan_en
+     - high
+     - high in shift
+     - high in shift, low in capture
+     - low
+   * - bist_en
+     - low
+     - low
+     - low
+     - high for the pass
+   * - scan_in[2:0]
+     - driven
+     - driven
+     - driven
+     - low
+   * - scan_out[2:0]
+     - compared
+     - compared
+     - compared
+     - low, not compared
+   * - adc_clk, spi_sclk
+     - low
+     - low
+     - low
+     - as in function
+   * - other inputs
+     - as the patterns give them
+     - as the patterns give them
+     - applied after the load, held through capture
+     - as in function
+   * - other outputs
+     - as the patterns give them
+     - as the patterns give them
+     - strobed in capture
+     - bist_done and bist_fail compared at the end of the pass
+
+.. list-table:: Pattern count and tester time
+   :header-rows: 1
+
+   * - step
+     - patterns
+     - tester time
+   * - chain integrity shift
+     - [to be filled: count]
+     - [to be filled: time]
+   * - reset patterns
+     - [to be filled: count]
+     - [to be filled: time]
+   * - stuck-at patterns
+     - [to be filled: count]
+     - [to be filled: time]
+   * - memory BIST
+     - one pass
+     - [to be filled: time]
+   * - whole program
+     - the four steps
+     - [to be filled: time]
+
+The stuck-at patterns come as STIL from the pattern generator, which writes
+this protocol into the file:
+
+- Every vector is 50 ns (20 MHz). Inputs are applied at 0 ns and outputs are
+  strobed at 35 ns. clk rises at 40 ns and falls at the start of the next
+  vector.
+- The test setup is the entry sequence of Test mode and scan: rst_n low,
+  test_mode rising, bist_en low, the clocks started, then rst_n high.
+- A load is 1,261 shift cycles with scan_en high, one vector each. The
+  unload of one pattern overlaps the load of the next.
+- Capture is one vector with scan_en low, in which the functional inputs are
+  applied and the outputs strobed before the single clk edge.
+- A reset pattern pulses rst_n low between load and unload, with no clk edge.
+- adc_clk and spi_sclk are held low, since in test mode those domains run on
+  clk through the test clock multiplexers, and bist_en is held at 0.
+- The macros stay on their function port and their outputs are unknown, so
+  the 384 SRAM read registers are masked in every unload.
+
+Against the shift mode's budgets (Board timing budgets), scan_in and rst_n
+change 10 ns after the clk edge, inside their 12.5 ns input delay, and
+scan_out is strobed 45 ns after the edge that launched it, where the chip is
+timed to have it valid 37.5 ns after that edge.
+
+Transition (at-speed) faults are not in this release, since every capture
+runs at the 20 MHz shift rate. An at-speed capture mode would need a launch
+and capture pair of clk pulses at 120 MHz, from the tester or from an
+on-chip clock through a test clock controller, and a capture SDC for that
+mode. The adc_clk and spi_sclk domains, which follow clk in test mode, would
+need timing exceptions that sign-off does not hold, and the paths that cross
+between domains would have to be masked.
+
 Process-monitor keep-out
 ------------------------
 
