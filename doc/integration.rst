@@ -731,10 +731,59 @@ flow's timer, do.
 Hand-off views
 --------------
 
-``make views`` writes the views of the final layout and reads each one
-back. The parasitics come in two sets, each at the slow, typical and fast
-corner, with the capacitance of one nominal extraction scaled by 1.12, 1.00
-and 0.88.
+``make views`` writes the views of the final layout in ``build/flow`` into
+``build/views`` and reads each one back. The build fails if a read fails, or
+if any mode's worst setup or hold at the slow and fast corners, timed from
+the netlist, SPEF and SDC views, differs by more than 5 ps from the run that
+the SPEF matches: ``make fill-timing`` for the hand-off SPEF, the sign-off
+report named by ``SIGNOFF_OUT`` for the second set. Views are built, never
+committed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - files
+     - use
+   * - layout
+     - ``pienza_stw.gds``
+     - merged GDS with seal ring and fill, for tape-out
+   * - abstract
+     - ``pienza_stw.lef``
+     - die outline, the 72 signal and 4 supply pins on their 92 bond pads
+       (TopMetal2), every other layer blocked
+   * - timing models
+     - ``pienza_stw_slow_1p08V_125C.lib``, ``_typ_1p20V_25C.lib``,
+       ``_fast_1p32V_m40C.lib``
+     - the chip as one Liberty cell in the functional mode, without a board
+       driver on the inputs, one corner a session
+   * - netlists
+     - ``pienza_stw.v``, ``pienza_stw_supply.v``
+     - the routed netlist, without and with VDD, VSS, IOVDD and IOVSS
+   * - parasitics
+     - ``pienza_stw_<corner>.spef``
+     - the router's extraction of the final database with its metal fill,
+       which matches the GDS, capacitance scaled by 1.12 at slow and 0.88
+       at fast; the bond-pad nets are left out
+   * - parasitics as signed off
+     - ``pienza_stw_<corner>_signoff_extraction.spef``
+     - sign-off's extraction of ``final.def``, which leaves the fill out;
+       for comparison with the sign-off report only
+   * - constraints
+     - ``pienza_stw_func.sdc``, ``_shift.sdc``, ``_bist.sdc``
+     - each mode's constraints as one file, with propagated clocks, as the
+       layout was signed off
+   * - pinout
+     - ``pinout.csv``
+     - ``doc/pinout.rst`` as a table for the board team's tools
+
+``make pinout`` writes ``doc/pinout.rst`` from the final DEF, the constraints
+and ``doc/interface.rst``, and ``make pinout-check`` fails when the committed
+pinout is out of date.
+
+The parasitics come in two sets, each at the slow, typical and fast corner,
+with the capacitance of one nominal extraction scaled by 1.12, 1.00 and
+0.88.
 
 .. list-table::
    :header-rows: 1

@@ -1,0 +1,191 @@
+Pienza-STW project checks
+=========================
+
+The sign-off command checks the bench, equivalence, timing, the layout and
+the decks. The project's own checks cover what it does not measure: scan
+and BIST on the final netlist, the floorplan targets, timing with the metal fill, the power
+window, and the proofs and comparisons against earlier releases. Each check
+fails when it cannot run (a missing tool, file or report section), and each
+planted fault is a make target of its own that passes only if its check
+fails for the planted cause.
+
+make signoff
+------------
+
+``make signoff`` builds the layout to its merged GDS in ``build/flow`` and
+runs the whole sign-off into ``build/signoff/full`` (``SIGNOFF_OUT``) with the
+project checks beside it. The checks that read the sign-off report run after
+it. Each check runs even when an earlier one failed, and the target fails if
+any did. The checks read the finished layout in ``FINAL_DIR`` as it stands
+and never start the flow, so a missing layout fails them.
+
+.. list-table:: Checks beside the sign-off run (``PROJECT_CHECKS``)
+   :header-rows: 1
+
+   * - check
+     - what it holds
+     - planted fault
+   * - ``final-equiv``
+     - the routed netlist is proved equal to the RTL with scan_en held at 0
+       and test_mode free, so that the timing repair, the scan stitch and the
+       spare cells are covered as well
+     -
+   * - ``scan-sim``
+     - a flush and a pseudo-random pattern shift through every chain of the
+       final netlist; the bench changes the inputs and samples scan_out at
+       the falling edge of clk, and every macro's A_BIST_EN is watched
+     - ``scan-bist-enable-fault``
+   * - ``scan-capture-sim``
+     - 32 patterns are loaded, captured once and unloaded on the final
+       netlist at zero delay and with the slow and fast SDF, and every scan
+       flop and output pin, the read registers behind the macros included,
+       must equal the reference view; the run fails if any macro's A_BIST_EN
+       moves
+     - ``scan-capture-fault``: one NAND turned into a NOR in the final
+       netlist must fail by differing bits alone, with the A_BIST_EN watch
+       passing, and so must a reference with one flipped bit
+   * - ``scan-bist-enable-fault``
+     - every SRAM's A_BIST_EN in a copy of the final netlist is moved back to
+       the ungated BIST enable flop, as in release 1.0, and the A_BIST_EN
+       watch of both scan benches must fail on it, for that cause alone
+     -
+   * - ``bist-sim``
+     - the March C- pass on the final netlist at zero delay and with the
+       slow and fast SDF
+     - ``bist-sim-fault``: with read bit 17 of head 3's template stuck at 1
+       the pass must fail, and BIST_RESULT must name that macro alone
+       (flag 3)
+   * - ``xcheck``, ``xcheck-netlist``
+     - a short four-state simulation in which no output is unknown after
+       reset, on the RTL and on the final netlist
+     -
+   * - ``check-floorplan``, ``check-floorplan-final``
+     - the placed DEF against the floorplan targets (core and utilization,
+       process-monitor keep-out, macros, pin sides); the routed DEF adds the
+       routed-layer item, which holds every signal and clock wire and via to
+       Metal1 to Metal5
+     - the routed-layer item was seen to fail on a copy of the DEF with one
+       signal wire on TopMetal1
+   * - ``check-spares``
+     - spare cells make up at least 2% of the instances, with every flop
+       within 200 um of a group
+     -
+   * - ``fill-timing``
+     - every mode at the slow and fast corners, one corner a session, from
+       the router's extraction of the final database with its metal fill
+     -
+   * - ``pinout-check``
+     - ``doc/pinout.rst`` equals the pinout written afresh from the final
+       DEF, the constraints and ``doc/interface.rst`` (``make pinout`` writes
+       it)
+     -
+   * - ``spi-margin``
+     - the latest arrival on spi_mosi and spi_cs_n that still meets setup or
+       recovery at the slow corner, against the sampling spi_sclk edge at
+       the pins, in the func mode with the router's extraction, metal fill
+       included
+     -
+   * - ``drift-sim``
+     - adc_clk's return drifts later past the underflow and earlier past the
+       overflow on the final netlist with the slow and fast SDF, in steps
+       finer than a flop's setup and hold window, the pointer
+       synchronizer's first stages free of timing checks and every other
+       flop turning unknown on a violated one; every read register load
+       must equal its pin sample, in order, up to each flag and again after
+       the restart
+     - ``drift-sim-fault``: a sample whose head bits are unknown at the
+       pins, and a wrong word due, must each fail at the read register and
+       for that reason alone
+   * - ``drift-sim-release-1.1``
+     - release 1.1 is built from its commit (``make release-1.1``'s clone),
+       and the check passes only if that netlist fails every later run at
+       its read register and nowhere else
+     -
+   * - ``adc-mutants``
+     - eleven hand-written mutants of the FIFO read qualification, each built
+       into its own copy of the RTL bench, must each fail it, and the
+       unmutated copy must pass
+     -
+   * - ``power-window``
+     - the workload runs with a bound monitor, and the sign-off
+       configuration's power window must open within 1 ns after the datapath
+       reset is released at the flops, with every head enabled and both loops
+       closed, and close within 1 ns before the reset is asserted again; the
+       monitor also records head_gate, and the write-gate table of
+       ``doc/integration.rst`` must be the run's
+     - ``power-window-fault``: the window opened 2 us early must fail on its
+       opening time
+   * - ``port-compare``
+     - every bench test runs on a bench built around release 2.0's RTL
+       (``bd0f02d``, from git history) and on one built around ``rtl/``; a
+       bound recorder (``tb/compare/port_recorder.sv``) writes every output
+       pin at every clk edge and change, and the two records of each test
+       must agree from the first release of rst_n on; every run must end in
+       BENCH PASS
+     - ``port-compare-fault``: ``tests/faults/one_cycle_late_host_irq.patch``
+       applied to a copy of ``rtl/`` must pass the locked bench in every test
+       and fail the comparison on host_irq alone
+   * - ``equiv-2-0``
+     - ``rtl/`` is proved equal to release 2.0's RTL (from git history) with
+       scan_en at 0 and the clock gates read as the load enables of their
+       registers, register by register; the copy proved has the gates'
+       open-in-reset term taken out, since the checker compares data pins
+       whatever the reset does
+     - ``equiv-2-0-fault``: the first clock gate that release 2.0 lacks gets
+       its enable inverted, and the proof must fail
+   * - ``gate-domains``
+     - every clock gate's enable cone in the synthesized netlist is traced
+       back to registers in the functional mode (test_mode at 0), and the
+       check fails where one is clocked from another clock than the gate
+     - ``gate-domains-fault``: FIFO entry 0 gated on adc_clk with a clk
+       register in its enable must fail the query at that gate alone
+
+.. list-table:: Checks on the sign-off report (``REPORT_CHECKS``)
+   :header-rows: 1
+
+   * - check
+     - what it holds
+     - planted fault
+   * - ``ir-scaled``
+     - the static IR drop at 1.25 times the workload power, against 2% of
+       the supply
+     -
+   * - ``views``
+     - every hand-off view is built and read back, and the views' timing
+       equals the runs they match (``integration.rst``, Hand-off views)
+     -
+   * - ``power-table``
+     - a sign-off power report split by class, clock tree level and unit
+       adds up to sign-off's figures
+     - ``power-table-fault``: a report with its last tenth of lines dropped,
+       and one with their power set to zero, must both fail
+
+The scan capture reference is the stitched database of the same run, the
+scan-stitched netlist ahead of the clock tree, timing repair, routing and
+fill, simulated with zero delay.
+
+Other targets
+-------------
+
+These run outside ``make signoff``:
+
+- ``make bank-duty RTL_DIR=...`` measures every register bank's load duty
+  over the power window.
+- ``make leaf-slew`` reads the leaf clock buffers' slew as built and with a
+  smaller buffer in their place.
+- ``make fill-study`` runs sign-off's slack check and the router's
+  extraction on a copy of the final layout with its metal fill and without.
+- ``make pinout`` writes ``doc/pinout.rst``, and ``make power-window-table``
+  writes the write-gate table of ``doc/integration.rst`` from the workload
+  run.
+
+Continuous integration
+----------------------
+
+The test command, which CI runs, is ``bash .ci/run``: the sign-off checks
+lock, design, bench, coverage and mutants, the flow through global
+placement, the equivalence check, the early sign-off of the placed design and
+the floorplan check. It passed in 8 minutes 52 seconds in a fresh clone of
+``4f87b50`` with an empty HOME. The later commits change the recorded
+figures, the pending rows' text, documents and project check scripts that CI
+does not run.
