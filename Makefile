@@ -152,8 +152,9 @@ include $(sort $(wildcard mk/*.mk))
 SIGNOFF_FLAGS ?=
 PROJECT_CHECKS ?= final-equiv scan-sim scan-capture-sim scan-capture-fault scan-bist-enable-fault \
 	bist-sim bist-sim-fault xcheck xcheck-netlist check-floorplan check-floorplan-final \
-	check-spares fill-timing pinout-check spi-margin drift-sim drift-sim-fault drift-sim-release-1.1 adc-mutants \
-	power-window power-window-fault port-compare port-compare-fault equiv-2-0 equiv-2-0-fault \
+	check-spares fill-timing pinout-check scan-chains-check scan-chains-check-fault spi-margin \
+	drift-sim drift-sim-fault drift-sim-release-1.1 adc-mutants \
+	power-window power-window-fault power-window-duty-fault port-compare port-compare-fault equiv-2-0 equiv-2-0-fault \
 	gate-domains gate-domains-fault
 REPORT_CHECKS ?= ir-scaled views power-table power-table-fault
 .PHONY: signoff

@@ -79,6 +79,13 @@ and never start the flow, so a missing layout fails them.
        DEF, the constraints and ``doc/interface.rst`` (``make pinout`` writes
        it)
      -
+   * - ``scan-chains-check``
+     - the chain table and the load figures of ``doc/integration.rst`` (Test
+       mode and scan) equal the chains traced in the final netlist from each
+       scan input pad to its scan output pad (``make scan-chains`` writes
+       them)
+     - ``scan-chains-check-fault``: a copy of the notes with one chain a flop
+       longer must fail on that count alone
    * - ``spi-margin``
      - the latest arrival on spi_mosi and spi_cs_n that still meets setup or
        recovery at the slow corner, against the sampling spi_sclk edge at
@@ -114,7 +121,8 @@ and never start the flow, so a missing layout fails them.
        monitor also records head_gate, and the write-gate table of
        ``doc/integration.rst`` must be the run's
      - ``power-window-fault``: the window opened 2 us early must fail on its
-       opening time
+       opening time; ``power-window-duty-fault``: a copy of the notes with
+       head 0's duty ten points higher must fail on that row
    * - ``port-compare``
      - every bench test runs on a bench built around release 2.0's RTL
        (``bd0f02d``, from git history) and on one built around ``rtl/``; a
