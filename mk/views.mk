@@ -16,7 +16,7 @@ VIEWS_SDC     := $(foreach mode,$(VIEWS_MODES),$(VIEWS_DIR)/pienza_stw_$(mode).s
 VIEWS_CHECKS  := $(VIEWS_WORK)/gds_readback.log $(VIEWS_WORK)/abstract_readback.log $(VIEWS_WORK)/netlist_readback.log $(VIEWS_WORK)/timing_readback.log
 
 .PHONY: views views-timing
-views: $(VIEWS_GDS) $(VIEWS_LEF) $(VIEWS_NETLIST) $(VIEWS_SPEF) $(VIEWS_SIGNOFF_SPEF) $(VIEWS_LIB) $(VIEWS_SDC) $(VIEWS_CHECKS) $(VIEWS_DIR)/pinout.csv
+views: $(VIEWS_DIR)/pienza_stw_stuck_at.stil $(VIEWS_GDS) $(VIEWS_LEF) $(VIEWS_NETLIST) $(VIEWS_SPEF) $(VIEWS_SIGNOFF_SPEF) $(VIEWS_LIB) $(VIEWS_SDC) $(VIEWS_CHECKS) $(VIEWS_DIR)/pinout.csv
 views-timing: $(VIEWS_WORK)/timing_readback.log
 
 # GDS
