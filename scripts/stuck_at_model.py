@@ -337,6 +337,7 @@ class Model:
         for name, cell in cells.items():
             if cell["kind"] in ("comb", "tie"):
                 self.trees[name] = {pin: parse_function(design.function(name, pin)) for pin in cell["outputs"]}
+        self.fault = None
         self.constants = self.propagate_constants(self.held_nets)
         self.ties = self.propagate_constants({design.port_net(port): value for port, value in HELD.items()
                                               if port in TIED})
@@ -349,8 +350,10 @@ class Model:
         self.find_unknowns()
 
     # CONSTANTS
-    def propagate_constants(self, held):
+    def propagate_constants(self, held, fault=None):
+        """Constant nets under held inputs; fault is an optional (cell, input pin, value)."""
         design = self.design
+        self.fault = fault
         known = dict(held)
         for name, cell in design.cells.items():
             if cell["kind"] == "tie":
@@ -384,6 +387,9 @@ class Model:
         tree = self.trees[name][pin]
         free = [p for p in cell["inputs"] if cell["pins"][p] not in known]
         fixed = {p: known[cell["pins"][p]] for p in cell["inputs"] if cell["pins"][p] in known}
+        if self.fault and self.fault[0] == name:
+            fixed[self.fault[1]] = self.fault[2]
+            free = [p for p in free if p != self.fault[1]]
         results = set()
         for index in range(1 << len(free)):
             assignment = dict(fixed)
@@ -615,6 +621,7 @@ class Model:
                            if net in asserted and net in self.constants and asserted[net] != self.constants[net]}
         self.reset_cells = {design.drivers[net][0] for net in self.reset_nets if net != root}
         self.reset_asserted = {net: asserted[net] for net in self.reset_nets}
+        self.asserted_held = asserted_held
         for name in self.scan_flops:
             net = design.cells[name]["pins"]["RESET_B"]
             if net not in self.reset_nets or self.reset_asserted[net] != 0:
@@ -705,6 +712,21 @@ class Model:
                 self.masked_flops.add(name)
         self.masked_outputs = {port for port in self.outputs if design.port_net(port) in unknown}
 
+
+    # RESET FAULTS
+    def reset_redundant(self, name, pin, value):
+        """True when the fault leaves every flop's RESET_B asserted under rst_n low, whatever the flops hold."""
+        design = self.design
+        cell = design.cells[name]
+        held = dict(self.asserted_held)
+        fault = None
+        if pin in cell["outputs"]:
+            held[cell["pins"][pin]] = value
+        else:
+            fault = (name, pin, value)
+        known = self.propagate_constants(held, fault)
+        self.fault = None
+        return all(known.get(design.cells[flop]["pins"]["RESET_B"]) == 0 for flop in self.scan_flops)
 
 # PATTERN SIMULATION
 # Values are packed 64 patterns to a word. A fault is simulated alone from
@@ -1056,3 +1078,4 @@ class BenchWriter:
         with open(path, "w") as bench:
             bench.write("\n".join(self.lines) + "\n")
         return sources, len(cells)
+
