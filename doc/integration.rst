@@ -8,10 +8,9 @@ Floorplan and sizes). The core runs at 120 MHz. The per-pad table is in
 ``pinout.rst``, and the registers and frames are in ``interface.rst``. These notes give what chip integration and
 the board need beyond them.
 
-Measured figures come from the whole sign-off run ``final`` of ``make
-signoff`` on commit ``67f58db``, on the routed, filled and sealed layout of
-run 7, as recorded in ``runs/11_release.rst`` and ``runs/signoff.csv``,
-unless the text names
+Measured figures come from release 2.1's layout (commit ``e34c66c``), which
+release 2.2 keeps, as recorded in ``runs/16_release_2_1.rst``,
+``runs/17_release_2_2.rst`` and ``runs/signoff.csv``, unless the text names
 another source. Each figure is given once.
 
 Supplies
@@ -664,9 +663,9 @@ blockage and the obstructions.
 Spare cells
 -----------
 
-The layout holds 690 spare cells in 69 groups, 2.16% of the 31,991
-instances, and every flop lies within 118.2 um of a group, against a limit of
-200 um (``make check-spares`` on the layout of run 5). The group sites were
+The layout holds 590 spare cells in 59 groups, 2.16% of the 27,375
+instances, and every flop lies within 125.7 um of a group, against a limit of
+200 um (``make check-spares`` on release 2.1's layout). The group sites were
 picked among the flops by farthest-point sampling, so the groups follow the
 flop density. Instances are named ``spare_GROUP_INDEX_CELL``.
 
@@ -710,13 +709,13 @@ Timing margins
      - worst path
    * - setup, all modes
      - slow (1.08 V, 125 C)
-     - +0.822 ns
-     - read of head 2's template into its register
+     - +0.802 ns
+     - read of head 6's template into its register
    * - hold, all modes
      - fast (1.32 V, -40 C)
-     - +0.087 ns
-     - scan shift between two timebase flops (slot_phase[24] to [25]) on
-       leaves of the clock tree 207 ps apart
+     - +0.084 ns
+     - scan shift from the actuator's error_sum[3] to the DAC's
+       frame_pending
 
 The ECO stage keeps 0.125 ns of hold by the flow's timer at every SRAM input
 pin (``runs/07_rebuild_and_sram_hold.rst``). The kit's fast
@@ -805,7 +804,8 @@ Every mode's worst setup and hold slack at slow and fast, timed from the
 netlist, SDC and SPEF views, must come within 5 ps of the run that the SPEF
 matches. On release 2.0's layout (run 15) the filled view reads setup +0.666
 ns at slow and hold +0.103 ns at fast (release 1.1: +0.657 and +0.101 ns),
-and sign-off's view +0.822 and +0.087 ns. The
+and sign-off's view +0.822 and +0.087 ns. On release 2.1's layout the filled
+view reads +0.580 and +0.091 ns, sign-off's +0.802 and +0.084 ns. The
 two cell Liberty revisions, which differ in pin capacitance, make more of that
 difference than the extraction does. Timed with the platform's Liberty
 (``scripts/views/readback_timing.tcl`` with ``CELL_LIBERTY=platform``), the
@@ -840,9 +840,7 @@ These points matter to integration and were not checked:
 - SPI timing with a particular host. The chip's own margin is given under SPI
   host rules, but no host's clock-to-output or board delay was timed with
   it.
-- Scan test patterns and fault coverage. ``make scan-capture-sim`` loads 32
-  patterns, captures once and compares the response with the netlist before
-  routing, but no ATPG was run. Since release 1.1 test_mode holds the
-  SRAMs' A_BIST_EN low through shift and capture, so the 384 registers
-  behind the macros need not be taken as unknown after a load.
+- Transition (at-speed) faults. The stuck-at patterns of Test program
+  capture at 20 MHz, and no fault figure is claimed for the memory BIST
+  ports, which scan cannot reach.
 - The split of the tracking power between VDD and IOVDD.
