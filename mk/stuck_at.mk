@@ -1,0 +1,55 @@
+# STUCK-AT PATTERNS ON THE FINAL NETLIST
+# The generator's STIL file is played on the final netlist with the macros
+# holding unknown content, at zero delay over the whole set and at the slow
+# (maximum) and fast (minimum) SDF over STUCK_AT_TIMED_SET.
+SDF_DIR             ?= build/sdf
+ATPG_DIR            ?= build/atpg
+STUCK_AT_STIL       ?= $(ATPG_DIR)/pienza_stw_stuck_at.stil
+STUCK_AT_FAULTS     ?= $(ATPG_DIR)/faults.txt
+STUCK_AT_DIR        ?= build/stuck_at
+STUCK_AT_THREADS    ?= 8
+STUCK_AT_TIMED_SET  ?= subset
+STUCK_AT_SUBSET     := 64
+
+STUCK_AT_TIMED_ARGS := $(if $(filter subset,$(STUCK_AT_TIMED_SET)),--subset $(STUCK_AT_SUBSET),)
+STUCK_AT_SIM_RUN     = scripts/stuck_at_sim --threads $(STUCK_AT_THREADS)
+
+# Every run of a timed corner has its own timing-check report.
+STUCK_AT_CHECK_REPORTS = test -s $(1)/runs.txt || { echo "stuck-at: no run list in $(1)"; exit 1; }; \
+	for run in $$(cat $(1)/runs.txt); do $(call TIMING_CHECKS,$$run/timing_checks.txt); done
+
+.PHONY: stuck-at-sim stuck-at-sim-fault stuck-at-inject stuck-at-inject-fault
+
+# PATTERN SIMULATION
+stuck-at-sim: $(FINAL_DIR)/9_final.odb $(SDF_FILES) $(STUCK_AT_STIL)
+	test "$(STUCK_AT_TIMED_SET)" = subset -o "$(STUCK_AT_TIMED_SET)" = all
+	NETLIST_SIM="$(NETLIST_SIM)" $(STUCK_AT_SIM_RUN) $(FINAL_DIR)/final.v $(STUCK_AT_STIL) $(STUCK_AT_DIR)/zero
+	NETLIST_SIM="$(call TIMED_SIM,max,stuck_at_tb.u_dut,$(SDF_DIR)/final_slow.sdf,{report})" \
+		$(STUCK_AT_SIM_RUN) $(STUCK_AT_TIMED_ARGS) $(FINAL_DIR)/final.v $(STUCK_AT_STIL) $(STUCK_AT_DIR)/slow
+	$(call STUCK_AT_CHECK_REPORTS,$(STUCK_AT_DIR)/slow)
+	NETLIST_SIM="$(call TIMED_SIM,min,stuck_at_tb.u_dut,$(SDF_DIR)/final_fast.sdf,{report})" \
+		$(STUCK_AT_SIM_RUN) $(STUCK_AT_TIMED_ARGS) $(FINAL_DIR)/final.v $(STUCK_AT_STIL) $(STUCK_AT_DIR)/fast
+	$(call STUCK_AT_CHECK_REPORTS,$(STUCK_AT_DIR)/fast)
+	@echo "stuck-at-sim: zero delay on the whole set, slow and fast SDF on the $(STUCK_AT_TIMED_SET) set, all passed"
+
+# The zero-delay check must fail on a copy of the pattern file with the first
+# cared bit of pattern 1's unload turned over, at that bit alone.
+STUCK_AT_FLIP_DIR := $(STUCK_AT_DIR)/flipped
+
+stuck-at-sim-fault: $(FINAL_DIR)/9_final.odb $(STUCK_AT_STIL)
+	rm -rf $(STUCK_AT_FLIP_DIR)
+	mkdir -p $(STUCK_AT_FLIP_DIR)
+	python3 scripts/stil_vectors.py flip $(STUCK_AT_STIL) $(STUCK_AT_FLIP_DIR)/flipped.stil --pattern 1 \
+		> $(STUCK_AT_FLIP_DIR)/flip.txt
+	cat $(STUCK_AT_FLIP_DIR)/flip.txt
+	if NETLIST_SIM="$(NETLIST_SIM)" $(STUCK_AT_SIM_RUN) $(FINAL_DIR)/final.v $(STUCK_AT_FLIP_DIR)/flipped.stil \
+		$(STUCK_AT_FLIP_DIR)/zero > $(STUCK_AT_FLIP_DIR)/check.log 2>&1; then \
+	    cat $(STUCK_AT_FLIP_DIR)/check.log; echo "stuck-at-sim-fault: the flipped bit went unnoticed"; exit 1; \
+	fi
+	cat $(STUCK_AT_FLIP_DIR)/check.log
+	grep -q '^stuck-at sim: FAIL, 1 failed checks' $(STUCK_AT_FLIP_DIR)/check.log
+	grep -qE "^stuck-at sim: run_[0-9]+: stuck_at: FAIL, 1 mismatches in " $(STUCK_AT_FLIP_DIR)/check.log
+	bit=$$(awk '{ print $$4 }' $(STUCK_AT_FLIP_DIR)/flip.txt); \
+	grep -qE "MISMATCH pattern 1 cycle [0-9]+ bit $$bit expected" $(STUCK_AT_FLIP_DIR)/check.log || \
+	    { echo "stuck-at-sim-fault: the mismatch is not at the flipped bit $$bit"; exit 1; }
+	@echo "stuck-at-sim-fault: the flipped bit failed the check, and nothing else did"
