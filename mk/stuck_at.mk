@@ -48,8 +48,35 @@ stuck-at-sim-fault: $(FINAL_DIR)/9_final.odb $(STUCK_AT_STIL)
 	fi
 	cat $(STUCK_AT_FLIP_DIR)/check.log
 	grep -q '^stuck-at sim: FAIL, 1 failed checks' $(STUCK_AT_FLIP_DIR)/check.log
-	grep -qE "^stuck-at sim: run_[0-9]+: stuck_at: FAIL, 1 mismatches in " $(STUCK_AT_FLIP_DIR)/check.log
+	grep -qE "^stuck-at sim: run_[0-9]+: stuck_at: FAIL, 1 mismatches \(1 against a known value\) in " $(STUCK_AT_FLIP_DIR)/check.log
 	bit=$$(awk '{ print $$4 }' $(STUCK_AT_FLIP_DIR)/flip.txt); \
 	grep -qE "MISMATCH pattern 1 cycle [0-9]+ bit $$bit expected" $(STUCK_AT_FLIP_DIR)/check.log || \
 	    { echo "stuck-at-sim-fault: the mismatch is not at the flipped bit $$bit"; exit 1; }
 	@echo "stuck-at-sim-fault: the flipped bit failed the check, and nothing else did"
+
+# FAULT INJECTION
+# A stratified sample of the fault list, each fault forced into an
+# instrumented copy of the final netlist at zero delay: DT and DI faults on the
+# pattern that detects them, AU and ND faults on the whole set.
+STUCK_AT_UNDETECTED ?= 50
+STUCK_AT_INJECT_RUN  = scripts/stuck_at_inject --threads $(STUCK_AT_THREADS)
+
+stuck-at-inject: $(FINAL_DIR)/9_final.odb $(STUCK_AT_STIL) $(STUCK_AT_FAULTS)
+	NETLIST_SIM="$(NETLIST_SIM)" $(STUCK_AT_INJECT_RUN) --undetected $(STUCK_AT_UNDETECTED) \
+		$(FINAL_DIR)/final.v $(STUCK_AT_STIL) $(STUCK_AT_FAULTS) $(STUCK_AT_DIR)/inject
+
+# A DT fault whose one detecting bit the bench masks must fail the injection,
+# as that fault alone going undetected.
+STUCK_AT_PLANT_DIR := $(STUCK_AT_DIR)/inject_fault
+
+stuck-at-inject-fault: $(FINAL_DIR)/9_final.odb $(STUCK_AT_STIL) $(STUCK_AT_FAULTS)
+	mkdir -p $(STUCK_AT_DIR)
+	if NETLIST_SIM="$(NETLIST_SIM)" $(STUCK_AT_INJECT_RUN) --plant $(FINAL_DIR)/final.v $(STUCK_AT_STIL) \
+		$(STUCK_AT_FAULTS) $(STUCK_AT_PLANT_DIR) > $(STUCK_AT_DIR)/inject_fault.log 2>&1; then \
+	    cat $(STUCK_AT_DIR)/inject_fault.log; echo "stuck-at-inject-fault: the masked fault went unnoticed"; exit 1; \
+	fi
+	cat $(STUCK_AT_DIR)/inject_fault.log
+	grep -q '^stuck-at inject: FAIL, 1 failed checks' $(STUCK_AT_DIR)/inject_fault.log
+	grep -qE '^stuck-at inject: fault [0-9]+ \(DT .*\): not detected on pattern [0-9]+$$' $(STUCK_AT_DIR)/inject_fault.log
+	grep -q 'masked by request' $(STUCK_AT_PLANT_DIR)/faults/*/sim.log
+	@echo "stuck-at-inject-fault: the fault with its detecting bit masked failed the injection, and nothing else did"

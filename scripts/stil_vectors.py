@@ -608,13 +608,18 @@ class Run:
 
 
 class Fanout:
+    """Hand each vector to the runs whose patterns its block touches."""
 
     def __init__(self, runs):
         self.runs = runs
+        self.by_block = {}
+        for run in runs:
+            for block in range(run.first, run.last + 2):
+                self.by_block.setdefault(block, []).append(run)
 
-    def vector(self, *arguments):
-        for run in self.runs:
-            run.vector(*arguments)
+    def vector(self, inputs, expected, pattern, place, role, block):
+        for run in self.runs if block == -1 else self.by_block.get(block, ()):
+            run.vector(inputs, expected, pattern, place, role, block)
 
 
 def ranges_of(selected, runs):
@@ -696,6 +701,8 @@ def command_vectors(args):
         sys.exit(f"stil_vectors: {args.stil}: the patterns are not numbered 0 to {patterns - 1}")
     if args.pattern is not None:
         selected = [args.pattern]
+    elif args.each:
+        selected = [int(number) for number in args.each.split(",")]
     elif args.subset:
         selected = set(range(min(args.subset, patterns)))
         selected |= {number for number, kind in classes.items() if kind == "reset"}
@@ -704,13 +711,21 @@ def command_vectors(args):
         selected = range(patterns)
     if max(selected) >= patterns or min(selected) < 0:
         sys.exit(f"stil_vectors: {args.stil} has patterns 0 to {patterns - 1}")
-    ranges = ranges_of(selected, args.runs)
+    if args.each:
+        ranges = [(number, number) for number in sorted(set(selected))]
+    else:
+        ranges = ranges_of(selected, args.runs)
     if args.pattern is None:
         os.makedirs(args.output, exist_ok=True)
     runs = []
     player = Player(stil, None)
     for index, (first, last) in enumerate(ranges):
-        path = args.output if args.pattern is not None else f"{args.output}/run_{index:02d}.vec"
+        if args.pattern is not None:
+            path = args.output
+        elif args.each:
+            path = f"{args.output}/pattern_{first}.vec"
+        else:
+            path = f"{args.output}/run_{index:02d}.vec"
         runs.append(Run(path, first, last, stil, player))
     player.sink = Fanout(runs)
     try:
@@ -770,6 +785,7 @@ def main():
     vectors.add_argument("--runs", type=int, default=1, help="split the patterns into this many runs")
     vectors.add_argument("--subset", type=int, help="only the first N patterns, every reset pattern and the last")
     vectors.add_argument("--pattern", type=int, help="one pattern alone, into the file OUTPUT")
+    vectors.add_argument("--each", help="a run of each listed pattern alone (comma separated)")
     flip = commands.add_parser("flip", help="copy the file with one expected bit of an unload turned over")
     flip.add_argument("stil")
     flip.add_argument("output")

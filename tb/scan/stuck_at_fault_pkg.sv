@@ -1,6 +1,14 @@
 // Holds the fault that the instrumented netlist of the fault injection applies.
 package stuck_at_fault_pkg;
 
-    int selected = -1;
+    function automatic int from_plusarg();
+        int fault;
+        if (!$value$plusargs("fault=%d", fault)) begin
+            fault = -1;
+        end
+        return fault;
+    endfunction
+
+    int selected = from_plusarg();
 
 endpackage

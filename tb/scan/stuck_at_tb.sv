@@ -223,13 +223,11 @@ module stuck_at_tb;
     string mask_bit = "";
 
     // FAULT SELECT
-    // The instrumented netlist of the fault injection reads the selected
-    // fault from this package; a plain netlist ignores it.
+    // The instrumented netlist of the fault injection applies the fault that
+    // +fault= selects; a plain netlist has no fault sites.
     initial begin
-        int selected;
-        if ($value$plusargs("fault=%d", selected)) begin
-            stuck_at_fault_pkg::selected = selected;
-            $display("stuck_at: fault %0d selected", selected);
+        if (stuck_at_fault_pkg::selected >= 0) begin
+            $display("stuck_at: fault %0d selected", stuck_at_fault_pkg::selected);
         end
     end
 
@@ -237,6 +235,7 @@ module stuck_at_tb;
     longint compares = 0;
     longint masked = 0;
     longint mismatches = 0;
+    longint known_mismatches = 0;     // against a 0 or 1, not an unknown
     longint played = 0;
     int     stop_after = 0;
     int     observed = 0;
@@ -294,6 +293,7 @@ module stuck_at_tb;
             actual = out_value[out_bit[column]];
             if (actual !== expect_value) begin
                 mismatches++;
+                known_mismatches += actual === ~expect_value;
                 if (mismatches <= SHOWN) begin
                     $display("stuck_at: MISMATCH pattern %0d cycle %0d bit %s expected %b got %b at %t", pattern, played,
                         bit_name(column, place), expect_value, actual, $realtime);
@@ -377,8 +377,9 @@ module stuck_at_tb;
                 last_pattern = pattern;
             end
             play_vector(in_text, out_text, pattern, place);
-            if (stop_after > 0 && mismatches >= stop_after) begin
-                $display("stuck_at: stopped after %0d mismatches at cycle %0d", mismatches, played);
+            if (stop_after > 0 && known_mismatches >= stop_after) begin
+                $display("stuck_at: stopped after %0d mismatches against a known value at cycle %0d", known_mismatches,
+                    played);
                 break;
             end
         end
@@ -389,15 +390,16 @@ module stuck_at_tb;
         watch_failures = macro_bist_enable_pkg::report(sram_macros);
 
         // VERDICT
-        if (!ended && !(stop_after > 0 && mismatches >= stop_after)) begin
+        if (!ended && !(stop_after > 0 && known_mismatches >= stop_after)) begin
             $display("stuck_at: FAIL, the vector file ends without its end line after %0d cycles", played);
         end else if (mismatches == 0 && watch_failures == 0 && played == expected_vectors
                      && compares == expected_compares && compares > 0) begin
             $display("stuck_at: PASS, %0d bits compared, %0d masked, %0d cycles, patterns %0d to %0d", compares, masked,
                 played, first_pattern, last_pattern);
         end else begin
-            $display("stuck_at: FAIL, %0d mismatches in %0d bits compared (file %0d), %0d masked, %0d cycles (file %0d), patterns %0d to %0d",
-                mismatches, compares, expected_compares, masked, played, expected_vectors, first_pattern, last_pattern);
+            $display("stuck_at: FAIL, %0d mismatches (%0d against a known value) in %0d bits compared (file %0d), ",
+                mismatches, known_mismatches, compares, expected_compares, "%0d masked, %0d cycles (file %0d), ",
+                masked, played, expected_vectors, "patterns %0d to %0d", first_pattern, last_pattern);
         end
         $finish;
     end
