@@ -57,12 +57,17 @@ stuck-at-sim-fault: $(FINAL_DIR)/9_final.odb $(STUCK_AT_STIL)
 # FAULT INJECTION
 # A stratified sample of the fault list, each fault forced into an
 # instrumented copy of the final netlist at zero delay: DT and DI faults on the
-# pattern that detects them, AU and ND faults on the whole set.
-STUCK_AT_UNDETECTED ?= 50
-STUCK_AT_INJECT_RUN  = scripts/stuck_at_inject --threads $(STUCK_AT_THREADS)
+# pattern that detects them, AU and ND faults on STUCK_AT_UNDETECTED_SET (the
+# whole set of 3,779 patterns takes about 80 CPU minutes a fault).
+STUCK_AT_UNDETECTED     ?= 50
+STUCK_AT_UNDETECTED_SET ?= subset
+STUCK_AT_INJECT_RUN      = scripts/stuck_at_inject --threads $(STUCK_AT_THREADS)
+STUCK_AT_UNDETECTED_ARGS := --undetected $(STUCK_AT_UNDETECTED) \
+	$(if $(filter subset,$(STUCK_AT_UNDETECTED_SET)),--subset $(STUCK_AT_SUBSET),)
 
 stuck-at-inject: $(FINAL_DIR)/9_final.odb $(STUCK_AT_STIL) $(STUCK_AT_FAULTS)
-	NETLIST_SIM="$(NETLIST_SIM)" $(STUCK_AT_INJECT_RUN) --undetected $(STUCK_AT_UNDETECTED) \
+	test "$(STUCK_AT_UNDETECTED_SET)" = subset -o "$(STUCK_AT_UNDETECTED_SET)" = all
+	NETLIST_SIM="$(NETLIST_SIM)" $(STUCK_AT_INJECT_RUN) $(STUCK_AT_UNDETECTED_ARGS) \
 		$(FINAL_DIR)/final.v $(STUCK_AT_STIL) $(STUCK_AT_FAULTS) $(STUCK_AT_DIR)/inject
 
 # A DT fault whose one detecting bit the bench masks must fail the injection,

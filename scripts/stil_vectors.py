@@ -16,9 +16,8 @@ TOKEN = re.compile(r"""
   | (?P<word>[^\s{};="']+)
 """, re.S | re.X)
 
-TIME = re.compile(r"^\s*(\d+(?:\.\d+)?)\s*ns\s*$")
+TIME = re.compile(r"^\s*(\d+(?:\.\d+)?)\s*(ns)?\s*$")
 INPUT_EVENTS = {("D",): "0", ("U",): "1", ("N",): "X", ("D", "U"): "P"}
-OUTPUT_EVENTS = {"L": "0", "H": "1", "X": "X", "T": "X"}
 
 
 class StilError(Exception):
@@ -165,6 +164,7 @@ class Stil:
         self.patterns = {}
         self.bursts = {}
         self.executed = []
+        self.forms = {}
         for node in statements[1:]:
             reader = {
                 "Header": None, "Ann": None,
@@ -259,7 +259,7 @@ class Stil:
 
     def time(self, token):
         match = TIME.match(token.text.strip("'")) if token.kind == "expr" else None
-        if match is None:
+        if match is None or (match.group(2) is None and float(match.group(1)) != 0.0):
             fail(token, f"cannot read the time {token.text!r}")
         return float(match.group(1))
 
@@ -349,17 +349,27 @@ class Stil:
                     fail(1, f"waveform table {name} times an unknown signal {signal!r}")
                 direction = self.signals[signal][0]
                 for character, (events, shape) in shapes.items():
-                    kinds = tuple(event for _, event in events)
+                    if any(not 0.0 <= at < period for at, _ in events):
+                        fail(shape, f"waveform {character} of {signal} has an event outside the period")
                     if direction == "In":
-                        if kinds not in INPUT_EVENTS or events[0][0] != 0.0:
+                        kinds = []
+                        for at, event in sorted(events):
+                            if not kinds or kinds[-1][1] != event:
+                                kinds.append((at, event))
+                        form = tuple(event for _, event in kinds)
+                        if form not in INPUT_EVENTS or kinds[0][0] != 0.0:
                             fail(shape, f"input waveform {character} of {signal} is {events}, not supported")
-                        if kinds == ("D", "U"):
-                            rises.add(events[1][0])
+                        if form == ("D", "U"):
+                            rises.add(kinds[1][0])
+                        self.forms[(name, signal, character)] = INPUT_EVENTS[form]
                     else:
-                        if len(events) != 1 or kinds[0] not in OUTPUT_EVENTS:
+                        compares = [(at, event) for at, event in events if event in ("L", "H")]
+                        if len(compares) > 1 or any(event not in ("L", "H", "X") for _, event in events):
                             fail(shape, f"output waveform {character} of {signal} is {events}, not supported")
-                        if kinds[0] in "LH":
-                            strobes.add(events[0][0])
+                        for at, _ in compares:
+                            strobes.add(at)
+                        value = {"L": "0", "H": "1"}[compares[0][1]] if compares else "X"
+                        self.forms[(name, signal, character)] = value
             if len(strobes) != 1 or len(rises) != 1:
                 fail(1, f"waveform table {name} has strobes at {sorted(strobes)} and clock rises at {sorted(rises)}")
             timing.add((period, strobes.pop(), rises.pop()))
@@ -370,13 +380,9 @@ class Stil:
             fail(1, f"strobe {self.strobe} ns and rise {self.rise} ns do not fit the period {self.period} ns")
 
     def meaning(self, table, signal, character, where):
-        waveforms = self.tables[table][1]
-        if character not in waveforms.get(signal, {}):
+        if (table, signal, character) not in self.forms:
             fail(where, f"waveform character {character!r} of {signal} is not in table {table}")
-        events = waveforms[signal][character][0]
-        if self.signals[signal][0] == "In":
-            return INPUT_EVENTS[tuple(event for _, event in events)]
-        return OUTPUT_EVENTS[events[0][1]]
+        return self.forms[(table, signal, character)]
 
 
 # PLAYER
@@ -401,6 +407,8 @@ class Player:
         self.shift_length = None
         self.unload_block = False
         self.padding = 0
+        self.parsed = {}
+        self.meanings = {}
 
     def run(self):
         for burst in self.stil.executed:
@@ -450,11 +458,14 @@ class Player:
                     fail(node, f"unknown procedure {name!r}")
                 body = self.stil.procedures[name]
                 has_shift = any(statement.keyword == "Shift" for statement in body)
-                arguments = self.arguments(node)
-                self.statements(body, arguments, "load_unload" if has_shift else "capture")
-                for argument, (text, used) in arguments.items():
-                    if used != len(text):
-                        fail(node, f"{used} of the {len(text)} characters passed for {argument} were used")
+                try:
+                    arguments = self.arguments(node)
+                    self.statements(body, arguments, "load_unload" if has_shift else "capture")
+                    for argument, (text, used) in arguments.items():
+                        if used != len(text):
+                            fail(node, f"{used} of the {len(text)} characters passed for {argument} were used")
+                except StilError as error:
+                    raise StilError(f"{error} (in the call of {name} at line {node.line}, pattern {self.block})")
             else:
                 fail(node, f"unknown statement {keyword!r}")
 
@@ -500,16 +511,16 @@ class Player:
         if self.table is None:
             fail(node, "a vector before any W statement")
         expected = ["-"] * len(self.outputs)
-        for statement in node.children or []:
-            name, words = assignment(statement)
-            signals = self.stil.expand(name, statement)
-            text = data_text(words, statement)
+        for statement, name, signals, text in self.assignments(node):
             if "#" in text or "%" in text:
                 text = self.substitute(name, signals, text, parameters, shift, statement)
             if len(text) != len(signals):
                 fail(statement, f"{len(text)} characters for the {len(signals)} signals of {name}")
             for signal, character in zip(signals, text):
-                value = self.stil.meaning(self.table, signal, character, statement)
+                key = (self.table, signal, character)
+                if key not in self.meanings:
+                    self.meanings[key] = self.stil.meaning(self.table, signal, character, statement)
+                value = self.meanings[key]
                 if signal in self.in_column:
                     self.state[self.in_column[signal]] = value
                 else:
@@ -527,6 +538,17 @@ class Player:
         else:
             pattern, place = self.block, "-"
         self.sink.vector("".join(self.state), expected, pattern, place, role, self.block)
+
+    def assignments(self, node):
+        """The parsed assignments of a vector, read once for a vector that a loop or shift repeats."""
+        parsed = self.parsed.get(id(node))
+        if parsed is None:
+            parsed = []
+            for statement in node.children or []:
+                name, words = assignment(statement)
+                parsed.append((statement, name, self.stil.expand(name, statement), data_text(words, statement)))
+            self.parsed[id(node)] = parsed
+        return parsed
 
     def mark_padding(self, expected, shift):
         """Leave out the unload characters past the end of a shorter chain."""
@@ -677,19 +699,12 @@ def play(stil, path, sink):
 
 # COMMANDS
 def command_info(args):
-    stil = load(args.stil)
-
-    class Count:
-        def vector(self, *arguments):
-            pass
-
-    player = play(stil, args.stil, Count())
-    classes = player.pattern_class
+    classes = pattern_classes(load(args.stil))
     print(f"patterns {len(classes)}")
-    print(f"shift {player.shift_length}")
     for name in ("chain", "capture", "reset"):
-        numbers = [str(number) for number, kind in sorted(classes.items()) if kind == name]
-        print(f"{name} {len(numbers)} {','.join(numbers) or '-'}")
+        numbers = [number for number, kind in sorted(classes.items()) if kind == name]
+        shown = ",".join(str(number) for number in numbers[:20]) + (",..." if len(numbers) > 20 else "")
+        print(f"{name} {len(numbers)} {shown or '-'}")
     return 0
 
 
