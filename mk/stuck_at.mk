@@ -33,7 +33,8 @@ stuck-at-sim: $(FINAL_DIR)/9_final.odb $(SDF_FILES) $(STUCK_AT_STIL)
 	@echo "stuck-at-sim: zero delay on the whole set, slow and fast SDF on the $(STUCK_AT_TIMED_SET) set, all passed"
 
 # The zero-delay check must fail on a copy of the pattern file with the first
-# cared bit of pattern 1's unload turned over, at that bit alone.
+# cared bit of pattern 1's unload turned over, at that bit alone. The fixed
+# subset holds pattern 1.
 STUCK_AT_FLIP_DIR := $(STUCK_AT_DIR)/flipped
 
 stuck-at-sim-fault: $(FINAL_DIR)/9_final.odb $(STUCK_AT_STIL)
@@ -42,7 +43,7 @@ stuck-at-sim-fault: $(FINAL_DIR)/9_final.odb $(STUCK_AT_STIL)
 	python3 scripts/stil_vectors.py flip $(STUCK_AT_STIL) $(STUCK_AT_FLIP_DIR)/flipped.stil --pattern 1 \
 		> $(STUCK_AT_FLIP_DIR)/flip.txt
 	cat $(STUCK_AT_FLIP_DIR)/flip.txt
-	if NETLIST_SIM="$(NETLIST_SIM)" $(STUCK_AT_SIM_RUN) $(FINAL_DIR)/final.v $(STUCK_AT_FLIP_DIR)/flipped.stil \
+	if NETLIST_SIM="$(NETLIST_SIM)" $(STUCK_AT_SIM_RUN) --subset $(STUCK_AT_SUBSET) $(FINAL_DIR)/final.v $(STUCK_AT_FLIP_DIR)/flipped.stil \
 		$(STUCK_AT_FLIP_DIR)/zero > $(STUCK_AT_FLIP_DIR)/check.log 2>&1; then \
 	    cat $(STUCK_AT_FLIP_DIR)/check.log; echo "stuck-at-sim-fault: the flipped bit went unnoticed"; exit 1; \
 	fi
