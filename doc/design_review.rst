@@ -613,3 +613,52 @@ Findings of release 2.1
      - None; no input sequence tells them apart at the pins after the
        reset's first edge. Listed as weaknesses.
      - sign-off mutants
+
+Review of the release 2.2 plan
+------------------------------
+
+Release 2.2 adds stuck-at patterns for the final netlist, their coverage and
+their simulation on the netlist, as a test-only release on release 2.1's
+layout. The plan had the same kind of review, with release 2.1's netlist,
+scripts and run records as input.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - T1
+     - Every pattern at zero delay and at both timed corners, and every
+       sampled fault on the whole set, would take hours on one core at a few
+       thousand patterns.
+     - serious
+     - The whole set runs at zero delay as parallel runs; the timed corners
+       take the first 64 patterns, both reset patterns and the last; each
+       sampled detected fault runs only on the pattern that detects it, and
+       AU and ND faults are capped at 50.
+     - ``make stuck-at-sim`` and ``make stuck-at-inject``, with each run's
+       time and thread count in ``runs/17_release_2_2.rst``
+   * - T2
+     - With scan_en low in capture and ideal clocks, the scan path, the
+       scan_en tree, the clock network and the clock gates' test side are
+       not detected by any capture, which would cap test coverage near 88%.
+     - serious
+     - A DI class by a rule for each fault kind (scan inputs, scan enables
+       stuck low, Q pins, clock pins, clock tree and test clock multiplexers,
+       the scan in and out paths, clock gate pins that stop the gated clock
+       in shift, resets stuck asserted), counted as detected and confirmed
+       by sampled injection on the chain test.
+     - the DI strata of ``make stuck-at-inject``
+   * - T3
+     - In test mode every reset comes from rst_n, held high through shift
+       and capture, so the flops' RESET_B pins and the reset tree stuck at
+       their inactive value cannot be shown.
+     - serious
+     - Two reset patterns load every flop with 1, pulse rst_n with no clock
+       edge and unload, once with the functional inputs low and once high.
+     - the reset patterns in ``make stuck-at-sim`` at zero delay, slow and
+       fast; the reset stratum of ``make stuck-at-inject``
