@@ -147,6 +147,33 @@ and never start the flow, so a missing layout fails them.
        check fails where one is clocked from another clock than the gate
      - ``gate-domains-fault``: FIFO entry 0 gated on adc_clk with a clk
        register in its enable must fail the query at that gate alone
+   * - ``stuck-at-patterns``
+     - the capture logic of the final netlist in test mode is written for the
+       pattern generator (quaigh, built from crates.io into
+       ``build/quaigh``), and the STIL file, the fault list and the summary
+       are written anew whenever the netlist or the scripts change; it fails
+       on a fault with neither a rule nor a place in the model, a chain that
+       does not trace, a clock that does not reach a flop, a reset that does
+       not follow rst_n, an unread generator line or a missing file
+     -
+   * - ``stuck-at-sim``
+     - every pattern of the STIL file is loaded, captured and unloaded on the
+       final netlist with unknown SRAM contents at zero delay, in parallel
+       runs; the first 64 patterns, both reset patterns and the last at the
+       slow and fast SDF with an empty timing-check report; every compared
+       bit equals its expected value, the compare count equals the file's,
+       and the A_BIST_EN watch passes
+     - ``stuck-at-sim-fault``: a copy of the STIL file with one expected bit
+       of pattern 1's unload turned over must fail at that bit alone
+   * - ``stuck-at-inject``
+     - a fixed-seed sample of 300 detected faults (DT and DI), at least 20 in
+       each class and cell kind that has them, is forced one at a time into
+       an instrumented copy of the final netlist and played on the pattern
+       that the fault list names (the chain test for DI); each must change
+       an unmasked bit. 50 faults of classes AU and ND are played on the
+       fixed subset and any seen detected is listed
+     - ``stuck-at-inject-fault``: a DT fault with one detecting bit, which
+       the bench is told to mask, must fail the injection
 
 .. list-table:: Checks on the sign-off report (``REPORT_CHECKS``)
    :header-rows: 1

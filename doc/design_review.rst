@@ -662,3 +662,69 @@ scripts and run records as input.
        edge and unload, once with the functional inputs low and once high.
      - the reset patterns in ``make stuck-at-sim`` at zero delay, slow and
        fast; the reset stratum of ``make stuck-at-inject``
+
+Findings of release 2.2
+-----------------------
+
+These came up in the generation and the runs of release 2.2. None changed
+the design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - finding
+     - severity
+     - action
+     - covered by
+   * - K1
+     - 3,776 capture patterns take 238.5 ms at 20 MHz. The generator keeps
+       no don't-care bits, so patterns from different units cannot be
+       merged: it runs on 21 groups of observed flops, each group's patterns
+       are filled at random outside its cone, and a greedy cover keeps 3,776
+       of 8,529. Each head channel needs about 580 patterns of its own.
+     - minor
+     - As stated; a generator with care bits would shorten the set.
+     - ``build/atpg/summary.rst``
+   * - K2
+     - quaigh 0.0.6 does not build on this machine, since its SAT solver's
+       crate fetches the solver's sources from a git host at build time;
+       0.0.5, whose solver sources come with the crates, is used.
+     - minor
+     - Version fixed in ``mk/atpg.mk``.
+     - ``make stuck-at-patterns``
+   * - K3
+     - The generator does not list the faults that its SAT step proved
+       untestable. A fault in an observed cone that no pattern detects after
+       the generator ran to completion on every group holding it is counted
+       redundant (RE, 818); this includes faults that are untestable only
+       because scan_en is low and rst_n high in capture. Six reset faults
+       on AND gates of two reset nets are RE by constant propagation with
+       rst_n low.
+     - minor
+     - Detection itself is decided by the project's fault simulation and
+       the netlist simulation, not by the generator's count.
+     - ``make stuck-at-patterns``, ``make stuck-at-sim``
+   * - K4
+     - The macro shadow (AU, 5,646 faults, 2.76%) holds the SRAM banks' unit
+       at 62.9% test coverage and head channel 4 at 89.5%: the cells that
+       only feed macro inputs and the read registers' D pins.
+     - minor
+     - No observe points were added, since the chip is at 97.13%.
+     - ``build/atpg/summary.rst``
+   * - K5
+     - The DI class (36,947 faults, 18.1%) is assigned by rule, not
+       simulated fault by fault.
+     - minor
+     - A stratified sample is played on the chain test in the netlist.
+     - ``make stuck-at-inject``
+   * - K6
+     - AU and ND faults are injected on the fixed subset (the first 64
+       patterns, both reset patterns and the last), not on the whole set,
+       which takes about 80 CPU minutes a fault. Reset patterns strobe no
+       outputs. 55 equivalence classes hold faults of different classes and
+       are counted by the class nearest to detected.
+     - minor
+     - As stated.
+     - ``make stuck-at-inject``
