@@ -586,21 +586,30 @@ after leaving test mode, at 120 MHz.
    * - step
      - patterns
      - tester time
+   * - test setup
+     - --
+     - 7 vectors, 0.35 us
    * - chain integrity shift
-     - [to be filled: count]
-     - [to be filled: time]
+     - 1
+     - 1,261 vectors, 63.05 us
    * - reset patterns
-     - [to be filled: count]
-     - [to be filled: time]
+     - 2
+     - 2,528 vectors, 126.4 us
    * - stuck-at patterns
-     - [to be filled: count]
-     - [to be filled: time]
+     - 3,776
+     - 4,766,573 vectors with the last unload, 238.33 ms
    * - memory BIST
      - one pass
-     - [to be filled: time]
+     - 5,126 clk cycles at 120 MHz, 42.7 us
    * - whole program
      - the four steps
-     - [to be filled: time]
+     - 238.56 ms
+
+The STIL file (``make stuck-at-patterns``, and ``pienza_stw_stuck_at.stil``
+among the views) holds the test setup and the first three steps, 3,779
+patterns and 4,770,369 vectors at 50 ns. On the final netlist they reach
+97.13% stuck-at test coverage of 204,340 faults (97.86% of 148,382
+collapsed) and 93.36% fault coverage (``runs/17_release_2_2.rst``).
 
 The stuck-at patterns come as STIL from the pattern generator, which writes
 this protocol into the file:
@@ -775,6 +784,11 @@ committed.
    * - pinout
      - ``pinout.csv``
      - ``doc/pinout.rst`` as a table for the board team's tools
+   * - test patterns
+     - ``pienza_stw_stuck_at.stil``, ``pienza_stw_stuck_at_summary.rst``
+     - the stuck-at patterns of Test program in STIL (IEEE 1450) with the
+       shift mode's timing, and their coverage by class and unit; the STIL
+       file is read back by the netlist simulation of ``make stuck-at-sim``
 
 ``make pinout`` writes ``doc/pinout.rst`` from the final DEF, the constraints
 and ``doc/interface.rst``, and ``make pinout-check`` fails when the committed
