@@ -226,8 +226,8 @@ module stuck_at_tb;
     // The instrumented netlist of the fault injection applies the fault that
     // +fault= selects; a plain netlist has no fault sites.
     initial begin
-        if (stuck_at_fault_pkg::selected >= 0) begin
-            $display("stuck_at: fault %0d selected", stuck_at_fault_pkg::selected);
+        if (stuck_at_fault_pkg::requested >= 0) begin
+            $display("stuck_at: fault %0d selected, applied from the first load", stuck_at_fault_pkg::requested);
         end
     end
 
@@ -262,6 +262,7 @@ module stuck_at_tb;
             endcase
         end
         if (place != "t") begin
+            stuck_at_fault_pkg::selected = stuck_at_fault_pkg::requested;
             macro_bist_enable_pkg::armed = 1'b1;
             macro_bist_enable_pkg::phase = in_text[scan_en_column] == "1" ? "shift" : "capture";
         end
