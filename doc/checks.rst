@@ -168,7 +168,8 @@ and never start the flow, so a missing layout fails them.
    * - ``stuck-at-inject``
      - a fixed-seed sample of 300 detected faults (DT and DI), at least 20 in
        each class and cell kind that has them, is forced one at a time into
-       an instrumented copy of the final netlist and played on the pattern
+       an instrumented copy of the final netlist from the first load on, and
+       played on the pattern
        that the fault list names (the chain test for DI); each must change
        an unmasked bit. 50 faults of classes AU and ND are played on the
        fixed subset and any seen detected is listed

@@ -708,14 +708,19 @@ the design.
      - ``make stuck-at-patterns``, ``make stuck-at-sim``
    * - K4
      - The macro shadow (AU, 5,646 faults, 2.76%) holds the SRAM banks' unit
-       at 62.9% test coverage and head channel 4 at 89.5%: the cells that
+       at 62.8% test coverage and head channel 4 at 89.4%: the cells that
        only feed macro inputs and the read registers' D pins.
      - minor
-     - No observe points were added, since the chip is at 97.13%.
+     - No observe points were added, since the chip is at 97.06%.
      - ``build/atpg/summary.rst``
    * - K5
-     - The DI class (36,947 faults, 18.1%) is assigned by rule, not
-       simulated fault by fault.
+     - The DI class (36,818 faults, 18.0%) is assigned by rule, not
+       simulated fault by fault. The sample first showed five faults at
+       clock gates' clock pins that differed only against unknowns, since
+       a gate latch behind a clock stuck from time zero never takes a value
+       in simulation; faults are now applied from the first load. A gate's
+       test enable stuck at 0 stops the gated clock only while GATE is
+       low, so those 129 faults count as not detected (ND).
      - minor
      - A stratified sample is played on the chain test in the netlist.
      - ``make stuck-at-inject``
@@ -723,7 +728,7 @@ the design.
      - AU and ND faults are injected on the fixed subset (the first 64
        patterns, both reset patterns and the last), not on the whole set,
        which takes about 80 CPU minutes a fault. Reset patterns strobe no
-       outputs. 55 equivalence classes hold faults of different classes and
+       outputs. 56 equivalence classes hold faults of different classes and
        are counted by the class nearest to detected.
      - minor
      - As stated.

@@ -608,8 +608,8 @@ after leaving test mode, at 120 MHz.
 The STIL file (``make stuck-at-patterns``, and ``pienza_stw_stuck_at.stil``
 among the views) holds the test setup and the first three steps, 3,779
 patterns and 4,770,369 vectors at 50 ns. On the final netlist they reach
-97.13% stuck-at test coverage of 204,340 faults (97.86% of 148,382
-collapsed) and 93.36% fault coverage (``runs/17_release_2_2.rst``).
+97.06% stuck-at test coverage of 204,340 faults (97.77% of 148,382
+collapsed) and 93.29% fault coverage (``runs/17_release_2_2.rst``).
 
 The stuck-at patterns come as STIL from the pattern generator, which writes
 this protocol into the file:
