@@ -6,6 +6,7 @@ QUAIGH_VERSION ?= 0.0.5
 QUAIGH_ROOT    ?= build/quaigh
 QUAIGH         := $(QUAIGH_ROOT)/bin/quaigh
 ATPG_DIR       ?= build/atpg
+VIEWS_DIR      ?= build/views
 ATPG_THREADS   ?= 8
 STUCK_AT_STIL  := $(ATPG_DIR)/pienza_stw_stuck_at.stil
 STUCK_AT_FAULTS := $(ATPG_DIR)/faults.txt
