@@ -733,3 +733,23 @@ the design.
      - minor
      - As stated.
      - ``make stuck-at-inject``
+   * - K7
+     - The order of the observe points listed in ``faults.txt`` (up to four
+       a fault) differs between two builds of the same netlist; the STIL
+       file, every class, pattern number and bit count are equal.
+     - minor
+     - None in this release; the injection checks the pattern and bit count,
+       not the order.
+     - two builds compared in ``runs/17_release_2_2.rst``
+   * - K8
+     - Three of the 300 sampled DI faults (a clock tree branch stuck at 1, a
+       clock leaf stuck at 0 and a read register's CLK stuck at 0) turn
+       their chain's unload wholly unknown in the netlist simulation without
+       any known bit differing, so ``stuck-at-inject`` fails. All three stop
+       the clock of SRAM read registers; the other 33 clock faults of the
+       sample made known bits differ. The cause of the unknown was not
+       traced.
+     - serious
+     - None in this release; the check stays failing as a listed miss and
+       the faults stay DI, since a stopped clock stops the chain on silicon.
+     - ``make stuck-at-inject``; ``runs/17_release_2_2.rst``

@@ -30,6 +30,35 @@ open).
      - ``e34c66c``
      - clock gates on every register bank that holds, for power
      - ``runs/16_release_2_1.rst``
+   * - 2.2
+     - ``75ff610``
+     - stuck-at patterns, their coverage and the tester program; release
+       2.1's layout
+     - ``runs/17_release_2_2.rst``
+
+Release 2.2
+-----------
+
+Release 2.2 (``75ff610``) adds stuck-at test patterns for the final netlist
+and changes no design file, so its layout is release 2.1's, byte for byte
+(``final.def`` md5 ``b57a2e57ab99045fafaf841bc4a0c5a6`` in both builds).
+``make stuck-at-patterns`` models the capture logic in test mode, has quaigh
+generate patterns, and writes them as STIL with the fault list and a
+summary: 3,779 patterns (a chain test, two reset patterns and 3,776
+captures), 238.5 ms at 20 MHz, and 97.06% stuck-at test coverage of 204,340
+faults (97.77% collapsed; fault coverage 93.29%). ``make stuck-at-sim``
+plays every pattern on the final netlist at zero delay and a fixed subset at
+the slow and fast SDF, and ``make stuck-at-inject`` forces a stratified
+sample of faults into the netlist. The README was shortened, the chain table
+of the integration notes is now traced from the netlist, and the write-gate
+duties over the power window are measured from the workload run.
+
+``make signoff`` on a clean checkout of ``3392773`` ended in SIGNOFF OPEN
+(30 checks passed, only routing top_layer open) with every project check
+passing but ``stuck-at-inject``, which saw 297 of its 300 sampled detected
+faults (design review K8), and ``views``, fixed by ``75ff610`` and then
+passed. The release run ended in SIGNOFF FAIL on the same row
+(``runs/17_release_2_2.rst``).
 
 Release 2.1
 -----------
@@ -140,8 +169,9 @@ Building earlier releases
 -------------------------
 
 The present release is built from the sources of the checkout. Releases 1.0,
-1.1 and 2.0 are built from their own commits, which ``make release-1.0``,
-``make release-1.1`` and ``make release-2.0`` clone from the repository's
+1.1, 2.0 and 2.1 are built from their own commits, which ``make
+release-1.0``, ``make release-1.1``, ``make release-2.0`` and ``make
+release-2.1`` clone from the repository's
 history into a folder of their own under ``build/``. Each then runs that
 commit's own make with its own settings, the router on 8 threads as when the
 release was laid out.
@@ -171,8 +201,15 @@ release was laid out.
      - ``make gds``: synthesis from release 2.0's RTL, layout and the merged
        GDS
      - ``build/release-2.0/build/flow``
+   * - 2.1
+     - ``e34c66c``
+     - ``make release-2.1``
+     - ``make gds``: synthesis from release 2.1's RTL, layout and the merged
+       GDS, the same layout as release 2.2's
+     - ``build/release-2.1/build/flow``
 
-``RELEASE_1.0_GOALS``, ``RELEASE_1.1_GOALS`` and ``RELEASE_2.0_GOALS`` name
+``RELEASE_1.0_GOALS``, ``RELEASE_1.1_GOALS``, ``RELEASE_2.0_GOALS`` and
+``RELEASE_2.1_GOALS`` name
 other targets of the release's own Makefile, for example ``make release-1.1
 RELEASE_1.1_GOALS=signoff`` for release 1.1's whole sign-off and project
 checks, which also need ``patch`` for its RTL patch. Both commits must be in

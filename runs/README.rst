@@ -191,3 +191,15 @@ beside each run that decided something.
      - 0 (KLayout), LVS pass
      - 28,796 cells, 483,075 um2, 55.3%
      - ``16_release_2_1.rst``
+   * - 17
+     - 3392773, then 75ff610, HEADS 8 (release 2.2 75ff610)
+     - stuck-at patterns, coverage, pattern simulation and fault injection
+       on release 2.1's unchanged layout; ``make signoff`` from a clean
+       checkout, then the release run
+     - +0.802 (sign-off)
+     - 0
+     - +0.084 (sign-off)
+     - 0
+     - 0 (KLayout), LVS pass
+     - 28,796 cells, 483,075 um2, 55.3%
+     - ``17_release_2_2.rst``
