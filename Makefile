@@ -146,33 +146,41 @@ include $(sort $(wildcard mk/*.mk))
 
 # WHOLE SIGN-OFF
 # The layout to its merged GDS, then the whole sign-off run with the project
-# checks beside it. The checks that read the sign-off report run after it.
-# Each check runs even when an earlier one failed, and the target fails if any
-# did.
+# checks beside it in two lanes: the stuck-at checks, which share the pattern
+# set and run on eight threads, and every other check. The checks that read
+# the sign-off report run after it. Each check runs even when an earlier one
+# failed, and the target fails if any did. The SDF files are written before
+# the lanes start, since both lanes read them.
 SIGNOFF_FLAGS ?=
 PROJECT_CHECKS ?= final-equiv scan-sim scan-capture-sim scan-capture-fault scan-bist-enable-fault \
 	bist-sim bist-sim-fault xcheck xcheck-netlist check-floorplan check-floorplan-final \
 	check-spares fill-timing pinout-check scan-chains-check scan-chains-check-fault spi-margin \
 	drift-sim drift-sim-fault drift-sim-release-1.1 adc-mutants \
 	power-window power-window-fault power-window-duty-fault port-compare port-compare-fault equiv-2-0 equiv-2-0-fault \
-	gate-domains gate-domains-fault \
-	stuck-at-patterns stuck-at-sim stuck-at-sim-fault stuck-at-inject stuck-at-inject-fault
+	gate-domains gate-domains-fault
+STUCK_AT_CHECKS ?= stuck-at-patterns stuck-at-sim stuck-at-sim-fault stuck-at-inject stuck-at-inject-fault
 REPORT_CHECKS ?= ir-scaled views power-table power-table-fault
+STUCK_AT_LANE_LOG = $(SIGNOFF_OUT).stuck_at.log
+
+# One lane: every check in $(1), each after the other.
+CHECK_LANE = lane=0; for check in $(1); do \
+	    echo "== $$check"; \
+	    $(MAKE) --no-print-directory $$check SIGNOFF_OUT=$(SIGNOFF_OUT) || { echo "== $$check FAILED"; lane=1; }; \
+	done; exit $$lane
+
 .PHONY: signoff
-signoff: gds
+signoff: gds $(SDF_FILES)
 	status=0; \
 	mkdir -p $(dir $(SIGNOFF_OUT)); \
-	rm -f $(SIGNOFF_OUT).log; \
+	rm -f $(SIGNOFF_OUT).log $(STUCK_AT_LANE_LOG); \
 	( signoff run $(SIGNOFF) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) > $(SIGNOFF_OUT).log 2>&1 ) & signoff_pid=$$!; \
-	for check in $(PROJECT_CHECKS); do \
-	    echo "== $$check"; \
-	    $(MAKE) --no-print-directory $$check SIGNOFF_OUT=$(SIGNOFF_OUT) || { echo "== $$check FAILED"; status=1; }; \
-	done; \
+	( $(call CHECK_LANE,$(STUCK_AT_CHECKS)) ) > $(STUCK_AT_LANE_LOG) 2>&1 & stuck_at_pid=$$!; \
+	( $(call CHECK_LANE,$(PROJECT_CHECKS)) ) || status=1; \
+	wait $$stuck_at_pid || status=1; \
+	echo "== stuck-at lane"; \
+	cat $(STUCK_AT_LANE_LOG); \
 	wait $$signoff_pid || status=1; \
 	echo "== signoff run $(SIGNOFF)"; \
 	cat $(SIGNOFF_OUT).log; \
-	for check in $(REPORT_CHECKS); do \
-	    echo "== $$check"; \
-	    $(MAKE) --no-print-directory $$check SIGNOFF_OUT=$(SIGNOFF_OUT) || { echo "== $$check FAILED"; status=1; }; \
-	done; \
+	( $(call CHECK_LANE,$(REPORT_CHECKS)) ) || status=1; \
 	exit $$status
