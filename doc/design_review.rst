@@ -753,3 +753,117 @@ the design.
      - None in this release; the check stays failing as a listed miss and
        the faults stay DI, since a stopped clock stops the chain on silicon.
      - ``make stuck-at-inject``; ``runs/17_release_2_2.rst``
+
+Review of the release 2.3 plan
+------------------------------
+
+Release 2.3 signs the IR drop at the power of all heads writing while both
+loops track, makes the stuck-at injection pass and holds the RE class to
+proofs, on release 2.1's layout. The plan had the same kind of review, with
+the requirements, release 2.2's scripts, benches and run records and the
+sign-off command's help as input. Its lesser points went into the plan:
+
+- The likely K8 cause is the test setup, in which rst_n rises while clk
+  still pulses, so the read registers take the macros' unknown word before
+  the fault acts. Replays with held values at 0 and at 1 are sound, since
+  only the last stopped flop of a chain reaches scan_out. A clock net stuck
+  at 1 is applied while the clock is high.
+- The bench prints its phase error over the stretch, since the monitor
+  records only the loop enables and a lock clause on it could not fail.
+- The window check reads the window that sign-off used from its report of
+  the final-netlist run.
+- The pattern rate is the workload's, because a higher one invites a clamp
+  and lock_lost, and TB_REV_BITS stays a multiple of 2^k.
+- The second configuration repeats the main one's modes, corners, macros,
+  platform and inserted ports, since it cannot include the main one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - V1
+     - The generator lists no untestable faults, and every network the
+       project writes for it holds scan_en at 0 and rst_n at 1 as
+       constants. A fault that is untestable only because scan_en is low in
+       capture would come out RE and leave the denominator.
+     - serious
+     - RE only by a proof on a miter of the good and faulty netlist, with
+       scan_en and rst_n free and only test_mode, bist_en and the clock
+       multiplexer selects constant. A second proof with scan_en and rst_n
+       held separates AU (test constraint).
+     - The redundancy proof in ``make stuck-at-patterns``; ``make
+       stuck-at-prove-fault``, whose planted fault detected only with
+       scan_en high must come out AU.
+
+       Outcome: open, to be stated with release 2.3's run.
+   * - V2
+     - In release 2.2 a fault that reaches an observed flop was an RE
+       candidate before the macro-shadow test. A miter over the observed
+       points alone would prove a macro-shadow fault untestable, and a
+       network per group would do the same for a fault seen only at another
+       group's flops. A planted fault that a pattern detects shows neither.
+     - serious
+     - The miter covers the fault's whole fan-out: every flop's capture
+       input, every output, every macro function input and every read
+       register's D pin, with every macro output free. A difference only at
+       macro inputs or read registers is AU (macro shadow).
+     - ``make stuck-at-prove-fault``, with a planted fault seen only
+       through a template write-data bit (must be AU) and one detected only
+       by another group's pattern (must not be RE).
+
+       Outcome: open, to be stated with release 2.3's run.
+   * - V3
+     - The IR check leaves the pads' own current out, while each field start
+       reads the template SRAM (36 pJ a read in the typical Liberty). With
+       template 0's field mix at the workload's strobe rate the eight heads
+       make about 35 M reads/s, about 1.3 mW of the 15.84 mW core. A
+       template of a few 4,095-bit alternating LITERAL fields would pass a
+       guard on head-pin toggling with almost no reads, and the core power
+       would be understated.
+     - serious
+     - The all-heads template is template 0's fields repeated at the
+       workload's rate, so that field starts per pattern bit are at least
+       template 0's. Core power (power_mw less pad_power_mw), the head
+       channels' and the macros' are reported beside the tracking window's.
+     - ``make allheads-ir``, which holds the field starts per pattern bit in
+       the window to at least template 0's; the power by class in the
+       README's IR row and the integration notes.
+
+       Outcome: open, to be stated with release 2.3's run.
+   * - V4
+     - Release 2.2's ``stuck-at-inject`` took 1,838 s on 8 threads against
+       its 30 minutes, with AU and ND faults on the fixed subset, and the
+       plan added replays, 818 proofs and two final-netlist power
+       simulations with no time given.
+     - serious
+     - Only faults whose unload is unknown are replayed, in parallel, within
+       the injection's 30 minutes on 8 threads. AU and ND faults stay on the
+       fixed subset. The proof has a per-fault limit and fits 30 minutes on
+       8 threads in all.
+     - ``make stuck-at-inject`` and the redundancy proof, with each run's
+       time and threads in run record 18.
+
+       Outcome: open, to be stated with release 2.3's run.
+   * - V5
+     - Release 2.1 locked the bench so that the power workload cannot move
+       with the design, and the requirements have the workload written
+       apart from the RTL. An all-heads bench whose template, rate and
+       offset are chosen while the grid is signed would move with the
+       design. The locked design description already holds twelve runs,
+       sign-off's maximum.
+     - serious
+     - A second bench, written from the specification before any power run
+       and apart from the power and IR analysis, with its template in
+       ``tests/cases``, locked with the testbench at this release's review.
+       Its case is held by the window check: all eight write gates high,
+       field starts per bit and the phase error within the workload's bound.
+     - ``make allheads-ir``; ``make allheads-ir-fault`` with planted windows
+       (one write gate low for a cycle, and one opening during the loops'
+       acquisition).
+
+       Outcome: open, to be stated with release 2.3's run.
