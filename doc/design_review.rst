@@ -705,6 +705,8 @@ the design.
      - minor
      - Detection itself is decided by the project's fault simulation and
        the netlist simulation, not by the generator's count.
+
+       Release 2.3: open, to be stated with release 2.3's run.
      - ``make stuck-at-patterns``, ``make stuck-at-sim``
    * - K4
      - The macro shadow (AU, 5,646 faults, 2.76%) holds the SRAM banks' unit
@@ -752,6 +754,8 @@ the design.
      - serious
      - None in this release; the check stays failing as a listed miss and
        the faults stay DI, since a stopped clock stops the chain on silicon.
+
+       Release 2.3: open, to be stated with release 2.3's run.
      - ``make stuck-at-inject``; ``runs/17_release_2_2.rst``
 
 Review of the release 2.3 plan
