@@ -63,12 +63,11 @@ Fault model and generation
 --------------------------
 
 Every pin of every logic cell of ``final.v`` carries a stuck-at-0 and a
-stuck-at-1 fault, the pad cells at their core-side pin: 204,340 faults,
-148,382 after collapsing. The capture model is read from the netlist and the
-kit's Liberty functions, with test_mode 1, bist_en 0, adc_clk and spi_sclk 0,
-scan_en 0 and rst_n 1, and clock gates as load enables. The chains hold
-1,260, 1,261 and 1,261 flops. The only unknowns are the 384 SRAM outputs,
-and the 384 read registers they reach are masked in every unload.
+stuck-at-1 fault, the pads at their core-side pin. The capture model is read
+from the netlist and the kit's Liberty functions, with test_mode 1, bist_en
+0, adc_clk and spi_sclk 0, scan_en 0 and rst_n 1, and clock gates as load
+enables. The chains hold 1,260, 1,261 and 1,261 flops. The 384 SRAM outputs
+are the only unknowns, and the read registers they reach are masked.
 
 DI is assigned by rule to faults that stop or corrupt shifting: flop CLK,
 SCD and Q, flop SCE stuck at 0, clock gate CLK and GCLK, the clock tree with
@@ -86,15 +85,15 @@ with a buffer on every pin. The generator runs on 21 groups (the observed
 flops of each unit, and the outputs), seed 1, on 8 threads, 140 s for the
 first run. The 8,529 patterns are filled at random outside their group's
 cone, and a greedy cover keeps 3,776 (K1), 3,779 with the chain test and the
-two reset patterns.
-The result is kept against the md5 of the netlist, the scripts and the
-generator's version. Each group's figures are in ``build/atpg/summary.rst``.
+two reset patterns. The result is kept against the md5 of the netlist, the
+scripts and the generator's version. Each group's figures are in
+``build/atpg/summary.rst``.
 
 Coverage
 --------
 
-The figures are those of ``build/atpg/summary.rst``. The capture patterns
-detect 148,392 faults and the reset patterns 5,428 more. PT is 0 everywhere, since no unknown
+From ``build/atpg/summary.rst``, the capture patterns detect 148,392 faults
+and the reset patterns 5,428 more. PT is 0 everywhere, since no unknown
 reaches an unmasked flop or output.
 
 ===============  ===========  =========
@@ -190,9 +189,9 @@ registers (leaf 73 clocks those of heads 6 and 7) and turns its chain's
 whole unload unknown from the first bit, with no known bit differing. The
 33 other clock faults of the sample, on flops that are not read registers,
 made known bits differ. A flop with a stopped clock holds a value on
-silicon, so the DI rule stands, but the check fails. The source of the
-unknown was not traced. The 12 ND faults seen detected are gate test
-enables stuck at 0.
+silicon, so the DI rule stands, but the check fails, and the source of the
+unknown was not traced. The 12 ND faults seen are gate test enables stuck
+at 0.
 
 What failed or was not run
 --------------------------
