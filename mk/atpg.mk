@@ -20,11 +20,13 @@ $(QUAIGH):
 # The script keeps its results while the netlist and the scripts are
 # unchanged, so the rule runs it every time and it decides.
 .PHONY: stuck-at-patterns
-stuck-at-patterns: $(FINAL_DIR)/9_final.odb $(QUAIGH) scripts/stuck_at_generate scripts/stuck_at_model.py
+stuck-at-patterns: $(FINAL_DIR)/9_final.odb $(QUAIGH) scripts/stuck_at_generate scripts/stuck_at_model.py \
+		scripts/stuck_at_prove.py
 	python3 scripts/stuck_at_generate $(FINAL_DIR)/final.v $(ATPG_DIR) --generator $(QUAIGH) \
 		--threads $(ATPG_THREADS)
 	test -s $(STUCK_AT_STIL) && test -s $(STUCK_AT_FAULTS) && test -s $(ATPG_DIR)/summary.rst
 	sed -n '4p' $(ATPG_DIR)/summary.rst
+	sed -n '/^Redundancy proof/,$$p' $(ATPG_DIR)/summary.rst | grep -E '^[0-9]'
 
 $(STUCK_AT_STIL) $(STUCK_AT_FAULTS): stuck-at-patterns ;
 
@@ -32,3 +34,15 @@ $(VIEWS_DIR)/pienza_stw_stuck_at.stil: stuck-at-patterns
 	mkdir -p $(VIEWS_DIR)
 	cp $(STUCK_AT_STIL) $@
 	cp $(ATPG_DIR)/summary.rst $(VIEWS_DIR)/pienza_stw_stuck_at_summary.rst
+
+# REDUNDANCY PROOF
+# The generator proves every fault it would call redundant. Three planted
+# faults, chosen from the netlist and fed to the same proof, must each take
+# their class: one that a pattern of another group detects (not RE), one seen
+# only at a template SRAM write-data bit (AU) and one seen only with scan_en
+# high in capture (AU).
+.PHONY: stuck-at-prove-fault
+stuck-at-prove-fault: stuck-at-patterns
+	rm -rf $(ATPG_DIR)/planted
+	python3 scripts/stuck_at_prove.py $(FINAL_DIR)/final.v $(STUCK_AT_FAULTS) $(ATPG_DIR)/planted \
+		--checker $(QUAIGH) --threads $(ATPG_THREADS)

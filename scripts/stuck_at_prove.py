@@ -68,9 +68,9 @@ class Network:
 
 # MITER
 # The capture frame of the whole chip from the generator's capture model.
-# Only test_mode, bist_en and the function clocks are held (with all that
-# follows from them, the clock multiplexer selects among it); scan_en and
-# rst_n are held only in the proofs that ask for the tester's levels.
+# test_mode, bist_en and the function clocks are held, and the clock
+# multiplexer selects with them. scan_en and rst_n are free but in the proof
+# at the tester's levels.
 class Miter:
     def __init__(self, simulator):
         self.sim = sim = simulator
@@ -574,7 +574,9 @@ def planted(arguments):
     WORKER.update(miter=miter, folder=search, checker=checker, version=version)
 
     # CHOICE
-    chosen = [("another group's pattern", "not RE", lambda label, tag: label != "RE",
+    # A detected fault is testable at the tester's levels, so anything but
+    # that outcome is wrong for the first, not only RE.
+    chosen = [("another group's pattern", "testable (not RE)", lambda label, tag: tag == "testable",
                other_group_fault(generator, miter, rows, search)),
               ("template write-data bit", "AU (macro shadow)", lambda label, tag: tag == "macro shadow",
                template_fault(generator, miter, rows)),
