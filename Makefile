@@ -158,7 +158,7 @@ PROJECT_CHECKS ?= final-equiv scan-sim scan-capture-sim scan-capture-fault scan-
 	drift-sim drift-sim-fault drift-sim-release-1.1 adc-mutants \
 	power-window power-window-fault power-window-duty-fault port-compare port-compare-fault equiv-2-0 equiv-2-0-fault \
 	gate-domains gate-domains-fault
-STUCK_AT_CHECKS ?= stuck-at-patterns stuck-at-sim stuck-at-sim-fault stuck-at-inject stuck-at-inject-fault
+STUCK_AT_CHECKS ?= stuck-at-patterns stuck-at-prove-fault stuck-at-sim stuck-at-sim-fault stuck-at-inject stuck-at-inject-fault
 REPORT_CHECKS ?= ir-scaled views power-table power-table-fault
 STUCK_AT_LANE_LOG = $(SIGNOFF_OUT).stuck_at.log
 

@@ -154,8 +154,18 @@ and never start the flow, so a missing layout fails them.
        are written anew whenever the netlist or the scripts change; it fails
        on a fault with neither a rule nor a place in the model, a chain that
        does not trace, a clock that does not reach a flop, a reset that does
-       not follow rst_n, an unread generator line or a missing file
-     -
+       not follow rst_n, an unread generator line or a missing file. A fault
+       for which no pattern was found counts as redundant (RE) only when a
+       miter of the good and faulty capture frame over its whole fan-out
+       (every flop's capture value, every output, every macro input) shows
+       no difference with scan_en and rst_n free; a difference seen only at
+       macro inputs or only with scan_en high or rst_n low is AU, one at an
+       observed point at the tester's levels is ND, and so is a proof left
+       undecided after 15 s
+     - ``stuck-at-prove-fault``: three faults chosen from the netlist, one
+       detected only by another group's pattern, one seen only at a template
+       SRAM write-data bit and one seen only with scan_en high, must come
+       out ND (testable), AU and AU
    * - ``stuck-at-sim``
      - every pattern of the STIL file is loaded, captured and unloaded on the
        final netlist with unknown SRAM contents at zero delay, in parallel
