@@ -608,8 +608,11 @@ after leaving test mode, at 120 MHz.
 The STIL file (``make stuck-at-patterns``, and ``pienza_stw_stuck_at.stil``
 among the views) holds the test setup and the first three steps, 3,779
 patterns and 4,770,369 vectors at 50 ns. On the final netlist they reach
-97.06% stuck-at test coverage of 204,340 faults (97.77% of 148,382
-collapsed) and 93.29% fault coverage (``runs/17_release_2_2.rst``).
+96.95% stuck-at test coverage of 204,340 faults (97.62% of 148,382
+collapsed) and 93.29% fault coverage. Only the 589 faults proved redundant
+are left out of the test coverage's denominator; 358 faults stay not
+detected, 229 of them shown testable by the redundancy proof
+(``runs/18_release_2_3.rst``).
 
 The stuck-at patterns come as STIL from the pattern generator, which writes
 this protocol into the file:
