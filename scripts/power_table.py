@@ -638,6 +638,27 @@ def compare_report(first, second, labels):
         item = key.partition(": ")[2]
         return (rank, group == "clock tree" and item != "" and level_key(item) or (), item)
 
+    # The summary rows overlap: a head channel's flops, clock buffers and
+    # template macro are in its row and in their classes.
+    def summary(design):
+        rows = design.by_class()
+        units = design.by_unit()
+        def of_class(*groups):
+            return (sum(row[0] for key, row in rows.items() if key[0] in groups),
+                    sum(row[4] for key, row in rows.items() if key[0] in groups))
+        heads = [row for unit, row in units.items() if unit.startswith("head ")]
+        return collections.OrderedDict([
+            ("core (total less pads)", ("", design.total() - pads_of(design))),
+            ("head channels", (sum(row["cells"] for row in heads), sum(row["mw"] for row in heads))),
+            ("macros", of_class("macros")),
+            ("clock tree and gates", of_class("clock tree", "clock gates")),
+            ("flip-flops", of_class("flip-flops")),
+            ("pads", of_class("pads")),
+            ("total", (len(design.power), design.total())),
+        ])
+
+    order = list(summary(first))
+    side_by_side("Summary", summary(first), summary(second), order.index)
     side_by_side("By class", classes(first), classes(second), class_order)
 
     def clocks(design):
