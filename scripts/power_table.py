@@ -606,7 +606,7 @@ def unit_order(unit):
 def compare_report(first, second, labels):
     blocks = [heading(f"Power of release {labels[0]} against {labels[1]}", "=")]
     blocks.append(f"Sign-off's per-instance power in mW, release {labels[0]} over "
-                  f"{first.figures.get('workload_ns')} ns and {labels[1]} over {second.figures.get('workload_ns')} ns. "
+                  f"{first.figures.get('workload_ns', 0):.0f} ns and {labels[1]} over {second.figures.get('workload_ns', 0):.0f} ns. "
                   "The change is the second less the first.\n")
     csv_rows = []
 
