@@ -122,10 +122,9 @@ The window holds the loops' acquisition and the gaps between write windows,
 so its power is not the power of all heads writing. Each head's write gate
 (head_gate) is high for less than a fifth of the window, as the table shows,
 and at most three of the eight gates are high at once. The locked workload
-run holds no stretch with all eight gates high, so sign-off's power and IR
-cannot be taken over one. The IR figures above, which the README's IR row
-gives, are those of the window, and the requirement's basis (1.25 times the
-power of all heads writing while both loops track) has not been measured.
+run holds no stretch with all eight gates high. The requirement's IR basis
+is therefore measured on a second bench (see Power with all heads writing),
+and the tracking window stays the basis of release 2.1's power comparison.
 
 .. list-table:: Write gates over the window (``make power-window``)
    :header-rows: 1
@@ -161,6 +160,111 @@ power of all heads writing while both loops track) has not been measured.
 The duties are measured in the workload run by the bound window monitor,
 which records head_gate at the pins, and ``make power-window`` fails when
 the table is not the run's.
+
+Power with all heads writing
+----------------------------
+
+The IR limit of the requirements is set at 1.25 times the power of all
+heads writing while both loops track. This case is run by a second bench
+(``tb/allheads``, run ``+test=allheads``), since the locked bench already
+holds sign-off's twelve runs. It repeats the workload's set-up (nominal
+increment, k, loop gains, correction tables and actuator settings, both
+loops closed) with the heads idle. Once the loops have locked, all eight
+heads are enabled at one HEAD_OFFSET, so that their first write windows
+open together and every write gate stays high for 3,064 cycles (25.5 us).
+The template (``tests/cases/template_allheads.hex``) is template 0's eight
+fields repeated 14 times, so that 112 field starts, each a template SRAM
+read, fall in its 1,484 bits, as many per bit as in template 0. The pattern
+rate is the workload's (0.484 bits a cycle).
+
+Sign-off's power and IR are run on the release layout by
+``signoff/pienza_stw_allheads.toml``, whose window is named by the bench's
+FIGURE lines (allheads_first_ns and allheads_last_ns). Sign-off reads them
+from its own run of the bench on the final netlist, which gives
+2,665,447.544 ns to 2,690,971.523 ns of the 2,705,121 ns run. The run holds
+only the power and IR checks, so it ends in SIGNOFF PARTIAL, and
+``make allheads-ir`` reads its report. The check holds the IR figure to the
+locked 1.6% (2% at 1.25 times the power), and holds the window that sign-off
+used to the bench's own record of its run on the final netlist
+(``make allheads-gatesim``):
+
+- every one of the eight write gates is high throughout the window;
+- the window opens after the loops have locked (2,654,497.982 ns);
+- every head starts at least as many fields per pattern bit in the window as
+  template 0 does (0.07550 against 0.07547);
+- the phase error in the window stays within the workload's lock bounds
+  (peak 0.0032 turn against 0.2, mean -0.0003 turn against 0.03).
+
+``make allheads-ir-fault`` plants a window in which head 3's write gate is
+low for one cycle, a window that opens 1 us before the loops lock, a missing
+report and a missing FIGURE line, and each must fail the check for its own
+reason.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - tracking window
+     - all heads writing
+   * - power
+     - 32.36 mW
+     - 51.27 mW
+   * - of which output and input pads
+     - 16.53 mW
+     - 33.39 mW
+   * - core (power less pads)
+     - 15.84 mW
+     - 17.87 mW
+   * - static IR drop at that power
+     - 0.176% (2.11 mV)
+     - 0.184% (2.21 mV)
+   * - static IR drop at 1.25 times that power
+     - 0.220%, against 2%
+     - 0.230%, against 2%
+
+The drop barely moves, because the pads' own current, which the IR check
+leaves out, takes almost all of the extra power: eight head data pairs and
+gates drive the 5 pF board load. The core power rises by 2.04 mW, of which
+1.73 mW is in the head channels. The eight template macros alone take
+1.87 mW against 0.84 mW over the tracking window, since every field start
+reads its template.
+
+.. list-table:: Power by class, in mW (``make allheads-power-table``)
+   :header-rows: 1
+
+   * - class
+     - tracking window
+     - all heads writing
+     - change
+   * - core (power less pads)
+     - 15.84
+     - 17.87
+     - +2.04
+   * - head channels
+     - 4.47
+     - 6.19
+     - +1.73
+   * - macros
+     - 1.10
+     - 2.13
+     - +1.03
+   * - clock tree and gates
+     - 4.06
+     - 4.19
+     - +0.14
+   * - flip-flops
+     - 7.33
+     - 7.78
+     - +0.44
+   * - pads
+     - 16.53
+     - 33.39
+     - +16.86
+
+The rows overlap. A head channel's row holds its flops, its clock buffers
+and gates and its template macro, which are also counted in their classes.
+The macros row holds the eight template macros and the two correction
+banks.
 
 Power-up and reset
 ------------------
