@@ -157,9 +157,10 @@ PROJECT_CHECKS ?= final-equiv scan-sim scan-capture-sim scan-capture-fault scan-
 	check-spares fill-timing pinout-check scan-chains-check scan-chains-check-fault spi-margin \
 	drift-sim drift-sim-fault drift-sim-release-1.1 adc-mutants \
 	power-window power-window-fault power-window-duty-fault port-compare port-compare-fault equiv-2-0 equiv-2-0-fault \
-	gate-domains gate-domains-fault
+	gate-domains gate-domains-fault \
+	allheads-sim allheads-sim-fault allheads-gatesim allheads-power allheads-ir allheads-ir-fault
 STUCK_AT_CHECKS ?= stuck-at-patterns stuck-at-prove-fault stuck-at-sim stuck-at-sim-fault stuck-at-inject stuck-at-inject-fault
-REPORT_CHECKS ?= ir-scaled views power-table power-table-fault
+REPORT_CHECKS ?= ir-scaled views power-table power-table-fault allheads-power-table
 STUCK_AT_LANE_LOG = $(SIGNOFF_OUT).stuck_at.log
 
 # One lane: every check in $(1), each after the other.

@@ -147,6 +147,25 @@ and never start the flow, so a missing layout fails them.
        check fails where one is clocked from another clock than the gate
      - ``gate-domains-fault``: FIFO entry 0 gated on adc_clk with a clk
        register in its enable must fail the query at that gate alone
+   * - ``allheads-sim``, ``allheads-gatesim``
+     - the all-heads bench (``tb/allheads``, template ``template_allheads``
+       in ``tests/cases``) passes on the RTL and on the final netlist at zero
+       delay: the workload's setup, then all eight heads at one HEAD_OFFSET,
+       every head's bits in the stretch equal to its template, both loops
+       within the workload's lock bounds; each run writes its record
+     - ``allheads-sim-fault``: one template bit changed for head 5, and head 3
+       left idle, must each fail the bench for that reason alone
+   * - ``allheads-power``, ``allheads-ir``
+     - sign-off's power and IR checks of ``signoff/pienza_stw_allheads.toml``
+       over the all-heads stretch (SIGNOFF PARTIAL); the drop within the
+       locked 1.6% at 1x and 2% at 1.25x, and the window sign-off used held
+       to the bench's record of its final-netlist run: every write gate high
+       at every cycle, the window after the loops' acquisition, field starts
+       per pattern bit at least template 0's, phase error within the
+       workload's bounds
+     - ``allheads-ir-fault``: a record with head 3's gate low for a cycle in
+       the window, a window opening before lock, no report and no FIGURE
+       line must each fail for that reason
    * - ``stuck-at-patterns``
      - the capture logic of the final netlist in test mode is written for the
        pattern generator (quaigh, built from crates.io into
@@ -199,6 +218,11 @@ and never start the flow, so a missing layout fails them.
    * - ``views``
      - every hand-off view is built and read back, and the views' timing
        equals the runs they match (``integration.rst``, Hand-off views)
+     -
+   * - ``allheads-power-table``
+     - the all-heads stretch's power by class (core, head channels, macros,
+       clock tree, flops, pads) beside the tracking window's, each adding up
+       to its run's figures
      -
    * - ``power-table``
      - a sign-off power report split by class, clock tree level and unit
