@@ -469,6 +469,10 @@ class Player:
             else:
                 fail(node, f"unknown statement {keyword!r}")
 
+    def wanted(self, block):
+        wants = getattr(self.sink, "wants", None)
+        return wants is None or wants(block)
+
     def annotation(self, node):
         text = node.words[-1].text[2:-2].split()
         if text[:1] == ["pattern"]:
@@ -501,7 +505,13 @@ class Player:
             self.shift_length = length
         elif length != self.shift_length:
             fail(node, f"a load of {length} characters, the first had {self.shift_length}")
-        for cycle in range(length):
+        first = 0
+        if not self.wanted(self.block):
+            # Only the last cycle plays, for the input levels that it leaves.
+            first = length - 1
+            for entry in parameters.values():
+                entry[1] = first
+        for cycle in range(first, length):
             self.statements(node.children, parameters, "load_unload", cycle)
         for name, (text, used) in parameters.items():
             if used != length:
@@ -638,6 +648,9 @@ class Fanout:
         for run in runs:
             for block in range(run.first, run.last + 2):
                 self.by_block.setdefault(block, []).append(run)
+
+    def wants(self, block):
+        return block == -1 or block in self.by_block
 
     def vector(self, inputs, expected, pattern, place, role, block):
         for run in self.runs if block == -1 else self.by_block.get(block, ()):
