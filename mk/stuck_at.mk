@@ -18,7 +18,7 @@ STUCK_AT_SIM_RUN     = scripts/stuck_at_sim --threads $(STUCK_AT_THREADS)
 STUCK_AT_CHECK_REPORTS = test -s $(1)/runs.txt || { echo "stuck-at: no run list in $(1)"; exit 1; }; \
 	for run in $$(cat $(1)/runs.txt); do $(call TIMING_CHECKS,$$run/timing_checks.txt); done
 
-.PHONY: stuck-at-sim stuck-at-sim-fault stuck-at-inject stuck-at-inject-fault
+.PHONY: stuck-at-sim stuck-at-sim-fault stuck-at-inject stuck-at-inject-fault stuck-at-replay-fault
 
 # PATTERN SIMULATION
 stuck-at-sim: $(FINAL_DIR)/9_final.odb $(SDF_FILES) $(STUCK_AT_STIL)
@@ -86,3 +86,22 @@ stuck-at-inject-fault: $(FINAL_DIR)/9_final.odb $(STUCK_AT_STIL) $(STUCK_AT_FAUL
 	grep -qE '^stuck-at inject: fault [0-9]+ \(DT .*\): not detected on pattern [0-9]+$$' $(STUCK_AT_DIR)/inject_fault.log
 	grep -q 'masked by request' $(STUCK_AT_PLANT_DIR)/faults/*/sim.log
 	@echo "stuck-at-inject-fault: the fault with its detecting bit masked failed the injection, and nothing else did"
+
+# A DI fault at a read register's clock leaves its chain's unload unknown and
+# is replayed with the register held at 0 and at 1. With that chain's expected
+# unload planted at the level the held 0 gives, the replay at 0 must fail the
+# injection, and nothing else may.
+STUCK_AT_REPLAY_DIR := $(STUCK_AT_DIR)/replay_fault
+
+stuck-at-replay-fault: $(FINAL_DIR)/9_final.odb $(STUCK_AT_STIL) $(STUCK_AT_FAULTS)
+	mkdir -p $(STUCK_AT_DIR)
+	if NETLIST_SIM="$(NETLIST_SIM)" $(STUCK_AT_INJECT_RUN) --plant-replay $(FINAL_DIR)/final.v $(STUCK_AT_STIL) \
+		$(STUCK_AT_FAULTS) $(STUCK_AT_REPLAY_DIR) > $(STUCK_AT_DIR)/replay_fault.log 2>&1; then \
+	    cat $(STUCK_AT_DIR)/replay_fault.log; echo "stuck-at-replay-fault: the planted replay went unnoticed"; exit 1; \
+	fi
+	cat $(STUCK_AT_DIR)/replay_fault.log
+	grep -q '^stuck-at inject: FAIL, 1 failed checks' $(STUCK_AT_DIR)/replay_fault.log
+	grep -qE '^stuck-at inject: fault [0-9]+ \(DI flop .*/CLK stuck at [01]\) held at 0: not detected on pattern [0-9]+$$' \
+		$(STUCK_AT_DIR)/replay_fault.log
+	grep -qE '^stuck-at inject: replay of .*held at 1: [1-9][0-9]* known mismatches' $(STUCK_AT_DIR)/replay_fault.log
+	@echo "stuck-at-replay-fault: the replay whose expected unload equals the held value failed the injection, and nothing else did"

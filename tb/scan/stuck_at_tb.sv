@@ -5,7 +5,7 @@ module stuck_at_tb;
 
     localparam int INPUTS = 33;
     localparam int OUTPUTS = 39;
-    localparam int SHOWN = 20;         // mismatches printed
+    localparam int SHOWN = 20;         // mismatches printed, known and unknown apart
 
     logic [INPUTS-1:0] in_value = '0;
     wire  [OUTPUTS-1:0] out_value;
@@ -94,6 +94,8 @@ module stuck_at_tb;
     int    vectors;
     string line;
     int    line_number = 0;
+    int    playing_line = 0;       // line of the vector that plays
+    bit    end_seen = 1'b0;
 
     function automatic bit next_line();
         line = "";
@@ -131,6 +133,7 @@ module stuck_at_tb;
     int out_bit [OUTPUTS];
     int out_chain [OUTPUTS];
     int scan_en_column;
+    int clock_bit;
     real period;
     real strobe;
     real rise;
@@ -203,6 +206,7 @@ module stuck_at_tb;
         if (expected_compares < 0 || expected_vectors < 0) begin
             $fatal(1, "stuck_at: the vector file header gives no compare or vector count");
         end
+        clock_bit = find_input("clk");
     endtask
 
     // BIT NAMES
@@ -225,11 +229,30 @@ module stuck_at_tb;
     // FAULT SELECT
     // The instrumented netlist of the fault injection applies the fault that
     // +fault= selects; a plain netlist has no fault sites.
+    bit fault_window = 1'b0;
+
     initial begin
         if (stuck_at_fault_pkg::requested >= 0) begin
-            $display("stuck_at: fault %0d selected, applied from the first load", stuck_at_fault_pkg::requested);
+            $display("stuck_at: fault %0d selected, applied after the test setup%s", stuck_at_fault_pkg::requested,
+                stuck_at_fault_pkg::hold >= 0 ? $sformatf(", stopped flops held at %0d", stuck_at_fault_pkg::hold) : "");
+        end
+        if (!(stuck_at_fault_pkg::hold inside {-1, 0, 1})) begin
+            $fatal(1, "stuck_at: +hold=%0d is not 0 or 1", stuck_at_fault_pkg::hold);
         end
     end
+
+    // A fault at v acts from the first checkpoint after the test setup's last
+    // clock edge at which clk is at v, so that applying it makes no edge.
+    task automatic apply_faults();
+        if (!fault_window || stuck_at_fault_pkg::requested < 0) return;
+        for (int value = 0; value < 2; value++) begin
+            if (!stuck_at_fault_pkg::applied[value] && in_value[clock_bit] === value[0]) begin
+                stuck_at_fault_pkg::selected = stuck_at_fault_pkg::requested;
+                stuck_at_fault_pkg::applied[value] = 1'b1;
+                $display("stuck_at: faults at %0d act from %t, clk at %0d", value, $realtime, value);
+            end
+        end
+    endtask
 
     // PLAYER
     longint compares = 0;
@@ -242,7 +265,8 @@ module stuck_at_tb;
     int     first_pattern = -1;
     int     last_pattern = -1;
 
-    task automatic play_vector(input string in_text, input string out_text, input int pattern, input string place);
+    task automatic play_vector(input string in_text, input string out_text, input int pattern, input string place,
+                               input bit last_setup);
         bit pulse [INPUTS];
         bit any_pulse = 1'b0;
 
@@ -258,17 +282,19 @@ module stuck_at_tb;
                     any_pulse = 1'b1;
                 end
                 "X": in_value[in_bit[column]] = 1'bx;
-                default: $fatal(1, "stuck_at: line %0d: input character %s", line_number, in_text.substr(column, column));
+                default: $fatal(1, "stuck_at: line %0d: input character %s", playing_line, in_text.substr(column, column));
             endcase
         end
         if (place != "t") begin
-            stuck_at_fault_pkg::selected = stuck_at_fault_pkg::requested;
             macro_bist_enable_pkg::armed = 1'b1;
             macro_bist_enable_pkg::phase = in_text[scan_en_column] == "1" ? "shift" : "capture";
         end
 
         // STROBE
-        #(strobe);
+        // Fault checkpoints sit halfway into the low and the high phase of clk.
+        #(strobe / 2);
+        apply_faults();
+        #(strobe - strobe / 2);
         if (observed) begin
             $fdisplay(observed, "%0d %s %b", pattern, place, out_value);
         end
@@ -283,7 +309,7 @@ module stuck_at_tb;
                 end
                 "0": expect_value = 1'b0;
                 "1": expect_value = 1'b1;
-                default: $fatal(1, "stuck_at: line %0d: output character %s", line_number, out_text.substr(column, column));
+                default: $fatal(1, "stuck_at: line %0d: output character %s", playing_line, out_text.substr(column, column));
             endcase
             if (pattern == mask_pattern && bit_name(column, place) == mask_bit) begin
                 masked++;
@@ -294,8 +320,10 @@ module stuck_at_tb;
             actual = out_value[out_bit[column]];
             if (actual !== expect_value) begin
                 mismatches++;
-                known_mismatches += actual === ~expect_value;
-                if (mismatches <= SHOWN) begin
+                if (actual === ~expect_value) begin
+                    known_mismatches++;
+                end
+                if (actual === ~expect_value ? known_mismatches <= SHOWN : mismatches - known_mismatches <= SHOWN) begin
                     $display("stuck_at: MISMATCH pattern %0d cycle %0d bit %s expected %b got %b at %t", pattern, played,
                         bit_name(column, place), expect_value, actual, $realtime);
                 end
@@ -311,19 +339,54 @@ module stuck_at_tb;
                 end
             end
         end
-        #(period - rise);
+        #((period - rise) / 2);
+        if (last_setup) begin
+            fault_window = 1'b1;
+        end
+        apply_faults();
+        #(period - rise - (period - rise) / 2);
         played++;
     endtask
+
+    // One vector line; 0 at the end line.
+    function automatic bit read_vector(output string in_text, output string out_text, output int pattern,
+                                       output string place);
+        string word;
+        while (next_line()) begin
+            if (line.len() == 0) continue;
+            if (line[0] != "V") begin
+                void'($sscanf(line, "%s", word));
+                if (word == "end") begin
+                    end_seen = 1'b1;
+                    return 1'b0;
+                end
+                $fatal(1, "stuck_at: line %0d: cannot read %s", line_number, line);
+            end
+            if ($sscanf(line, "V %s %s %d %s", in_text, out_text, pattern, place) != 4 || in_text.len() != INPUTS
+                || out_text.len() != OUTPUTS) begin
+                $fatal(1, "stuck_at: line %0d: cannot read %s", line_number, line);
+            end
+            return 1'b1;
+        end
+        $display("stuck_at: the vector file ends without its end line");
+        return 1'b0;
+    endfunction
 
     initial begin
         string file_name;
         string observed_name;
         string mask;
-        string word;
         string in_text;
         string out_text;
         string place;
         int pattern;
+        string next_in;
+        string next_out;
+        string next_place;
+        int next_pattern;
+        bit have;
+        bit have_next;
+        int vector_line;
         int sram_macros;
         int watch_failures;
         bit ended;
@@ -359,30 +422,30 @@ module stuck_at_tb;
         read_header();
 
         // CYCLES
-        while (next_line()) begin
-            if (line.len() == 0) continue;
-            if (line[0] != "V") begin
-                void'($sscanf(line, "%s", word));
-                if (word == "end") begin
-                    ended = 1'b1;
-                    break;
-                end
-                $fatal(1, "stuck_at: line %0d: cannot read %s", line_number, line);
-            end
-            if ($sscanf(line, "V %s %s %d %s", in_text, out_text, pattern, place) != 4 || in_text.len() != INPUTS
-                || out_text.len() != OUTPUTS) begin
-                $fatal(1, "stuck_at: line %0d: cannot read %s", line_number, line);
-            end
+        // One vector is read ahead, so that the last vector of the test setup
+        // is known while it plays.
+        have = read_vector(in_text, out_text, pattern, place);
+        vector_line = line_number;
+        while (have) begin
+            have_next = read_vector(next_in, next_out, next_pattern, next_place);
+            ended = end_seen;
             if (pattern >= 0) begin
                 if (first_pattern < 0) first_pattern = pattern;
                 last_pattern = pattern;
             end
-            play_vector(in_text, out_text, pattern, place);
+            playing_line = vector_line;
+            play_vector(in_text, out_text, pattern, place, place == "t" && (!have_next || next_place != "t"));
             if (stop_after > 0 && known_mismatches >= stop_after) begin
                 $display("stuck_at: stopped after %0d mismatches against a known value at cycle %0d", known_mismatches,
                     played);
                 break;
             end
+            have = have_next;
+            in_text = next_in;
+            out_text = next_out;
+            pattern = next_pattern;
+            place = next_place;
+            vector_line = line_number;
         end
         $fclose(vectors);
         if (observed) $fclose(observed);
@@ -393,6 +456,9 @@ module stuck_at_tb;
         // VERDICT
         if (!ended && !(stop_after > 0 && known_mismatches >= stop_after)) begin
             $display("stuck_at: FAIL, the vector file ends without its end line after %0d cycles", played);
+        end else if (stuck_at_fault_pkg::requested >= 0 && stuck_at_fault_pkg::applied != 2'b11) begin
+            $display("stuck_at: FAIL, fault %0d was applied at clk levels %b only", stuck_at_fault_pkg::requested,
+                stuck_at_fault_pkg::applied);
         end else if (mismatches == 0 && watch_failures == 0 && played == expected_vectors
                      && compares == expected_compares && compares > 0) begin
             $display("stuck_at: PASS, %0d bits compared, %0d masked, %0d cycles, patterns %0d to %0d", compares, masked,
