@@ -156,7 +156,7 @@ PROJECT_CHECKS ?= final-equiv scan-sim scan-capture-sim scan-capture-fault scan-
 	drift-sim drift-sim-fault drift-sim-release-1.1 adc-mutants \
 	power-window power-window-fault power-window-duty-fault port-compare port-compare-fault equiv-2-0 equiv-2-0-fault \
 	gate-domains gate-domains-fault \
-	stuck-at-patterns stuck-at-sim stuck-at-sim-fault stuck-at-inject stuck-at-inject-fault
+	stuck-at-patterns stuck-at-sim stuck-at-sim-fault stuck-at-inject stuck-at-inject-fault stuck-at-replay-fault
 REPORT_CHECKS ?= ir-scaled views power-table power-table-fault
 .PHONY: signoff
 signoff: gds
