@@ -197,13 +197,21 @@ and never start the flow, so a missing layout fails them.
    * - ``stuck-at-inject``
      - a fixed-seed sample of 300 detected faults (DT and DI), at least 20 in
        each class and cell kind that has them, is forced one at a time into
-       an instrumented copy of the final netlist from the first load on, and
-       played on the pattern
+       an instrumented copy of the final netlist and played on the pattern
        that the fault list names (the chain test for DI); each must change
-       an unmasked bit. 50 faults of classes AU and ND are played on the
-       fixed subset and any seen detected is listed
+       an unmasked bit that is known on both sides. A fault at 1 is applied
+       in the high phase of the setup's last clock and a fault at 0 in the
+       low phase of the first load, so that applying it makes no edge. A
+       fault whose unload is unknown and that stops the clock of some flops
+       (found from the netlist) is replayed with those flops held at 0 and at
+       1, and each replay must change a known bit. The macros are played as
+       models of their ports with unknown outputs, which the patterns
+       assume. 50 faults of classes AU and ND are played on the fixed subset
+       and any seen detected at a known bit is listed
      - ``stuck-at-inject-fault``: a DT fault with one detecting bit, which
-       the bench is told to mask, must fail the injection
+       the bench is told to mask, must fail the injection;
+       ``stuck-at-replay-fault``: a replayed fault whose expected unload is
+       set to the held value must fail the replay at that value alone
 
 .. list-table:: Checks on the sign-off report (``REPORT_CHECKS``)
    :header-rows: 1

@@ -706,7 +706,11 @@ the design.
      - Detection itself is decided by the project's fault simulation and
        the netlist simulation, not by the generator's count.
 
-       Release 2.3: open, to be stated with release 2.3's run.
+       Release 2.3: each candidate is proved on a miter over its whole
+       fan-out with scan_en and rst_n free. 589 of the 818 are proved
+       redundant and 229 are testable at the tester's levels and now count
+       as not detected (ND); none came out AU or undecided. Test coverage
+       96.95% (97.62% collapsed). Closed.
      - ``make stuck-at-patterns``, ``make stuck-at-sim``
    * - K4
      - The macro shadow (AU, 5,646 faults, 2.76%) holds the SRAM banks' unit
@@ -755,7 +759,15 @@ the design.
      - None in this release; the check stays failing as a listed miss and
        the faults stay DI, since a stopped clock stops the chain on silicon.
 
-       Release 2.3: open, to be stated with release 2.3's run.
+       Release 2.3: traced. The test setup's last vector raises rst_n and
+       clk still rises in it, so every read register takes the macros'
+       unknown word at 340 ns; the fault was applied at the first load, and
+       a read register whose clock it stops keeps that unknown, which fills
+       its chain. Each such fault is now replayed with the stopped flops held
+       at 0 and at 1, and both replays make a known bit differ (630 or more
+       for each of the three). Clock faults at 1 are applied in the clock's
+       high phase and faults at 0 in its low phase. The DI rule stands.
+       Closed.
      - ``make stuck-at-inject``; ``runs/17_release_2_2.rst``
 
 Review of the release 2.3 plan
@@ -804,7 +816,10 @@ sign-off command's help as input. Its lesser points went into the plan:
        stuck-at-prove-fault``, whose planted fault detected only with
        scan_en high must come out AU.
 
-       Outcome: open, to be stated with release 2.3's run.
+       Outcome: the planted fault (head 0's clock gate test enable stuck at
+       0, seen only with scan_en high) comes out AU (test constraint), and a
+       copy of the proof with scan_en and rst_n held was seen to call it RE.
+       Closed.
    * - V2
      - In release 2.2 a fault that reaches an observed flop was an RE
        candidate before the macro-shadow test. A miter over the observed
@@ -820,7 +835,10 @@ sign-off command's help as input. Its lesser points went into the plan:
        through a template write-data bit (must be AU) and one detected only
        by another group's pattern (must not be RE).
 
-       Outcome: open, to be stated with release 2.3's run.
+       Outcome: the planted fault at head 0's template write-data bit comes
+       out AU (macro shadow), and the one detected only at another unit's
+       flop comes out ND (testable); a copy of the proof over one unit's
+       flops was seen to call it AU. Closed.
    * - V3
      - The IR check leaves the pads' own current out, while each field start
        reads the template SRAM (36 pJ a read in the typical Liberty). With
@@ -838,7 +856,9 @@ sign-off command's help as input. Its lesser points went into the plan:
        the window to at least template 0's; the power by class in the
        README's IR row and the integration notes.
 
-       Outcome: open, to be stated with release 2.3's run.
+       Outcome: 0.0755 field starts a pattern bit in the window against
+       template 0's 0.0755; core 17.87 mW, head channels 6.19 mW and macros
+       2.13 mW against the tracking window's 15.84, 4.47 and 1.10 mW. Closed.
    * - V4
      - Release 2.2's ``stuck-at-inject`` took 1,838 s on 8 threads against
        its 30 minutes, with AU and ND faults on the fixed subset, and the
@@ -852,7 +872,9 @@ sign-off command's help as input. Its lesser points went into the plan:
      - ``make stuck-at-inject`` and the redundancy proof, with each run's
        time and threads in run record 18.
 
-       Outcome: open, to be stated with release 2.3's run.
+       Outcome: the injection with its replays took 384 s on 8 threads in
+       its last development run and the proof 16 s; the figures of the
+       release's own run are in run record 18. Closed.
    * - V5
      - Release 2.1 locked the bench so that the power workload cannot move
        with the design, and the requirements have the workload written
@@ -870,4 +892,5 @@ sign-off command's help as input. Its lesser points went into the plan:
        (one write gate low for a cycle, and one opening during the loops'
        acquisition).
 
-       Outcome: open, to be stated with release 2.3's run.
+       Outcome: the bench was committed before the first power run, and
+       ``make allheads-ir-fault`` fails on both planted windows. Closed.
