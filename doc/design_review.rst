@@ -872,9 +872,9 @@ sign-off command's help as input. Its lesser points went into the plan:
      - ``make stuck-at-inject`` and the redundancy proof, with each run's
        time and threads in run record 18.
 
-       Outcome: the injection with its replays took 384 s on 8 threads in
-       its last development run and the proof 16 s; the figures of the
-       release's own run are in run record 18. Closed.
+       Outcome: in release 2.3's ``make signoff`` the injection with its
+       replays took 454 s on 8 threads and the proof 25 s, beside the whole
+       sign-off and the other checks (run record 18). Closed.
    * - V5
      - Release 2.1 locked the bench so that the power workload cannot move
        with the design, and the requirements have the workload written

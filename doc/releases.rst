@@ -35,6 +35,34 @@ open).
      - stuck-at patterns, their coverage and the tester program; release
        2.1's layout
      - ``runs/17_release_2_2.rst``
+   * - 2.3
+     - ``2b6ff88``
+     - IR drop at the power of all heads writing, stuck-at injection with
+       held-value replays, redundant faults only by proof; release 2.1's
+       layout
+     - ``runs/18_release_2_3.rst``
+
+Release 2.3
+-----------
+
+Release 2.3 (``2b6ff88``) changes no design file, so its layout is release
+2.1's, byte for byte. The static drop is now signed at the requirements'
+own case, all heads writing while both loops track. A second bench
+(``tb/allheads``) runs the workload's setup and then holds all eight write
+gates high for 3,064 cycles, and a second sign-off configuration
+(``signoff/pienza_stw_allheads.toml``) runs sign-off's power and IR over that
+stretch: 51.27 mW, 0.184% at 1x and 0.230% at 1.25 times, against 1.6% and
+2%. ``make allheads-ir`` holds the window to the bench's record. The
+stuck-at injection passes: a fault that leaves its unload unknown because
+it stops some flops' clock is replayed with those flops held at 0 and at 1.
+A fault counts as redundant only when a miter over its whole fan-out proves
+it, which leaves 589 of the 818 earlier RE faults and moves 229 to not
+detected, for 96.95% test coverage (97.62% collapsed).
+
+``make signoff`` on a clean checkout of ``2b6ff88`` ended in SIGNOFF OPEN
+(30 checks passed, only routing top_layer open) with every project check
+passing, the new all-heads, proof and replay checks included. The release
+run ended in SIGNOFF FAIL on the same row (``runs/18_release_2_3.rst``).
 
 Release 2.2
 -----------
@@ -169,9 +197,9 @@ Building earlier releases
 -------------------------
 
 The present release is built from the sources of the checkout. Releases 1.0,
-1.1, 2.0 and 2.1 are built from their own commits, which ``make
-release-1.0``, ``make release-1.1``, ``make release-2.0`` and ``make
-release-2.1`` clone from the repository's
+1.1, 2.0, 2.1 and 2.2 are built from their own commits, which ``make
+release-1.0``, ``make release-1.1``, ``make release-2.0``, ``make
+release-2.1`` and ``make release-2.2`` clone from the repository's
 history into a folder of their own under ``build/``. Each then runs that
 commit's own make with its own settings, the router on 8 threads as when the
 release was laid out.
@@ -205,11 +233,16 @@ release was laid out.
      - ``e34c66c``
      - ``make release-2.1``
      - ``make gds``: synthesis from release 2.1's RTL, layout and the merged
-       GDS, the same layout as release 2.2's
+       GDS, the same layout as releases 2.2 and 2.3
      - ``build/release-2.1/build/flow``
+   * - 2.2
+     - ``75ff610``
+     - ``make release-2.2``
+     - ``make gds stuck-at-patterns``: release 2.1's layout and release
+       2.2's stuck-at patterns (STIL md5 ``d8f65a22``)
+     - ``build/release-2.2/build/flow``, ``build/release-2.2/build/atpg``
 
-``RELEASE_1.0_GOALS``, ``RELEASE_1.1_GOALS``, ``RELEASE_2.0_GOALS`` and
-``RELEASE_2.1_GOALS`` name
+``RELEASE_1.0_GOALS`` to ``RELEASE_2.2_GOALS`` name
 other targets of the release's own Makefile, for example ``make release-1.1
 RELEASE_1.1_GOALS=signoff`` for release 1.1's whole sign-off and project
 checks, which also need ``patch`` for its RTL patch. Both commits must be in

@@ -203,3 +203,16 @@ beside each run that decided something.
      - 0 (KLayout), LVS pass
      - 28,796 cells, 483,075 um2, 55.3%
      - ``17_release_2_2.rst``
+   * - 18
+     - 2b6ff88, HEADS 8 (release 2.3 2b6ff88)
+     - IR at the power of all heads writing from a second bench and
+       configuration, stuck-at injection with held-value replays,
+       redundant faults by proof, on release 2.1's unchanged layout;
+       ``make signoff`` from a clean checkout, then the release run
+     - +0.802 (sign-off)
+     - 0
+     - +0.084 (sign-off)
+     - 0
+     - 0 (KLayout), LVS pass
+     - 28,796 cells, 483,075 um2, 55.3%
+     - ``18_release_2_3.rst``
