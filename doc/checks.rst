@@ -14,8 +14,9 @@ make signoff
 
 ``make signoff`` builds the layout to its merged GDS in ``build/flow`` and
 runs the whole sign-off into ``build/signoff/full`` (``SIGNOFF_OUT``) with the
-project checks beside it. The checks that read the sign-off report run after
-it. Each check runs even when an earlier one failed, and the target fails if
+project checks beside it, in two lanes: the stuck-at checks
+(``STUCK_AT_CHECKS``, logged to ``SIGNOFF_OUT.stuck_at.log``) and all the
+others. The checks that read the sign-off report run after it. Each check runs even when an earlier one failed, and the target fails if
 any did. The checks read the finished layout in ``FINAL_DIR`` as it stands
 and never start the flow, so a missing layout fails them.
 
