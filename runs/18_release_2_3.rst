@@ -35,7 +35,10 @@ run                     verdict                     time     open or failed
    figures: synth_cells=23448 cell_area_um2=4.8307e+05 power_mw=32.363 setup_slack_ns=0.80189 hold_slack_ns=0.083812 timed_endpoints=41745
 
 The figures equal release 2.1's, and the record check passes against
-``runs/signoff.csv``. The STIL file is release 2.2's (md5 ``d8f65a22``), and
+``runs/signoff.csv``. A recording run of its own on the release layout
+(``--record --only bench,size,placement,routing,power,slack,constrained,exceptions``,
+19 minutes, same checkout) wrote ``runs/signoff.csv`` again, byte for byte
+as committed. The STIL file is release 2.2's (md5 ``d8f65a22``), and
 the fill-extraction row stands as in release 2.1, since the layout did not
 change; routing top_layer was tried again in this run and still counts the
 72 TopMetal2 bond-pad pins.
