@@ -74,7 +74,7 @@ stitch: $(FLOW_DIR)/6_stitch.odb
 cts: $(FLOW_DIR)/7_cts.odb
 route: $(FLOW_DIR)/8_route.odb
 
-$(FLOW_DIR)/6_stitch.odb: $(FLOW_DIR)/5_place.def flow/stitch.tcl
+$(FLOW_DIR)/6_stitch.odb: $(FLOW_DIR)/5_place.def flow/stitch.tcl scripts/scan_order.py
 	$(call PNR_RUN,flow/stitch.tcl,$(FLOW_DIR)/6_stitch.log)
 
 $(FLOW_DIR)/7_cts.odb: $(FLOW_DIR)/6_stitch.odb flow/cts.tcl flow/scenes.tcl $(SDC_ALL)
@@ -82,6 +82,12 @@ $(FLOW_DIR)/7_cts.odb: $(FLOW_DIR)/6_stitch.odb flow/cts.tcl flow/scenes.tcl $(S
 
 $(FLOW_DIR)/8_route.odb: $(FLOW_DIR)/7_cts.odb flow/route.tcl flow/scenes.tcl
 	SDC=$(SDC_FUNC) $(call PNR_RUN,flow/route.tcl,$(FLOW_DIR)/8_route.log)
+
+# SCAN WIRE
+# Cell-to-cell length of every scan link and chain end of the final layout.
+.PHONY: scan-wire
+scan-wire: $(FINAL_DIR)/9_final.odb scripts/scan_wire.py
+	python3 scripts/scan_wire.py $(FINAL_DIR)/final.v $(FINAL_DIR)/final.def
 
 .PHONY: eco finish gds scan-sim check-spares picture
 

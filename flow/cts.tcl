@@ -41,7 +41,7 @@ set ::clock_tree_built 1
 read_scenes
 estimate_parasitics -placement
 repair_design
-repair_timing -setup -setup_margin 0.1
+repair_timing -setup -setup_margin 0.9
 # The SRAM inputs' hold times reach 0.85 ns and read tighter after extraction,
 # so hold is repaired with a 0.1 ns margin.
 repair_timing -hold -hold_margin 0.1

@@ -51,7 +51,7 @@ if {$overflow > 0} {
 # TIMING REPAIR ON GLOBAL ROUTES
 estimate_parasitics -global_routing
 repair_design
-repair_timing -setup -setup_margin 0.05
+repair_timing -setup -setup_margin 0.8
 repair_timing -hold -hold_margin 0.1
 detailed_placement
 check_placement

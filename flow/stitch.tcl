@@ -114,6 +114,135 @@ for {set chain 0} {$chain < 3} {incr chain} {
     lappend scan_out_gates $gate
 }
 
+# SHARED SCAN PINS
+# Chains 3 to 23 take their scan input from the ADC data pins, west side from
+# south to north, and drive their scan output on functional outputs picked by
+# slack away from the north-east corner, in the same turn round the ring.
+set shared_inputs {
+    adc_fringe[0] adc_fringe[1] adc_fringe[2] adc_fringe[3] adc_fringe[4] adc_fringe[5] adc_fringe[6]
+    adc_fringe[7] adc_fringe[8] adc_fringe[9] adc_fringe[10] adc_fringe[11] adc_sel
+    adc_head[0] adc_head[1] adc_head[2] adc_head[3] adc_head[4] adc_head[5] adc_head[6] adc_head[7]
+}
+set shared_outputs {
+    dac_sync_n dac_din head_data[0] head_data[1] head_data[2] head_data[3] head_data[4] head_data[5]
+    head_gate[2] head_data[6] head_data[7] head_gate[3] head_gate[6] head_data[13] head_data[12]
+    head_gate[5] head_data[11] head_data[10] head_gate[4] head_data[9] head_data[8]
+}
+set chain_count [expr {3 + [llength $shared_outputs]}]
+if {[llength $shared_inputs] != [llength $shared_outputs]} {
+    error "stitch: [llength $shared_inputs] shared scan inputs for [llength $shared_outputs] shared scan outputs"
+}
+
+# Chain ends for every chain: the pin names, the net that feeds the first
+# scan input, the pin that takes the last flop, and the pad points.
+set chain_in_ports {}
+set chain_out_ports {}
+set chain_out_pins {}
+set chain_ends {}
+for {set chain 0} {$chain < 3} {incr chain} {
+    lassign [pad_core_net $block "scan_in\[$chain\]"] pad in_pin
+    lappend chain_in_ports "scan_in\[$chain\]"
+    lappend chain_out_ports "scan_out\[$chain\]"
+    lappend chain_out_pins [[lindex $scan_out_gates $chain] findITerm A]
+    lappend chain_ends [concat [center $in_pin] [center [lindex $scan_out_gates $chain]]]
+}
+
+# SHARED OUTPUTS
+# A multiplexer before each pad puts the chain on the pin only while
+# test_mode and scan_en are both high, so that capture, BIST and function see
+# the pin's own signal.
+set mux_master [$db findMaster sg13g2_mux2_1]
+set scan_en_net [[lindex [pad_core_net $block scan_en] 1] getNet]
+set chain 3
+foreach port $shared_outputs {
+    lassign [pad_core_net $block $port] pad pad_pin
+    set function_net [$pad_pin getNet]
+    if {$function_net eq "NULL"} {
+        error "stitch: nothing drives the pad of $port"
+    }
+    $pad_pin disconnect
+    set mux [odb::dbInst_create $block $mux_master "scan_out_mux_$chain"]
+    set select [odb::dbInst_create $block $and_master "scan_out_select_$chain"]
+    set pin_net [odb::dbNet_create $block "scan_out_pin_$chain"]
+    set select_net [odb::dbNet_create $block "scan_out_select_${chain}_net"]
+    [$mux findITerm A0] connect $function_net
+    [$mux findITerm S] connect $select_net
+    [$mux findITerm X] connect $pin_net
+    $pad_pin connect $pin_net
+    [$select findITerm A] connect $test_mode_net
+    [$select findITerm B] connect $scan_en_net
+    [$select findITerm X] connect $select_net
+    lassign [center $pad_pin] x y
+    place_at $mux $x $y
+    place_at $select $x $y
+    lappend chain_out_ports $port
+    lappend chain_out_pins [$mux findITerm A1]
+    incr chain
+}
+
+# SHARED INPUTS
+# Each ADC chain starts at a FIFO entry bit that its own pin loads, nearest
+# the pad, so that the link is timed in function as the pin's data path is.
+# The link is a buffer of its own on the pad net, because the pad net already
+# drives eight entry D pins and the shift-mode hold repair must stay off them.
+proc entry_flops {net} {
+    set found {}
+    set pending [list $net]
+    while {[llength $pending]} {
+        set pending [lassign $pending current]
+        foreach iterm [$current getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            set master_name [[$inst getMaster] getName]
+            if {[$inst findITerm SCD] ne "NULL" && [[$iterm getMTerm] getName] eq "D"} {
+                lappend found $inst
+            } elseif {[string match sg13g2_buf_* $master_name] || [string match sg13g2_dlygate* $master_name]} {
+                lappend pending [[$inst findITerm X] getNet]
+            } elseif {[string match sg13g2_inv_* $master_name]} {
+                lappend pending [[$inst findITerm Y] getNet]
+            }
+        }
+    }
+    return $found
+}
+
+set buffer_master [$db findMaster sg13g2_buf_1]
+set chain 3
+foreach port $shared_inputs {
+    lassign [pad_core_net $block $port] pad pad_pin
+    set pad_net [$pad_pin getNet]
+    lassign [center $pad_pin] pad_x pad_y
+    set first NULL
+    set nearest 1e30
+    foreach flop [entry_flops $pad_net] {
+        if {![string match *u_adc.entry* [$flop getName]]} continue
+        lassign [center $flop] x y
+        set distance [expr {abs($x - $pad_x) + abs($y - $pad_y)}]
+        if {$distance < $nearest} {
+            set nearest $distance
+            set first $flop
+        }
+    }
+    if {$first eq "NULL"} {
+        error "stitch: $port loads no FIFO entry flop"
+    }
+    set link [odb::dbInst_create $block $buffer_master "scan_link_$chain"]
+    set link_net [odb::dbNet_create $block "scan_link_${chain}_net"]
+    [$link findITerm A] connect $pad_net
+    [$link findITerm X] connect $link_net
+    lassign [center $first] x y
+    place_at $link $x $y
+    lappend chain_in_ports $port
+    set out_pin [lindex $chain_out_pins $chain]
+    lappend chain_ends [list $pad_x $pad_y {*}[center [$out_pin getInst]]]
+    set first_flop($chain) $first
+    set in_net($chain) $link_net
+    incr chain
+}
+for {set chain 0} {$chain < 3} {incr chain} {
+    set in_net($chain) [[lindex [pad_core_net $block "scan_in\[$chain\]"] 1] getNet]
+}
+
 # SCAN FLOPS
 set flops {}
 foreach inst [$block getInsts] {
@@ -123,35 +252,46 @@ foreach inst [$block getInsts] {
     }
 }
 set flop_count [llength $flops]
-if {$flop_count < 3} {
+if {$flop_count < $chain_count} {
     error "stitch: only $flop_count scan flops"
 }
 
 # CHAIN ORDER
-# The flops are split by x into three slabs of equal count. Each slab is cut
-# into an even number of upright strips that the chain runs up and down in
-# turn, so that every chain starts and ends at the south edge, where the scan
-# pads are.
-set strip_width 150.0
-set by_x [lsort -integer -index 1 $flops]
+# The flops are shared among the chains by distance to each chain's line from
+# input pad to output pad, within one flop of each other, and each chain is
+# ordered as a short path from its first point to its output pad.
+set request_path $build_dir/6_stitch_order_request.txt
+set order_path $build_dir/6_stitch_order.txt
+set request [open $request_path w]
+foreach flop $flops {
+    lassign $flop inst x y
+    puts $request [format "flop %s %.3f %.3f" [$inst getName] [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+}
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set first [expr {[info exists first_flop($chain)] ? [$first_flop($chain) getName] : "-"}]
+    puts $request [format "chain %d %s %s" $chain \
+        [join [lmap value [lindex $chain_ends $chain] { format %.3f [ord::dbu_to_microns $value] }]] $first]
+}
+close $request
+puts [exec python3 scripts/scan_order.py $request_path $order_path]
+
 set chains {}
-for {set chain 0} {$chain < 3} {incr chain} {
-    set first [expr {$chain * $flop_count / 3}]
-    set last [expr {($chain + 1) * $flop_count / 3 - 1}]
-    set slab [lrange $by_x $first $last]
-    set span [ord::dbu_to_microns [expr {[lindex $slab end 1] - [lindex $slab 0 1]}]]
-    set strips [expr {2 * max(1, int(ceil($span / $strip_width / 2)))}]
-    set order {}
-    set slab_count [llength $slab]
-    for {set strip 0} {$strip < $strips} {incr strip} {
-        set members [lrange $slab [expr {$strip * $slab_count / $strips}] [expr {($strip + 1) * $slab_count / $strips - 1}]]
-        if {$strip % 2} {
-            lappend order {*}[lsort -integer -decreasing -index 2 $members]
-        } else {
-            lappend order {*}[lsort -integer -increasing -index 2 $members]
-        }
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+    lappend chains {}
+}
+set order [open $order_path]
+foreach line [split [string trim [read $order]] \n] {
+    set fields [split $line " "]
+    set chain [lindex $fields 0]
+    set inst [$block findInst [lindex $fields 1]]
+    if {$inst eq "NULL"} {
+        error "stitch: the chain order names [lindex $fields 1], which is not in the design"
     }
-    lappend chains [lmap entry $order { lindex $entry 0 }]
+    lset chains $chain [concat [lindex $chains $chain] [list $inst]]
+}
+close $order
+if {[llength [concat {*}$chains]] != $flop_count} {
+    error "stitch: the chain order holds [llength [concat {*}$chains]] of $flop_count scan flops"
 }
 
 # SYNCHRONIZER ENDS
@@ -171,19 +311,22 @@ set chains [lmap chain $chains {
 }]
 
 # STITCHING
-for {set chain 0} {$chain < 3} {incr chain} {
-    lassign [pad_core_net $block "scan_in\[$chain\]"] pad pad_pin
-    set previous [$pad_pin getNet]
+set listing [open $build_dir/scan_chains.txt w]
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set previous $in_net($chain)
     foreach flop [lindex $chains $chain] {
         set scan_pin [$flop findITerm SCD]
         $scan_pin disconnect
         $scan_pin connect $previous
         set previous [[$flop findITerm Q] getNet]
     }
-    [[lindex $scan_out_gates $chain] findITerm A] connect $previous
-    set tail [lindex $chains $chain end]
-    puts "Scan chain $chain: [llength [lindex $chains $chain]] flops, ends at [$tail getName]"
+    [lindex $chain_out_pins $chain] connect $previous
+    set members [lindex $chains $chain]
+    puts $listing [format "chain %d in %s out %s flops %d first %s last %s" $chain [lindex $chain_in_ports $chain] \
+        [lindex $chain_out_ports $chain] [llength $members] [[lindex $members 0] getName] [[lindex $members end] getName]]
+    puts "Scan chain $chain: [llength $members] flops from [lindex $chain_in_ports $chain] to [lindex $chain_out_ports $chain], ends at [[lindex $members end] getName]"
 }
+close $listing
 
 # SCAN ENABLE TREE
 # The buffers that placement added for fanout are taken out, with the parity
