@@ -30,9 +30,10 @@ puts "ECO: $setup_misses setup and $hold_misses hold ends under the margins of $
 # Hold into the SRAMs rests on their fast model, which is characterized at
 # -55 C against the cells' -40 C, so their input pins keep a wider margin. A
 # delay cell goes in front of each pin that is short of it, and only there.
-# The flow's extraction reads hold at these pins about 22 ps better than
-# sign-off's, so 0.125 ns here stands for 0.1 ns at sign-off.
-set sram_hold_margin [expr {[info exists ::env(ECO_SRAM_HOLD_MARGIN)] ? $::env(ECO_SRAM_HOLD_MARGIN) : 0.125}]
+# The flow's extraction reads hold at these pins up to 56 ps better than
+# sign-off's (head 2's A_DIN[5] on the 24-chain layout, 0.134 against
+# 0.078 ns), so 0.16 ns here stands for 0.1 ns at sign-off.
+set sram_hold_margin [expr {[info exists ::env(ECO_SRAM_HOLD_MARGIN)] ? $::env(ECO_SRAM_HOLD_MARGIN) : 0.16}]
 proc sram_hold_ends {margin} {
     set ends {}
     foreach path [find_timing_paths -path_delay min -slack_max $margin -group_path_count 10000 -endpoint_path_count 1] {
