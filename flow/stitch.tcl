@@ -294,21 +294,61 @@ if {[llength [concat {*}$chains]] != $flop_count} {
     error "stitch: the chain order holds [llength [concat {*}$chains]] of $flop_count scan flops"
 }
 
-# SYNCHRONIZER ENDS
+# CHAIN ENDS
 # A chain whose last flop is a synchronizer's first stage puts a metastable
-# node on a pad path, so such a flop trades places with its predecessor.
+# node on a pad path, and one whose last flop drives its shared pin's own
+# function puts the same value on both multiplexer inputs, which hides a
+# select stuck low from the chain test. Such a flop trades places with the
+# nearest fit predecessor.
+proc function_source {iterm} {
+    set net [$iterm getNet]
+    while {$net ne "NULL"} {
+        set driver NULL
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} {
+                set driver [$candidate getInst]
+            }
+        }
+        if {$driver eq "NULL"} {
+            return NULL
+        }
+        set master_name [[$driver getMaster] getName]
+        if {[string match sg13g2_buf_* $master_name] || [string match sg13g2_inv_* $master_name]} {
+            foreach candidate [$driver getITerms] {
+                if {[$candidate isInputSignal]} {
+                    set net [$candidate getNet]
+                }
+            }
+            continue
+        }
+        return $driver
+    }
+    return NULL
+}
+
 set sync_first {*.stage1*}
-set chains [lmap chain $chains {
-    set position [expr {[llength $chain] - 1}]
-    while {$position > 0 && [string match $sync_first [[lindex $chain $position] getName]]} {
+set ended {}
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set members [lindex $chains $chain]
+    set own NULL
+    set out_pin [lindex $chain_out_pins $chain]
+    if {[[$out_pin getMTerm] getName] eq "A1"} {
+        set own [function_source [[$out_pin getInst] findITerm A0]]
+    }
+    set position [expr {[llength $members] - 1}]
+    while {$position > 0} {
+        set flop [lindex $members $position]
+        if {![string match $sync_first [$flop getName]] && $flop ne $own} break
         incr position -1
     }
-    if {$position < [llength $chain] - 1} {
-        set tail [lrange $chain $position end]
-        set chain [concat [lrange $chain 0 [expr {$position - 1}]] [lrange $tail 1 end] [list [lindex $tail 0]]]
+    if {$position < [llength $members] - 1} {
+        set tail [lrange $members $position end]
+        set members [concat [lrange $members 0 [expr {$position - 1}]] [lrange $tail 1 end] [list [lindex $tail 0]]]
+        puts "Scan chain $chain: [[lindex $tail 0] getName] moved to the end in place of [[lindex $tail end] getName]"
     }
-    set chain
-}]
+    lappend ended $members
+}
+set chains $ended
 
 # STITCHING
 set listing [open $build_dir/scan_chains.txt w]
