@@ -502,10 +502,13 @@ Test mode and scan
 ------------------
 
 Every flop of the design is a mux-D scan flop, and the 3,782 scan flops are
-stitched by location into three chains. The chains shift together, so a load
-takes as many shift cycles as the longest chain. The table is traced from
-the final netlist, and ``make scan-chains-check`` fails when it no longer
-matches.
+stitched by location into three chains. Chains 0 to 2 have scan pins of their
+own. Every other chain takes its scan input from an ADC data pin and drives
+its scan output on a head bus or DAC output, through a multiplexer ahead of
+the pad that test_mode AND scan_en selects. The chains shift together, so a
+load takes as many shift cycles as the longest chain. The tables are traced
+from the final netlist, and ``make scan-chains-check`` fails when they no
+longer match.
 
 .. list-table::
    :header-rows: 1
@@ -535,6 +538,32 @@ matches.
      - 1,261
      - 63.05 us
 
+Shift needs only the scan pins and the control pins. Capture also applies the
+functional inputs and strobes the functional outputs, so the whole test
+program takes a tester channel on every signal pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - use in scan test
+     - tester channels
+   * - ``scan_in[2:0]``
+     - scan inputs
+     - 3
+   * - ``scan_out[2:0]``
+     - scan outputs
+     - 3
+   * - ``clk``, ``rst_n``, ``test_mode``, ``scan_en``, ``bist_en``
+     - clock, reset and mode control
+     - 5
+   * - ``adc_clk``, ``adc_enc_clk``, ``adc_fringe[11:0]``, ``adc_head[7:0]``, ``adc_sel``, ``bist_done``, ``bist_fail``, ``dac_din``, ``dac_sclk``, ``dac_sync_n``, ``head_clk``, ``head_data[15:0]``, ``head_gate[7:0]``, ``head_phase[2:0]``, ``host_irq``, ``spi_cs_n``, ``spi_miso``, ``spi_mosi``, ``spi_sclk``
+     - functional pins, applied or strobed in capture
+     - 61
+   * - every signal pin
+     - the whole test program
+     - 72
+
 To enter test mode:
 
 1. With rst_n low, raise test_mode and keep bist_en low. test_mode moves the
@@ -552,9 +581,10 @@ To leave test mode, lower scan_en, hold rst_n low, lower test_mode and
 release rst_n. bist_en stays low until then (see Memory BIST).
 
 A full load takes 1,261 shift cycles, 63.05 us at 20 MHz. scan_out is low
-while test_mode is low. The divider and output registers are in the chains,
-so during shift head_clk, adc_enc_clk, dac_sclk and the bus pins follow scan
-data and the board's ADC and DAC see arbitrary clocks. Since release 1.1
+while test_mode is low, and a shared output carries its function in every
+state but shift, capture included. The divider and output registers are in
+the chains, so during shift head_clk, adc_enc_clk, dac_sclk and the bus pins
+follow scan data and the board's ADC and DAC see arbitrary clocks. Since release 1.1
 test_mode holds the SRAMs' A_BIST_EN low through shift and capture, so the
 macros stay on their function port.
 
