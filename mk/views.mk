@@ -120,17 +120,38 @@ $(VIEWS_WORK)/timing_readback.log: $(VIEWS_FILLED_READBACK) $(VIEWS_SIGNOFF_READ
 	mv $@.tmp $@
 
 # PINOUT
-PINOUT_ARGS = --def $(FINAL_DIR)/final.def --bond-pad-lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/bondpad_70x70.lef --interface doc/interface.rst
-.PHONY: pinout pinout-check
+# The test function column is traced from the final netlist. A pinout with one
+# wrong test function must fail the check, by that cell alone.
+PINOUT_ARGS = --def $(FINAL_DIR)/final.def --netlist $(FINAL_DIR)/final.v \
+	--bond-pad-lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/bondpad_70x70.lef --interface doc/interface.rst
+PINOUT_INPUTS = test -f $(FINAL_DIR)/final.def -a -f $(FINAL_DIR)/final.v \
+	|| { echo "$@: no final DEF or netlist in $(FINAL_DIR)"; exit 1; }
+PINOUT_FAULT_DIR ?= $(VIEWS_WORK)/pinout_fault
+PINOUT_PLANTED_PIN := scan_in[1]
+PINOUT_PLANTED_TEST := scan in 2
+.PHONY: pinout pinout-check pinout-check-fault
 
 pinout:
+	$(PINOUT_INPUTS)
 	python3 scripts/pinout.py $(PINOUT_ARGS) --rst doc/pinout.rst
 
-$(VIEWS_DIR)/pinout.csv: $(FINAL_DIR)/final.def $(SDC_ALL) doc/interface.rst scripts/pinout.py
+$(VIEWS_DIR)/pinout.csv: $(FINAL_DIR)/final.def $(FINAL_DIR)/final.v $(SDC_ALL) doc/interface.rst scripts/pinout.py scripts/scan_chains.py
 	mkdir -p $(VIEWS_DIR)
 	python3 scripts/pinout.py $(PINOUT_ARGS) --csv $@
 
 pinout-check:
-	mkdir -p $(VIEWS_WORK)
-	python3 scripts/pinout.py $(PINOUT_ARGS) --rst $(VIEWS_WORK)/pinout.rst
-	diff -u doc/pinout.rst $(VIEWS_WORK)/pinout.rst || { echo "doc/pinout.rst differs from the layout and constraints; make pinout writes it afresh"; exit 1; }
+	$(PINOUT_INPUTS)
+	python3 scripts/pinout.py $(PINOUT_ARGS) --check doc/pinout.rst
+
+pinout-check-fault:
+	$(PINOUT_INPUTS)
+	mkdir -p $(PINOUT_FAULT_DIR)
+	python3 scripts/pinout.py $(PINOUT_ARGS) --rst $(PINOUT_FAULT_DIR)/pinout.rst --plant-test "$(PINOUT_PLANTED_PIN)=$(PINOUT_PLANTED_TEST)"
+	if python3 scripts/pinout.py $(PINOUT_ARGS) --check $(PINOUT_FAULT_DIR)/pinout.rst > $(PINOUT_FAULT_DIR)/check.log 2>&1; then \
+	    cat $(PINOUT_FAULT_DIR)/check.log; echo "pinout-check-fault: the wrong test function passed"; exit 1; fi
+	cat $(PINOUT_FAULT_DIR)/check.log
+	grep -qx 'pinout: FAIL, $(PINOUT_FAULT_DIR)/pinout.rst differs in 1 pad table cells and 0 other lines; make pinout writes it afresh' \
+	    $(PINOUT_FAULT_DIR)/check.log || { echo "pinout-check-fault: the copy failed for another reason"; exit 1; }
+	grep -qF "($(PINOUT_PLANTED_PIN)), test function: the document gives '$(PINOUT_PLANTED_TEST)'" \
+	    $(PINOUT_FAULT_DIR)/check.log || { echo "pinout-check-fault: the failing cell is not the planted one"; exit 1; }
+	echo "pinout-check-fault: PASS, the wrong test function fails"

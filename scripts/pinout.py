@@ -2,6 +2,7 @@
 
 import argparse
 import csv
+import difflib
 import fnmatch
 import os
 import pathlib
@@ -9,6 +10,8 @@ import re
 import sys
 import textwrap
 import tkinter
+
+import scan_chains
 
 MODES = ("func", "shift", "bist")
 SUPPLY_PADS = {"sg13g2_IOPadVdd": "VDD", "sg13g2_IOPadVss": "VSS",
@@ -371,10 +374,21 @@ def budget(row, modes):
     fail(f"no budget found for {signal} in the func mode")
 
 
-def build_rows(def_path, bond_pad_lef, interface, root):
+# TEST FUNCTIONS
+
+def test_functions(netlist_path, ports):
+    netlist = scan_chains.Netlist(netlist_path)
+    if netlist.ports != ports:
+        fail(f"the ports of {netlist_path} differ from the layout's pins")
+    chains = scan_chains.trace_chains(netlist)
+    return scan_chains.test_functions(netlist, chains)
+
+
+def build_rows(def_path, bond_pad_lef, interface, root, netlist_path):
     die, rows = read_layout(def_path, bond_pad_lef)
     rows = number_pads(die, rows)
     ports = {row["signal"]: row["direction"] for row in rows if row["direction"] != "supply"}
+    roles = test_functions(netlist_path, ports)
     modes = read_modes(root, ports)
     documented = interface_pins(interface)
     for row in rows:
@@ -392,6 +406,7 @@ def build_rows(def_path, bond_pad_lef, interface, root):
             row["drive"] = drive.group(1).replace("mA", " mA") if drive else ""
             row["supply"] = "IOVDD, VDD"
         row.update(budget(row, modes))
+        row["test"] = roles.get(row["signal"], "") if row["direction"] != "supply" else ""
     missing = set(documented) - set(ports)
     if missing:
         fail(f"{interface} lists pins that the layout lacks: {', '.join(sorted(missing))}")
@@ -401,7 +416,7 @@ def build_rows(def_path, bond_pad_lef, interface, root):
 COLUMNS = [("number", "pad"), ("side", "side"), ("x", "x (um)"), ("y", "y (um)"), ("signal", "signal"),
            ("direction", "dir"), ("cell", "pad cell"), ("drive", "drive"), ("supply", "supply"),
            ("clock", "clock"), ("edge", "edge"), ("max_ns", "max (ns)"), ("min_ns", "min (ns)"),
-           ("load_pf", "load (pF)"), ("note", "note")]
+           ("load_pf", "load (pF)"), ("test", "test function"), ("note", "note")]
 
 
 def cell_text(row, key):
@@ -420,7 +435,7 @@ def simple_table(header, body):
     return lines
 
 
-def write_rst(path, die, rows, modes, sources):
+def rst_text(die, rows, modes, sources):
     func, shift = modes["func"], modes["shift"]
     counts = {side: sum(1 for row in rows if row["side"] == side) for side in SIDE_ORDER}
     supplies = sum(1 for row in rows if row["direction"] == "supply")
@@ -442,6 +457,10 @@ def write_rst(path, die, rows, modes, sources):
              "after the edge at which the board changes the input. An output delay is the "
              "time that the board needs before the capturing edge (max) and after it (min). "
              f"Every output is timed into a board load of {', '.join(loads)} pF.", "",
+             "The test function is traced from the final netlist. A scan input or output "
+             "is given with its chain's number. A pin that a chain shares with the function "
+             "carries scan data only in scan shift, with test_mode and scan_en high, and "
+             "its function in capture, in memory BIST and in the functional mode.", "",
              "Pads", "----", ""]
     lines += simple_table([title for _, title in COLUMNS], [[cell_text(row, key) for key, _ in COLUMNS] for row in rows])
 
@@ -478,7 +497,62 @@ def write_rst(path, die, rows, modes, sources):
     for line in lines:
         plain = line and not line.startswith((".. ", "=")) and "  " not in line and len(line) > 79
         wrapped += textwrap.wrap(line, 79) if plain else [line]
-    pathlib.Path(path).write_text("\n".join(wrapped) + "\n")
+    return "\n".join(wrapped) + "\n"
+
+
+def pad_table_differences(expected, found):
+    """Differing cells of the pad table, named by pad, signal and column, or None if the rows do not pair."""
+    rule = next((line for line in expected if re.fullmatch(r"=+(  =+)+", line)), None)
+    if rule is None or rule not in found:
+        return None
+    start_expected, start_found = expected.index(rule), found.index(rule)
+    end_expected = expected.index(rule, start_expected + 3)
+    end_found = found.index(rule, start_found + 3) if rule in found[start_found + 3:] else -1
+    if end_expected - start_expected != end_found - start_found:
+        return None
+    spans = [match.span() for match in re.finditer(r"=+", rule)]
+
+    def cells(line):
+        return [line[left:right if index < len(spans) - 1 else None].strip()
+                for index, (left, right) in enumerate(spans)]
+
+    header = cells(expected[start_expected + 1])
+    pad, signal = header.index("pad"), header.index("signal")
+    differences = []
+    for offset in range(3, end_expected - start_expected):
+        wanted, given = cells(expected[start_expected + offset]), cells(found[start_found + offset])
+        for column, (want, give) in enumerate(zip(wanted, given)):
+            if want != give:
+                differences.append(f"pad {wanted[pad]} ({wanted[signal]}), {header[column]}: the document gives "
+                                   f"'{give}', the layout and netlist '{want}'")
+    outside = [number for number in range(len(expected))
+               if not start_expected <= number <= end_expected and
+               (number >= len(found) or expected[number] != found[number])]
+    return differences, outside, len(expected) != len(found)
+
+
+def check(path, text):
+    expected = text.split("\n")
+    found = pathlib.Path(path).read_text().split("\n")
+    if expected == found:
+        print(f"pinout: PASS, {path} gives the pins of the layout, constraints and netlist")
+        return 0
+    compared = pad_table_differences(expected, found)
+    if compared is None:
+        sys.stdout.writelines(difflib.unified_diff([line + "\n" for line in found], [line + "\n" for line in expected],
+                                                   path, "written afresh"))
+        print(f"pinout: FAIL, {path} differs outside the pad table's cells; make pinout writes it afresh")
+        return 1
+    differences, outside, lengths = compared
+    for line in differences:
+        print(f"pinout: {line}")
+    for number in outside[:10]:
+        print(f"pinout: line {number + 1} differs from the text written afresh")
+    if lengths:
+        print(f"pinout: {path} has {len(found)} lines, the text written afresh {len(expected)}")
+    print(f"pinout: FAIL, {path} differs in {len(differences)} pad table cells and "
+          f"{len(outside) + lengths} other lines; make pinout writes it afresh")
+    return 1
 
 
 def write_csv(path, rows):
@@ -494,21 +568,35 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--bond-pad-lef", required=True)
+    parser.add_argument("--netlist", required=True, help="the final netlist, for the test functions")
     parser.add_argument("--interface", default="doc/interface.rst")
     parser.add_argument("--root", default=".")
     parser.add_argument("--rst")
     parser.add_argument("--csv")
+    parser.add_argument("--check", help="compare this pinout document with the one written afresh")
+    parser.add_argument("--plant-test", metavar="PIN=FUNCTION",
+                        help="write the pin's test function wrongly, for the check's planted fault")
     args = parser.parse_args()
-    if not args.rst and not args.csv:
-        fail("give --rst, --csv or both")
+    if not args.rst and not args.csv and not args.check:
+        fail("give --rst, --csv or --check")
 
-    die, rows, modes = build_rows(args.def_path, args.bond_pad_lef, args.interface, args.root)
-    sources = ["the final DEF", "constraints/pienza_stw_*.sdc", "doc/interface.rst"]
+    die, rows, modes = build_rows(args.def_path, args.bond_pad_lef, args.interface, args.root, args.netlist)
+    if args.plant_test:
+        pin, _, function = args.plant_test.partition("=")
+        planted = [row for row in rows if row["signal"] == pin]
+        if len(planted) != 1 or planted[0]["test"] == function:
+            fail(f"--plant-test {args.plant_test}: no such pin, or its test function already")
+        planted[0]["test"] = function
+    sources = ["the final DEF", "the final netlist", "constraints/pienza_stw_*.sdc", "doc/interface.rst"]
+    text = rst_text(die, rows, modes, sources)
     if args.rst:
-        write_rst(args.rst, die, rows, modes, sources)
+        pathlib.Path(args.rst).write_text(text)
     if args.csv:
         write_csv(args.csv, rows)
+    if args.check:
+        return check(args.check, text)
+    return 0
 
 
 if __name__ == "__main__":
-    main()
+    sys.exit(main())
