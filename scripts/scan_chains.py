@@ -114,7 +114,9 @@ class Netlist:
         return found
 
     def source(self, net):
-        """Driver of a net, looked for back through buffers and delay cells, or the input port of its pad."""
+        """Driver of a net, or the input port of its pad, looked for back through buffers, delay
+        cells and inverters. An odd number of inverters puts a ~ ahead of the name."""
+        inverted = False
         seen = set()
         while net not in seen:
             seen.add(net)
@@ -122,12 +124,12 @@ class Netlist:
                 return None
             name, pin = self.drivers[net]
             master, pins = self.cells[name]
-            if master.startswith("sg13g2_buf_") or master.startswith("sg13g2_dlygate"):
+            if passes_through(master):
+                inverted ^= master.startswith("sg13g2_inv_")
                 net = pins["A"]
                 continue
-            if pin == "p2c":
-                return pins["pad"]
-            return name
+            found = pins["pad"] if pin == "p2c" else name
+            return "~" + found if inverted else found
         return None
 
     def cone(self, net, register_stages=0):
@@ -297,7 +299,7 @@ def read_stitch_report(path):
             if not found:
                 fail(f"{path}: unparsed line: {line.strip()}")
             number, scan_in, scan_out, flops, first, last = found.groups()
-            report[int(number)] = (scan_in, scan_out, int(flops), normal(first), normal(last))
+            report[int(number)] = (scan_in, scan_out, int(flops), first.replace("\\", ""), last.replace("\\", ""))
     if not report:
         fail(f"{path} lists no chain")
     return report
