@@ -502,13 +502,13 @@ Test mode and scan
 ------------------
 
 Every flop of the design is a mux-D scan flop, and the 3,782 scan flops are
-stitched by location into three chains. Chains 0 to 2 have scan pins of their
-own. Every other chain takes its scan input from an ADC data pin and drives
-its scan output on a head bus or DAC output, through a multiplexer ahead of
-the pad that test_mode AND scan_en selects. The chains shift together, so a
-load takes as many shift cycles as the longest chain. The tables are traced
-from the final netlist, and ``make scan-chains-check`` fails when they no
-longer match.
+stitched by location into twenty-four chains. Chains 0 to 2 have scan pins of
+their own. Every other chain takes its scan input from an ADC data pin and
+drives its scan output on a head bus or DAC output, through a multiplexer
+ahead of the pad that test_mode AND scan_en selects. The chains shift
+together, so a load takes as many shift cycles as the longest chain. The
+tables are traced from the final netlist, and ``make scan-chains-check``
+fails when they no longer match.
 
 .. list-table::
    :header-rows: 1
@@ -522,25 +522,151 @@ longer match.
    * - 0
      - ``scan_in[0]``
      - ``scan_out[0]``
-     - 1,260
-     - 1,261
-     - 63.05 us
+     - 158
+     - 158
+     - 7.90 us
    * - 1
      - ``scan_in[1]``
      - ``scan_out[1]``
-     - 1,261
-     - 1,261
-     - 63.05 us
+     - 157
+     - 158
+     - 7.90 us
    * - 2
      - ``scan_in[2]``
      - ``scan_out[2]``
-     - 1,261
-     - 1,261
-     - 63.05 us
+     - 157
+     - 158
+     - 7.90 us
+   * - 3
+     - ``adc_fringe[0]``
+     - ``dac_sync_n``
+     - 158
+     - 158
+     - 7.90 us
+   * - 4
+     - ``adc_fringe[1]``
+     - ``dac_din``
+     - 158
+     - 158
+     - 7.90 us
+   * - 5
+     - ``adc_fringe[2]``
+     - ``head_data[0]``
+     - 158
+     - 158
+     - 7.90 us
+   * - 6
+     - ``adc_fringe[3]``
+     - ``head_data[1]``
+     - 158
+     - 158
+     - 7.90 us
+   * - 7
+     - ``adc_fringe[4]``
+     - ``head_data[2]``
+     - 158
+     - 158
+     - 7.90 us
+   * - 8
+     - ``adc_fringe[5]``
+     - ``head_data[3]``
+     - 158
+     - 158
+     - 7.90 us
+   * - 9
+     - ``adc_fringe[6]``
+     - ``head_data[4]``
+     - 158
+     - 158
+     - 7.90 us
+   * - 10
+     - ``adc_fringe[7]``
+     - ``head_data[5]``
+     - 158
+     - 158
+     - 7.90 us
+   * - 11
+     - ``adc_fringe[8]``
+     - ``head_gate[2]``
+     - 158
+     - 158
+     - 7.90 us
+   * - 12
+     - ``adc_fringe[9]``
+     - ``head_data[6]``
+     - 158
+     - 158
+     - 7.90 us
+   * - 13
+     - ``adc_fringe[10]``
+     - ``head_data[7]``
+     - 158
+     - 158
+     - 7.90 us
+   * - 14
+     - ``adc_fringe[11]``
+     - ``head_gate[3]``
+     - 157
+     - 158
+     - 7.90 us
+   * - 15
+     - ``adc_sel``
+     - ``head_gate[6]``
+     - 158
+     - 158
+     - 7.90 us
+   * - 16
+     - ``adc_head[0]``
+     - ``head_data[13]``
+     - 157
+     - 158
+     - 7.90 us
+   * - 17
+     - ``adc_head[1]``
+     - ``head_data[12]``
+     - 158
+     - 158
+     - 7.90 us
+   * - 18
+     - ``adc_head[2]``
+     - ``head_gate[5]``
+     - 157
+     - 158
+     - 7.90 us
+   * - 19
+     - ``adc_head[3]``
+     - ``head_data[11]``
+     - 157
+     - 158
+     - 7.90 us
+   * - 20
+     - ``adc_head[4]``
+     - ``head_data[10]``
+     - 157
+     - 158
+     - 7.90 us
+   * - 21
+     - ``adc_head[5]``
+     - ``head_gate[4]``
+     - 157
+     - 158
+     - 7.90 us
+   * - 22
+     - ``adc_head[6]``
+     - ``head_data[9]``
+     - 157
+     - 158
+     - 7.90 us
+   * - 23
+     - ``adc_head[7]``
+     - ``head_data[8]``
+     - 157
+     - 158
+     - 7.90 us
 
-Shift needs only the scan pins and the control pins. Capture also applies the
-functional inputs and strobes the functional outputs, so the whole test
-program takes a tester channel on every signal pin.
+Shift needs only the scan pins and the control pins. Capture also applies
+the functional inputs and strobes the functional outputs, so the stuck-at
+patterns take a tester channel on every signal pin.
 
 .. list-table::
    :header-rows: 1
@@ -548,18 +674,21 @@ program takes a tester channel on every signal pin.
    * - pins
      - use in scan test
      - tester channels
-   * - ``scan_in[2:0]``
+   * - ``scan_in[2:0]``, ``adc_fringe[11:0]``, ``adc_sel``, ``adc_head[7:0]``
      - scan inputs
-     - 3
-   * - ``scan_out[2:0]``
+     - 24
+   * - ``scan_out[2:0]``, ``dac_sync_n``, ``dac_din``, ``head_data[13:0]``, ``head_gate[6:2]``
      - scan outputs
-     - 3
+     - 24
    * - ``clk``, ``rst_n``, ``test_mode``, ``scan_en``, ``bist_en``
      - clock, reset and mode control
      - 5
-   * - ``adc_clk``, ``adc_enc_clk``, ``adc_fringe[11:0]``, ``adc_head[7:0]``, ``adc_sel``, ``bist_done``, ``bist_fail``, ``dac_din``, ``dac_sclk``, ``dac_sync_n``, ``head_clk``, ``head_data[15:0]``, ``head_gate[7:0]``, ``head_phase[2:0]``, ``host_irq``, ``spi_cs_n``, ``spi_miso``, ``spi_mosi``, ``spi_sclk``
+   * - the three rows above
+     - shift
+     - 53
+   * - ``adc_clk``, ``adc_enc_clk``, ``bist_done``, ``bist_fail``, ``dac_sclk``, ``head_clk``, ``head_data[15:14]``, ``head_gate[7]``, ``head_gate[1:0]``, ``head_phase[2:0]``, ``host_irq``, ``spi_cs_n``, ``spi_miso``, ``spi_mosi``, ``spi_sclk``
      - functional pins, applied or strobed in capture
-     - 61
+     - 19
    * - every signal pin
      - the whole test program
      - 72
@@ -580,7 +709,7 @@ To enter test mode:
 To leave test mode, lower scan_en, hold rst_n low, lower test_mode and
 release rst_n. bist_en stays low until then (see Memory BIST).
 
-A full load takes 1,261 shift cycles, 63.05 us at 20 MHz. scan_out is low
+A full load takes 158 shift cycles, 7.90 us at 20 MHz. scan_out is low
 while test_mode is low, and a shared output carries its function in every
 state but shift, capture included. The divider and output registers are in
 the chains, so during shift head_clk, adc_enc_clk, dac_sclk and the bus pins
@@ -756,7 +885,7 @@ this protocol into the file:
   vector.
 - The test setup is the entry sequence of Test mode and scan: rst_n low,
   test_mode rising, bist_en low, the clocks started, then rst_n high.
-- A load is 1,261 shift cycles with scan_en high, one vector each. The
+- A load is 158 shift cycles with scan_en high, one vector each. The
   unload of one pattern overlaps the load of the next.
 - Capture is one vector with scan_en low, in which the functional inputs are
   applied and the outputs strobed before the single clk edge.

@@ -408,6 +408,7 @@ def channel_rows(netlist, chains, roles):
     rows = [[compact(scan_in), "scan inputs", str(len(scan_in))],
             [compact(scan_out), "scan outputs", str(len(scan_out))],
             [compact(control), "clock, reset and mode control", str(len(control))],
+            ["the three rows above", "shift", str(len(used))],
             [compact(others), "functional pins, applied or strobed in capture", str(len(others))],
             ["every signal pin", "the whole test program", str(len(netlist.ports))]]
     if len(used) + len(others) != len(netlist.ports):
