@@ -23,11 +23,13 @@ def write_map(netlist, chains, path):
     if not shared:
         fail(f"no scan output of {netlist.path} passes a multiplexer")
     lengths = ", ".join(str(len(chain.flops)) for chain in chains)
-    names = lambda ports: ", ".join(f'"{name}"' for name in ports)
+
+    def names(ports):
+        return ", ".join(f'"{name}"' for name in ports)
+
     lines = [f"localparam int CHAINS = {len(chains)};",
              f"localparam int SHARED = {len(shared)};",
              f"localparam int LENGTH [CHAINS] = '{{{lengths}}};",
-             f"localparam string SCAN_INPUT [CHAINS] = '{{{names(chain.scan_in for chain in chains)}}};",
              f"localparam string SCAN_OUTPUT [CHAINS] = '{{{names(chain.scan_out for chain in chains)}}};",
              f"localparam int SHARED_CHAIN [SHARED] = '{{{', '.join(str(chain.number) for chain in shared)}}};"]
 
