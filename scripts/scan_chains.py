@@ -121,7 +121,7 @@ class Netlist:
         while net not in seen:
             seen.add(net)
             if net not in self.drivers:
-                return None
+                return net if re.fullmatch(r"1'b[01]", net) else None
             name, pin = self.drivers[net]
             master, pins = self.cells[name]
             if passes_through(master):
