@@ -989,6 +989,12 @@ class BenchWriter:
             result = self.new(f"OR({left}, {right})")
         return result
 
+    # With scan_en held at 0 the scan data pin is left out of the cone, so
+    # that the chain neighbours of a group's flops are not its sources.
+    def scan_data(self, flop):
+        model = self.sim.model
+        return model.constants.get(model.design.cells[model.scan_flops[flop]]["pins"]["SCE"]) != 0
+
     def write(self, path, flops, outputs):
         sim = self.sim
         model = sim.model
@@ -998,7 +1004,7 @@ class BenchWriter:
         # CONE
         wanted = set()
         for flop in flops:
-            wanted.update(sim.flop_pins[flop].values())
+            wanted.update(net for pin, net in sim.flop_pins[flop].items() if pin != "SCD" or self.scan_data(flop))
             for gate in sim.flop_gates[flop]:
                 wanted.update(sim.gate_pins[gate])
         wanted.update(sim.output_nets[output] for output in outputs)
@@ -1060,11 +1066,15 @@ class BenchWriter:
                 if gate not in opens:
                     gate_pin, enable_pin = (self.new(f"BUF({names[net]})") for net in sim.gate_pins[gate])
                     opens[gate] = self.new(f"OR({gate_pin}, {enable_pin})")
-            pin = {key: self.new(f"BUF({names[net]})") for key, net in sim.flop_pins[flop].items()}
+            pin = {key: self.new(f"BUF({names[net]})") for key, net in sim.flop_pins[flop].items()
+                   if key != "SCD" or self.scan_data(flop)}
             state = names[sim.state_nets[flop]]
-            scan_path = self.new("AND(%s, %s)" % (pin["SCE"], pin["SCD"]))
-            function_path = self.new("AND(%s, %s)" % (self.new("NOT(%s)" % pin["SCE"]), pin["D"]))
-            loaded = self.new("OR(%s, %s)" % (scan_path, function_path))
+            if self.scan_data(flop):
+                scan_path = self.new("AND(%s, %s)" % (pin["SCE"], pin["SCD"]))
+                function_path = self.new("AND(%s, %s)" % (self.new("NOT(%s)" % pin["SCE"]), pin["D"]))
+                loaded = self.new("OR(%s, %s)" % (scan_path, function_path))
+            else:
+                loaded = pin["D"]
             if sim.flop_gates[flop]:
                 enable = opens[sim.flop_gates[flop][0]]
                 for gate in sim.flop_gates[flop][1:]:

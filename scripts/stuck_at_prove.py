@@ -299,6 +299,7 @@ def check(checker, name, steps, folder, points, held, fault, deadline, confirmed
             text.write(output)
         with open(stem + ".md5", "w") as text:
             text.write(f"{key} {status} {seconds:.2f}\n")
+    witness = None
     if status == -1:
         verdict, differing, levels = "undecided", [], None
     elif status == 0 and "Networks are equivalent" in output:
@@ -306,6 +307,7 @@ def check(checker, name, steps, folder, points, held, fault, deadline, confirmed
     elif status == 1 and "Networks are not equivalent" in output:
         verdict = "differs"
         differing, levels, assignment = replay(good, faulty, output, sorted(points), stem)
+        witness = dict(zip(good.inputs, assignment))
         if confirmed and levels == (0, 1) and any(WORKER["miter"].points[point][2] for point in differing) and \
                 not confirm(good, assignment, fault):
             sa.fail(f"{stem}: the witness detects the fault in the proof but not in the capture model")
@@ -314,7 +316,7 @@ def check(checker, name, steps, folder, points, held, fault, deadline, confirmed
     steps.append({"name": name, "command": " ".join(command), "inputs": len(good.inputs),
                   "outputs": len(good.outputs), "nodes": len(faulty.nodes), "status": status,
                   "seconds": seconds, "verdict": verdict, "output": output, "differing": differing,
-                  "levels": levels})
+                  "levels": levels, "witness": witness})
     return verdict, differing, levels
 
 
@@ -406,6 +408,7 @@ def prove_fault(job):
     observed = {point for point in points if miter.points[point][2]}
     start = time.time()
     label, tag, reason = classify(position, site, value, points, observed, steps)
+    witness = steps[-1]["witness"] if tag == "testable" else None
 
     # LOG
     lines = [f"fault {position}: {name} {pin} stuck at {value}", f"site {site}",
@@ -425,11 +428,14 @@ def prove_fault(job):
     lines += ["", f"class {label} ({tag}): {reason}"]
     with open(os.path.join(WORKER["folder"], f"{position}.log"), "w") as text:
         text.write("\n".join(lines) + "\n")
-    return position, label, tag, time.time() - start
+    return position, label, tag, time.time() - start, witness
 
 
 def prove(simulator, jobs, folder, checker, threads):
-    """Class and tag of each candidate; jobs are (position, (instance, pin, value), site)."""
+    """Class and tag of each candidate, the time, and the witness of each testable fault.
+
+    jobs are (position, (instance, pin, value), site); a witness maps the
+    proof's input nets (simulator net numbers) to their values."""
     os.makedirs(folder, exist_ok=True)
     version = subprocess.run(checker + ["--version"], capture_output=True, text=True)
     if version.returncode != 0 or not version.stdout.strip():
@@ -438,9 +444,12 @@ def prove(simulator, jobs, folder, checker, threads):
     log(f"{len(jobs)} faults to prove on {threads} threads, {LIMIT_SECONDS} s a fault, with {WORKER['version']}")
     start = time.time()
     results = {}
+    witnesses = {}
     with multiprocessing.get_context("fork").Pool(threads) as pool:
-        for position, label, tag, seconds in pool.imap_unordered(prove_fault, jobs):
+        for position, label, tag, seconds, witness in pool.imap_unordered(prove_fault, jobs):
             results[position] = (label, tag, seconds)
+            if witness is not None:
+                witnesses[position] = {int(name[1:]): bit for name, bit in witness.items()}
     elapsed = time.time() - start
     ordered = [results[job[0]] for job in jobs]
     with open(os.path.join(folder, "verdicts.txt"), "w") as text:
@@ -451,7 +460,7 @@ def prove(simulator, jobs, folder, checker, threads):
     counts = collections.Counter(tag for _, tag, _ in ordered)
     log(f"proved in {elapsed:.0f} s on {threads} threads: " +
         ", ".join(f"{tag} {count}" for tag, count in counts.most_common()))
-    return [(label, tag) for label, tag, _ in ordered], elapsed
+    return [(label, tag) for label, tag, _ in ordered], elapsed, witnesses
 
 
 # PLANTED FAULTS
@@ -601,7 +610,7 @@ def planted(arguments):
     # PROOF
     jobs = [(int(row["id"]), (row["instance"], row["pin"], int(row["value"])), site)
             for _, _, _, (row, site, _, _, _) in chosen]
-    results, seconds = prove(simulator, jobs, os.path.join(folder, "proof"), checker, arguments.threads)
+    results, seconds, _ = prove(simulator, jobs, os.path.join(folder, "proof"), checker, arguments.threads)
     failed = 0
     for (title, expected, test, (row, _, _, _, _)), (label, tag) in zip(chosen, results):
         good = test(label, tag)
