@@ -21,7 +21,6 @@ MACRO_CLOCK = re.compile(r"A_CLK$")
 HELD = {"test_mode": 1, "bist_en": 0, "scan_en": 0, "rst_n": 1, "adc_clk": 0, "spi_sclk": 0}
 TIED = ("test_mode", "bist_en", "adc_clk", "spi_sclk")
 CLOCK_PORT = "clk"
-CHAINS = 3
 
 
 def fail(message):
@@ -468,9 +467,12 @@ class Model:
                         fail(f"function clock {port} reaches {name}/{pin} outside the clock multiplexers")
 
     # SCAN ENABLE
+    # The tree ends at the flops' and clock gates' SCE pins and at the select
+    # gates (test_mode AND scan_en) of the shared scan outputs.
     def trace_scan_enable(self):
         design = self.design
         self.scan_enable_cells = set()
+        self.scan_select_cells = {}
         frontier = [(design.port_net("scan_en"), 0)]
         self.scan_enable_nets = {frontier[0][0]}
         while frontier:
@@ -486,74 +488,108 @@ class Model:
                     out = cell["pins"][cell["outputs"][0]]
                     self.scan_enable_nets.add(out)
                     frontier.append((out, parity ^ (self.trees[name][cell["outputs"][0]] != "A")))
+                elif self.select_gate(name, pin) and not parity:
+                    self.scan_select_cells[name] = pin
                 else:
                     fail(f"scan_en reaches {name}/{pin} ({cell['master']}), which is not modelled")
 
+    def select_gate(self, name, pin):
+        """An AND of scan_en with test_mode whose output drives only multiplexer selects."""
+        design = self.design
+        cell = design.cells[name]
+        if cell["kind"] != "comb" or not cell["master"].startswith("sg13g2_and2"):
+            return False
+        other = "B" if pin == "A" else "A"
+        if self.ties.get(cell["pins"][other]) != 1:
+            return False
+        loads = design.loads.get(cell["pins"]["X"], [])
+        return bool(loads) and all(design.cells[load]["master"].startswith("sg13g2_mux2") and load_pin == "S"
+                                   for load, load_pin in loads)
+
     # CHAINS
+    # Each scan flop's SCD is traced back through buffers to the flop before
+    # it or to an input pad; the chains run from those pads. A chain ends at
+    # an output pad reached from its last flop through buffers, a test_mode
+    # AND gate (scan_out) or the scan input of a multiplexer whose select is
+    # one of the select gates (a shared output).
     def trace_chains(self):
         design = self.design
-        self.chains = []
         self.scan_path_cells = set()
         self.scan_out_cells = set()
-        self.scan_in_cells = set()
-        self.scan_in_pads = []
-        self.scan_out_pads = []
-        in_chain = {}
-        for chain in range(CHAINS):
-            out_pad = design.pad_of_port[f"scan_out[{chain}]"]
-            in_pad = design.pad_of_port[f"scan_in[{chain}]"]
-            self.scan_out_pads.append(out_pad)
-            self.scan_in_pads.append(in_pad)
-            net = design.cells[out_pad]["pins"]["c2p"]
-            flops = []
-            inversion = 0
-            cells_seen = self.scan_out_cells
+        self.scan_out_muxes = {}
+        previous = {}
+        following = {}
+        for name in self.scan_flops:
+            net = design.cells[name]["pins"]["SCD"]
             while True:
-                if net not in design.drivers:
-                    fail(f"chain {chain}: nothing drives {net}")
-                name, pin = design.drivers[net]
-                cell = design.cells[name]
-                if cell["kind"] == "flop":
-                    if name in in_chain:
-                        fail(f"{name} sits in two chains")
-                    in_chain[name] = chain
-                    flops.append((name, inversion))
-                    net = cell["pins"]["SCD"]
-                    cells_seen = self.scan_path_cells
-                elif name == in_pad:
+                driver = design.drivers.get(net)
+                if driver is None:
+                    fail(f"nothing drives the scan data of {name}")
+                cell = design.cells[driver[0]]
+                if cell["kind"] == "flop" or cell["kind"] == "pad_in":
                     break
-                elif cell["kind"] == "comb" and len(cell["inputs"]) == 1:
-                    cells_seen.add(name)
-                    inversion ^= self.trees[name][pin] != "A"
-                    net = cell["pins"]["A"]
-                elif cell["kind"] == "comb" and cells_seen is self.scan_out_cells and \
-                        cell["master"].startswith("sg13g2_and2"):
-                    side = [p for p in ("A", "B") if self.constants.get(cell["pins"][p]) == 1]
-                    if len(side) != 1:
-                        fail(f"chain {chain}: {name} is not a test_mode gate")
-                    cells_seen.add(name)
-                    net = cell["pins"]["B" if side[0] == "A" else "A"]
-                else:
-                    fail(f"chain {chain}: {cell['master']} {name} inside the chain")
-            # The cells between scan_in and the first flop were collected as
-            # scan path cells; move them.
-            flops.reverse()
-            self.chains.append(flops)
+                if cell["kind"] != "comb" or len(cell["inputs"]) != 1:
+                    fail(f"{cell['master']} {driver[0]} sits on the scan path to {name}")
+                self.scan_path_cells.add(driver[0])
+                net = cell["pins"][cell["inputs"][0]]
+            if cell["kind"] == "flop":
+                if driver[0] not in self.scan_flops:
+                    fail(f"{name} takes its scan data from {driver[0]}, which has no scan pins")
+                if driver[0] in following:
+                    fail(f"{driver[0]} feeds the scan data of {following[driver[0]]} and {name}")
+                following[driver[0]] = name
+            previous[name] = driver[0]
+        pad_port = {pad: port for port, pad in design.pad_of_port.items()}
+        starts = sorted((pad_port[pad], name) for name, pad in previous.items() if pad in pad_port)
+        chains = []
+        in_chain = {}
+        for port, first in starts:
+            flops = [first]
+            while flops[-1] in following:
+                flops.append(following[flops[-1]])
+                if len(flops) > len(self.scan_flops):
+                    fail(f"the chain from {port} loops")
+            out_port, mux, parity = self.chain_output(flops[-1], pad_port)
+            chains.append((port, out_port, mux, flops, parity))
+            for name in flops:
+                in_chain[name] = len(chains) - 1
         missing = set(self.scan_flops) - set(in_chain)
         if missing:
             fail(f"{len(missing)} scan flops in no chain, e.g. {sorted(missing)[0]}")
-        self.chain_of = in_chain
+
+        # NUMBERING
+        # Chains from scan_in[c] are chain c; the shared chains follow in the
+        # order of their multiplexers' numbers.
+        def order(entry):
+            port, _, mux, _, _ = entry
+            found = re.fullmatch(r"scan_in\[(\d+)\]", port)
+            if found:
+                return (0, int(found.group(1)))
+            number = re.search(r"(\d+)$", mux or "")
+            return (1, int(number.group(1)) if number else len(self.scan_flops), port)
+
+        chains.sort(key=order)
+        self.chains = []
+        self.chain_inputs = []
+        self.chain_outputs = []
+        self.chain_of = {}
+        for chain, (port, out_port, mux, flops, parity) in enumerate(chains):
+            inversions = self.unload_inversions(flops, parity)
+            self.chains.append(list(zip(flops, inversions)))
+            self.chain_inputs.append(port)
+            self.chain_outputs.append(out_port)
+            if mux:
+                self.scan_out_muxes[mux] = chain
+            for name in flops:
+                self.chain_of[name] = chain
+        self.scan_in_pads = [design.pad_of_port[port] for port in self.chain_inputs if port.startswith("scan_in")]
+        self.scan_out_pads = [design.pad_of_port[port] for port in self.chain_outputs if port.startswith("scan_out")]
         self.shift_length = max(len(chain) for chain in self.chains)
-        # A flop's load is the bit that reaches its Q; keep the parity from
-        # scan_in so that the shifted strings can be written.
+        self.unload_parity = {name: parity for chain in self.chains for name, parity in chain}
         self.load_parity = {}
-        self.unload_parity = {}
-        for chain, flops in enumerate(self.chains):
-            out_parity = {name: parity for name, parity in flops}
-            for name, parity in flops:
-                self.unload_parity[name] = parity
-            total = 0
+        for chain in range(len(self.chains)):
             self.load_parity_chain(chain)
+
         # Cells on a chain that also drive function logic stay in the model.
         for group in (self.scan_path_cells, self.scan_out_cells):
             changed = True
@@ -564,11 +600,60 @@ class Model:
                     for load, pin in self.design.loads.get(cell["pins"][cell["outputs"][0]], []):
                         load_cell = self.design.cells[load]
                         scan_load = (load_cell["kind"] == "flop" and pin == "SCD") or load in group or \
-                            load_cell["kind"] == "pad_out"
+                            load_cell["kind"] == "pad_out" or (load in self.scan_out_muxes and pin == "A1")
                         if not scan_load:
                             group.discard(name)
                             changed = True
                             break
+
+    def chain_output(self, last, pad_port):
+        """Output port, multiplexer (or None) and inversion after the chain's last flop."""
+        design = self.design
+        found = []
+        frontier = [(design.cells[last]["pins"]["Q"], (), None, False)]
+        while frontier:
+            net, cells, mux, gated = frontier.pop()
+            for name, pin in design.loads.get(net, []):
+                cell = design.cells[name]
+                if cell["kind"] == "pad_out":
+                    if gated:
+                        found.append((pad_port[name], cells, mux))
+                elif cell["kind"] != "comb" or name in self.scan_path_cells:
+                    continue
+                elif len(cell["inputs"]) == 1:
+                    frontier.append((cell["pins"][cell["outputs"][0]], cells + (name,), mux, gated))
+                elif cell["master"].startswith("sg13g2_and2") and not gated and \
+                        self.ties.get(cell["pins"]["B" if pin == "A" else "A"]) == 1:
+                    frontier.append((cell["pins"]["X"], cells + (name,), mux, True))
+                elif cell["master"].startswith("sg13g2_mux2") and pin == "A1" and not gated and \
+                        design.drivers.get(cell["pins"]["S"], ("",))[0] in self.scan_select_cells:
+                    frontier.append((cell["pins"]["X"], cells, name, True))
+        if len(found) != 1:
+            fail(f"the chain ending at {last} reaches {len(found)} output pads")
+        port, cells, mux = found[0]
+        self.scan_out_cells.update(cells)
+        parity = 0
+        for name in cells:
+            cell = design.cells[name]
+            if len(cell["inputs"]) == 1:
+                parity ^= self.trees[name][cell["outputs"][0]] != "A"
+        return port, mux, parity
+
+    def unload_inversions(self, flops, parity):
+        """Inversions between each flop's Q and the chain's output pad."""
+        design = self.design
+        result = [0] * len(flops)
+        for position in range(len(flops) - 1, -1, -1):
+            result[position] = parity
+            if position:
+                net = design.cells[flops[position]]["pins"]["SCD"]
+                while True:
+                    name, pin = design.drivers[net]
+                    if name == flops[position - 1]:
+                        break
+                    parity ^= self.trees[name][pin] != "A"
+                    net = design.cells[name]["pins"][design.cells[name]["inputs"][0]]
+        return result
 
     def load_parity_chain(self, chain):
         design = self.design
@@ -578,11 +663,11 @@ class Model:
             while True:
                 driver, pin = design.drivers[net]
                 cell = design.cells[driver]
-                if cell["kind"] == "flop" or driver == self.scan_in_pads[chain]:
+                if cell["kind"] in ("flop", "pad_in"):
                     break
                 parity ^= self.trees[driver][pin] != "A"
-                net = cell["pins"]["A"]
-            # parity between the previous cell (or scan_in) and this SCD
+                net = cell["pins"][cell["inputs"][0]]
+            # parity between the previous cell (or the input pad) and this SCD
             self.load_parity[name] = (parity, driver)
 
     # RESETS
@@ -760,12 +845,14 @@ class Simulator:
             self.fixed[net_index(net)] = value
         for net in model.unknown_nets:
             self.fixed[net_index(net)] = 0
+        # A dedicated scan input keeps the last bit shifted in through
+        # capture, which is the first flop's load; a shared pin is free.
         self.scan_in = []
-        for chain in range(CHAINS):
-            first, _ = model.chains[chain][0]
-            parity, driver = model.load_parity[first]
-            net = design.port_net(f"scan_in[{chain}]")
-            self.scan_in.append((net_index(net), self.flop_index[first], parity))
+        for chain, port in enumerate(model.chain_inputs):
+            if port not in model.free_inputs:
+                first, _ = model.chains[chain][0]
+                parity, driver = model.load_parity[first]
+                self.scan_in.append((net_index(design.port_net(port)), self.flop_index[first], parity))
 
         # CELLS
         self.cell_names = list(model.comb)
