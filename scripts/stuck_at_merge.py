@@ -72,15 +72,17 @@ class HeadCopy:
             return None
         return target
 
-    # A wrong copy for the planted check: the third head's bits of the widest
-    # register are written to the fourth head's flops instead.
+    # A wrong copy for the planted check: the fourth head's bits of the
+    # widest register (read registers aside) are written to the fifth head's
+    # flops instead.
     def plant(self):
         model = self.sim.model
         heads = list(self.heads)
         if len(heads) < 5:
             sa.fail("the planted head copy needs five heads")
         victim, thief = heads[3], heads[4]
-        register = max((name for name in self.registers if f"g_head[{self.first}]" in name),
+        masked = {REGISTER_BIT.sub(r"\1", register_bit(name)) for name in model.masked_flops}
+        register = max((name for name in self.registers if f"g_head[{self.first}]" in name and name not in masked),
                        key=lambda name: (self.registers[name], name))
         thief_targets = {register_bit(model.scan_flops[target]).replace(f"g_head[{thief}]", f"g_head[{victim}]"):
                          target for _, target in self.pairs[thief]}
