@@ -4,6 +4,7 @@ import collections
 import hashlib
 import multiprocessing
 import os
+import re
 import subprocess
 import sys
 import time
@@ -568,6 +569,21 @@ def scan_enable_fault(generator, miter, rows):
     sa.fail("no clock gate has observed flops alone")
 
 
+def select_fault(generator, miter, rows):
+    sim = miter.sim
+    model = sim.model
+    index = {(row["instance"], row["pin"], row["value"]): row for row in rows}
+    for name in sorted(model.scan_select_cells, key=lambda name: [int(part) if part.isdigit() else part
+                                                                for part in re.split(r"(\d+)", name)]):
+        row = index[(name, "X", "1")]
+        site = generator.site_of(sim, name, "X")
+        mux = model.design.loads[model.design.cells[name]["pins"]["X"]][0][0]
+        why = (f"select {name} of {mux} is 0 in capture because scan_en is; stuck at 1 it puts the chain data "
+               "on the shared pin, which a capture model that folds the select into a constant cannot show")
+        return row, site, set(), False, why
+    return None
+
+
 def planted(arguments):
     generator = load_generator()
     design = sa.Design(arguments.netlist)
@@ -591,6 +607,11 @@ def planted(arguments):
                template_fault(generator, miter, rows)),
               ("scan_en high", "AU (test constraint)", lambda label, tag: tag == "test constraint",
                scan_enable_fault(generator, miter, rows))]
+    select = select_fault(generator, miter, rows)
+    if select:
+        chosen.append(("a shared output's select", "testable (not RE)", lambda label, tag: tag == "testable", select))
+    else:
+        log("the netlist has no shared scan outputs, so no select fault is planted")
     for title, expected, _, (row, _, _, _, why) in chosen:
         log(f"planted, seen only through {title}: fault {row['id']} {row['instance']} {row['pin']} "
             f"stuck at {row['value']} (listed {row['class']}): {why}")
@@ -604,7 +625,9 @@ def planted(arguments):
             sa.fail(f"planted fault {row['id']}: the weaker proof finds a difference ({verdict})")
         log(f"fault {row['id']}: the weaker proof (" +
             ("one group's network" if title.startswith("another") else
-             "observed points alone" if title.startswith("template") else "scan_en 0 and rst_n 1 held") +
+             "observed points alone" if title.startswith("template") else
+             "the select folded into its capture constant" if title.startswith("a shared") else
+             "scan_en 0 and rst_n 1 held") +
             ") finds no difference, so it would be RE")
 
     # PROOF
