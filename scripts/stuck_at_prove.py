@@ -4,6 +4,7 @@ import collections
 import hashlib
 import multiprocessing
 import os
+import re
 import subprocess
 import sys
 import time
@@ -299,6 +300,7 @@ def check(checker, name, steps, folder, points, held, fault, deadline, confirmed
             text.write(output)
         with open(stem + ".md5", "w") as text:
             text.write(f"{key} {status} {seconds:.2f}\n")
+    witness = None
     if status == -1:
         verdict, differing, levels = "undecided", [], None
     elif status == 0 and "Networks are equivalent" in output:
@@ -306,6 +308,7 @@ def check(checker, name, steps, folder, points, held, fault, deadline, confirmed
     elif status == 1 and "Networks are not equivalent" in output:
         verdict = "differs"
         differing, levels, assignment = replay(good, faulty, output, sorted(points), stem)
+        witness = dict(zip(good.inputs, assignment))
         if confirmed and levels == (0, 1) and any(WORKER["miter"].points[point][2] for point in differing) and \
                 not confirm(good, assignment, fault):
             sa.fail(f"{stem}: the witness detects the fault in the proof but not in the capture model")
@@ -314,7 +317,7 @@ def check(checker, name, steps, folder, points, held, fault, deadline, confirmed
     steps.append({"name": name, "command": " ".join(command), "inputs": len(good.inputs),
                   "outputs": len(good.outputs), "nodes": len(faulty.nodes), "status": status,
                   "seconds": seconds, "verdict": verdict, "output": output, "differing": differing,
-                  "levels": levels})
+                  "levels": levels, "witness": witness})
     return verdict, differing, levels
 
 
@@ -406,6 +409,7 @@ def prove_fault(job):
     observed = {point for point in points if miter.points[point][2]}
     start = time.time()
     label, tag, reason = classify(position, site, value, points, observed, steps)
+    witness = steps[-1]["witness"] if tag == "testable" else None
 
     # LOG
     lines = [f"fault {position}: {name} {pin} stuck at {value}", f"site {site}",
@@ -425,11 +429,14 @@ def prove_fault(job):
     lines += ["", f"class {label} ({tag}): {reason}"]
     with open(os.path.join(WORKER["folder"], f"{position}.log"), "w") as text:
         text.write("\n".join(lines) + "\n")
-    return position, label, tag, time.time() - start
+    return position, label, tag, time.time() - start, witness
 
 
 def prove(simulator, jobs, folder, checker, threads):
-    """Class and tag of each candidate; jobs are (position, (instance, pin, value), site)."""
+    """Class and tag of each candidate, the time, and the witness of each testable fault.
+
+    jobs are (position, (instance, pin, value), site); a witness maps the
+    proof's input nets (simulator net numbers) to their values."""
     os.makedirs(folder, exist_ok=True)
     version = subprocess.run(checker + ["--version"], capture_output=True, text=True)
     if version.returncode != 0 or not version.stdout.strip():
@@ -438,9 +445,12 @@ def prove(simulator, jobs, folder, checker, threads):
     log(f"{len(jobs)} faults to prove on {threads} threads, {LIMIT_SECONDS} s a fault, with {WORKER['version']}")
     start = time.time()
     results = {}
+    witnesses = {}
     with multiprocessing.get_context("fork").Pool(threads) as pool:
-        for position, label, tag, seconds in pool.imap_unordered(prove_fault, jobs):
+        for position, label, tag, seconds, witness in pool.imap_unordered(prove_fault, jobs):
             results[position] = (label, tag, seconds)
+            if witness is not None:
+                witnesses[position] = {int(name[1:]): bit for name, bit in witness.items()}
     elapsed = time.time() - start
     ordered = [results[job[0]] for job in jobs]
     with open(os.path.join(folder, "verdicts.txt"), "w") as text:
@@ -451,7 +461,7 @@ def prove(simulator, jobs, folder, checker, threads):
     counts = collections.Counter(tag for _, tag, _ in ordered)
     log(f"proved in {elapsed:.0f} s on {threads} threads: " +
         ", ".join(f"{tag} {count}" for tag, count in counts.most_common()))
-    return [(label, tag) for label, tag, _ in ordered], elapsed
+    return [(label, tag) for label, tag, _ in ordered], elapsed, witnesses
 
 
 # PLANTED FAULTS
@@ -559,6 +569,21 @@ def scan_enable_fault(generator, miter, rows):
     sa.fail("no clock gate has observed flops alone")
 
 
+def select_fault(generator, miter, rows):
+    sim = miter.sim
+    model = sim.model
+    index = {(row["instance"], row["pin"], row["value"]): row for row in rows}
+    for name in sorted(model.scan_select_cells, key=lambda name: [int(part) if part.isdigit() else part
+                                                                for part in re.split(r"(\d+)", name)]):
+        row = index[(name, "X", "1")]
+        site = generator.site_of(sim, name, "X")
+        mux = model.design.loads[model.design.cells[name]["pins"]["X"]][0][0]
+        why = (f"select {name} of {mux} is 0 in capture because scan_en is; stuck at 1 it puts the chain data "
+               "on the shared pin, which a capture model that folds the select into a constant cannot show")
+        return row, site, set(), False, why
+    return None
+
+
 def planted(arguments):
     generator = load_generator()
     design = sa.Design(arguments.netlist)
@@ -582,6 +607,11 @@ def planted(arguments):
                template_fault(generator, miter, rows)),
               ("scan_en high", "AU (test constraint)", lambda label, tag: tag == "test constraint",
                scan_enable_fault(generator, miter, rows))]
+    select = select_fault(generator, miter, rows)
+    if select:
+        chosen.append(("a shared output's select", "testable (not RE)", lambda label, tag: tag == "testable", select))
+    else:
+        log("the netlist has no shared scan outputs, so no select fault is planted")
     for title, expected, _, (row, _, _, _, why) in chosen:
         log(f"planted, seen only through {title}: fault {row['id']} {row['instance']} {row['pin']} "
             f"stuck at {row['value']} (listed {row['class']}): {why}")
@@ -595,13 +625,15 @@ def planted(arguments):
             sa.fail(f"planted fault {row['id']}: the weaker proof finds a difference ({verdict})")
         log(f"fault {row['id']}: the weaker proof (" +
             ("one group's network" if title.startswith("another") else
-             "observed points alone" if title.startswith("template") else "scan_en 0 and rst_n 1 held") +
+             "observed points alone" if title.startswith("template") else
+             "the select folded into its capture constant" if title.startswith("a shared") else
+             "scan_en 0 and rst_n 1 held") +
             ") finds no difference, so it would be RE")
 
     # PROOF
     jobs = [(int(row["id"]), (row["instance"], row["pin"], int(row["value"])), site)
             for _, _, _, (row, site, _, _, _) in chosen]
-    results, seconds = prove(simulator, jobs, os.path.join(folder, "proof"), checker, arguments.threads)
+    results, seconds, _ = prove(simulator, jobs, os.path.join(folder, "proof"), checker, arguments.threads)
     failed = 0
     for (title, expected, test, (row, _, _, _, _)), (label, tag) in zip(chosen, results):
         good = test(label, tag)
