@@ -894,3 +894,96 @@ sign-off command's help as input. Its lesser points went into the plan:
 
        Outcome: the bench was committed before the first power run, and
        ``make allheads-ir-fault`` fails on both planted windows. Closed.
+
+Review of the release 2.4 plan
+------------------------------
+
+Release 2.4 cuts the production test time to at most 30 ms without lowering
+the stuck-at coverage, by twenty-four chains on shared pins and head patterns
+shared by the eight heads, as a layout anew with no RTL change. The plan was
+first written with sixteen chains and merged patterns, and it had the same
+kind of review, with the requirements, release 2.3's generator, stitch
+script, constraints, locked limits, monitor, build scripts and run records as
+input. Its lesser points went into the plan:
+
+- Each ADC pad net already drives eight FIFO entry D pins, so the scan-input
+  link is a buffer of its own on the pad net.
+- The generator's model tied a scan-in net's capture value to its first
+  flop's loaded bit. The shared ADC pins are free inputs in the capture
+  frame, with the value that the STIL file's capture vector applies.
+- Chains that end at head_phase or at the north end of the east side would
+  put their multiplexers in the north-east mouth beside the keep-out, so
+  those outputs are not used.
+- The pattern count and test time are computed on release 2.3's netlist
+  before the layout starts.
+- In shift the ADC pins are timed at a minimum of 0 ns against clk at the
+  pin while the clock insertion is about 2 ns, so the links need hold
+  repair, which goes on each link's branch.
+- bist_done, bist_fail and host_irq were first allowed as scan outputs,
+  against the interface, which holds the status outputs low outside their
+  modes. No status output and not spi_miso takes a chain.
+- The STIL writer kept capture's output expectations into the shift and
+  reset vectors and wrote scan_in and scan_out for three chains only. Shared
+  pins are compared as scan outputs in shift vectors and as functional
+  outputs in capture vectors only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - W1
+     - Merging patterns on agreeing shared bits finds almost nothing, since
+       the generator writes every bit. A head 0 and a head 1 pattern that
+       share k timebase and control bits merge with a probability of 2^-k.
+       With sixteen chains of 237 flops a pattern costs 11.9 us, so 30 ms
+       allows about 2,519 patterns against 3,779 now.
+     - serious
+     - Twenty-four chains (158 flops, 7.95 us a pattern). Head patterns are
+       generated once for head 0 and copied to every head by register name,
+       with top-ups from each head's own group. Other groups are merged only
+       on care bits, and a three-valued simulation counts the detections
+       that hold whatever the fill.
+     - ``make stuck-at-patterns`` (the test time and its formula in the
+       summary); ``make stuck-at-heads-fault``, in which a copy that maps
+       head 3's ``first_word`` onto head 4's bits must lose detections.
+   * - W2
+     - Counting only what fault simulation detects drops the chain-test
+       credit of 36,818 DI faults, which would leave test coverage at
+       78.3%. Putting the new multiplexers into the scan-out set would
+       credit their functional input and select stuck at 1, which the chain
+       test cannot show.
+     - serious
+     - DI by the chain-test rule as before, extended to each multiplexer's
+       scan input and output, its select stuck at 0 and the select gate's
+       inputs stuck at 0. The functional input and the select stuck at 1 are
+       classed by fault simulation of capture.
+     - ``make stuck-at-patterns`` (faults by cell kind); the fourth planted
+       fault of ``make stuck-at-prove-fault``, a select stuck at 1, which
+       must come out testable.
+   * - W3
+     - A link from an ADC pin to a clk-domain flop would be timed in the
+       functional mode across the adc_clk to clk bound, with about 1.08 ns
+       left after the 7.0 ns board budget, on 13 new endpoints.
+     - serious
+     - Each ADC chain starts at a FIFO entry bit that its own pin already
+       loads, nearest the pad, so the link is timed as the pin's data path
+       and needs no exception.
+     - sign-off slack and exceptions; ``flow/stitch.tcl`` fails when a pin
+       loads no FIFO entry flop.
+   * - W4
+     - A test module in the RTL would break the pin comparison with release
+       2.0 and the cell models of the power benches, and would leave
+       mutants on its select that the locked bench (scan_en always low)
+       cannot kill.
+     - serious
+     - No RTL change. The stitch step inserts the links, the select gates
+       and the multiplexers by query and places each multiplexer by its pad.
+       The final netlist is proved equal to the RTL with scan_en at 0.
+     - sign-off equiv and ``make final-equiv``; ``make port-compare``;
+       ``make shared-pins-sim`` and ``make shared-pins-sim-fault``, in which
+       a select of test_mode alone must fail in capture.

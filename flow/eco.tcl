@@ -19,12 +19,9 @@ report_scenes
 
 # MISSES
 # Setup and hold ends under these margins, in any scene, are repaired on the
-# routed database; a route with none passes through unchanged. Sign-off reads
-# the scan links' hold about 40 ps tighter than the router's extraction does
-# (0.078 ns at sign-off on links the router saw above 0.1 ns), so hold is
-# repaired to 0.12 ns here.
+# routed database; a route with none passes through unchanged.
 set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0.85}]
-set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 0.12}]
+set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 0.03}]
 set setup_misses [llength [find_timing_paths -path_delay max -slack_max $setup_margin -group_path_count 10000 -endpoint_path_count 1]]
 set hold_misses [llength [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 10000 -endpoint_path_count 1]]
 puts "ECO: $setup_misses setup and $hold_misses hold ends under the margins of $setup_margin and $hold_margin ns"
@@ -57,7 +54,23 @@ dict for {name slack} $sram_ends {
     puts [format "ECO:   %-50s %7.3f" $name $slack]
 }
 
-if {$setup_misses + $hold_misses + [dict size $sram_ends] > 0} {
+# SCAN LINK HOLD
+# Sign-off reads the scan links' hold about 40 ps tighter than the router's
+# extraction (0.078 ns on links seen above 0.1 ns here), so each scan data pin
+# short of 0.12 ns gets a delay cell of its own. A wider margin for the whole
+# repair would also pad the paths into the SRAM inputs, whose faults no
+# stuck-at pattern can observe.
+set scan_hold_margin [expr {[info exists ::env(ECO_SCAN_HOLD_MARGIN)] ? $::env(ECO_SCAN_HOLD_MARGIN) : 0.12}]
+set scan_ends {}
+foreach path [find_timing_paths -path_delay min -slack_max $scan_hold_margin -group_path_count 10000 -endpoint_path_count 1] {
+    set pin [get_property $path endpoint]
+    if {[get_property $pin lib_pin_name] eq "SCD"} {
+        dict set scan_ends [get_full_name $pin] [get_property $path slack]
+    }
+}
+puts "ECO: [dict size $scan_ends] scan data pins under the hold margin of $scan_hold_margin ns"
+
+if {$setup_misses + $hold_misses + [dict size $sram_ends] + [dict size $scan_ends] > 0} {
     set block [ord::get_db_block]
     set before {}
     foreach inst [$block getInsts] {
@@ -82,6 +95,13 @@ if {$setup_misses + $hold_misses + [dict size $sram_ends] > 0} {
         incr delay_cells
     }
     puts "ECO: $delay_cells delay cells in front of SRAM inputs"
+    set delay_cells 0
+    dict for {name slack} $scan_ends {
+        insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -load_pins [get_pins $name] \
+            -buffer_name scan_hold -net_name scan_hold
+        incr delay_cells
+    }
+    puts "ECO: $delay_cells delay cells in front of scan data pins"
     detailed_placement
 
     # DECAP
