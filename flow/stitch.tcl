@@ -479,16 +479,15 @@ if {[llength $sinks(1)]} {
 }
 
 # SPARE CELLS
-# Groups of spare gates and one flop, at least 2.4% of the cells now so that
-# they remain 2% of the instances after the clock tree and timing repair (the
-# hold repair of the scan links adds over a thousand cells). Group
+# Groups of spare gates and one flop, at least 2.2% of the cells now so that
+# they remain 2% of the instances after the clock tree and timing repair. Group
 # sites are picked among the flops by farthest-point sampling, which also
 # brings every flop within the coverage radius of a group.
 set spare_masters {
     sg13g2_dfrbpq_1 sg13g2_nand2_1 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_nor2_1
     sg13g2_inv_2 sg13g2_mux2_1 sg13g2_a21oi_1 sg13g2_o21ai_1 sg13g2_buf_2
 }
-set spare_share 0.024
+set spare_share 0.022
 set coverage [ord::microns_to_dbu 150.0]
 set tie_fanout 8
 
