@@ -77,16 +77,35 @@ and never start the flow, so a missing layout fails them.
      -
    * - ``pinout-check``
      - ``doc/pinout.rst`` equals the pinout written afresh from the final
-       DEF, the constraints and ``doc/interface.rst`` (``make pinout`` writes
-       it)
-     -
+       DEF and netlist, the constraints and ``doc/interface.rst`` (``make
+       pinout`` writes it), the test function of every pin traced by
+       connectivity; each differing cell is named
+     - ``pinout-check-fault``: a pinout with one wrong test function must
+       fail on that cell alone
    * - ``scan-chains-check``
-     - the chain table and the load figures of ``doc/integration.rst`` (Test
-       mode and scan) equal the chains traced in the final netlist from each
-       scan input pad to its scan output pad (``make scan-chains`` writes
-       them)
+     - the chain table, the load figures and the tester channel table of
+       ``doc/integration.rst`` (Test mode and scan) equal the chains traced
+       in the final netlist from each scan input pad to its scan_out gate or
+       shared-output multiplexer, cross-checked with the stitch step's chain
+       list, and every multiplexer select is test_mode AND scan_en (``make
+       scan-chains`` writes them)
      - ``scan-chains-check-fault``: a copy of the notes with one chain a flop
-       longer must fail on that count alone
+       longer, a chain list with one chain a flop shorter and a netlist whose
+       shared outputs follow test_mode alone must each fail for that reason
+   * - ``shared-pins-sim``
+     - on the final netlist at zero delay, every output that a chain shares
+       carries its chain's last flop (and the bit shifted in a chain length
+       before) in shift, and its multiplexer's function input with the
+       select low in capture after four random loads, in function from a
+       loaded state with scan_en raised, from reset and in memory BIST
+     - ``shared-pins-sim-fault``: a copy whose select gates ignore scan_en
+       (test_mode alone) must fail in capture alone, on every shared pin
+   * - ``scan-wire``
+     - the cell-to-cell length of every scan link and chain end of the
+       final layout is written (130 mm on release 2.4 against 157 mm on
+       release 2.3's three chains); it fails when a scan data pin or a chain
+       end does not trace to its flop or pad
+     -
    * - ``spi-margin``
      - the latest arrival on spi_mosi and spi_cs_n that still meets setup or
        recovery at the slow corner, against the sampling spi_sclk edge at
@@ -171,7 +190,12 @@ and never start the flow, so a missing layout fails them.
      - the capture logic of the final netlist in test mode is written for the
        pattern generator (quaigh, built from crates.io into
        ``build/quaigh``), and the STIL file, the fault list and the summary
-       are written anew whenever the netlist or the scripts change; it fails
+       are written anew whenever the netlist or the scripts change. Head
+       patterns are generated for head 0 and copied to every head by register
+       name, with top-ups from each head's own group, the other groups'
+       patterns are merged where their care bits agree, the proof's
+       witnesses of testable faults are merged in, and DT comes only from
+       fault simulation of the final set; it fails
        on a fault with neither a rule nor a place in the model, a chain that
        does not trace, a clock that does not reach a flop, a reset that does
        not follow rst_n, an unread generator line or a missing file. A fault
@@ -182,10 +206,13 @@ and never start the flow, so a missing layout fails them.
        macro inputs or only with scan_en high or rst_n low is AU, one at an
        observed point at the tester's levels is ND, and so is a proof left
        undecided after 15 s
-     - ``stuck-at-prove-fault``: three faults chosen from the netlist, one
+     - ``stuck-at-prove-fault``: four faults chosen from the netlist, one
        detected only by another group's pattern, one seen only at a template
-       SRAM write-data bit and one seen only with scan_en high, must come
-       out ND (testable), AU and AU
+       SRAM write-data bit, one seen only with scan_en high and one shared
+       output's select stuck at 1, must come out ND (testable), AU, AU and
+       ND (testable); ``stuck-at-heads-fault``: a pattern set in which head
+       3's ``first_word`` is copied from head 4's bits must lose more than 1%
+       of head 0's detections in head 3 alone
    * - ``stuck-at-sim``
      - every pattern of the STIL file is loaded, captured and unloaded on the
        final netlist with unknown SRAM contents at zero delay, in parallel

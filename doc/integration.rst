@@ -776,8 +776,8 @@ test mode at the 20 MHz shift rate from one test setup, and memory BIST runs
 after leaving test mode, at 120 MHz.
 
 1. Chain integrity shift. A known sequence is shifted through every chain
-   and compared at scan_out, so that a broken or shortened chain is found
-   before any pattern is judged.
+   and compared at every scan output, so that a broken or shortened chain is
+   found before any pattern is judged.
 2. Reset patterns. Each loads the chains, pulses rst_n low and unloads,
    which shows the reset pins of the flops and the reset tree stuck at their
    inactive value.
@@ -820,13 +820,25 @@ after leaving test mode, at 120 MHz.
    * - scan_in[2:0]
      - driven
      - driven
-     - driven
+     - driven in shift, held in capture
      - low
+   * - adc_head[7:0], adc_fringe[11:0], adc_sel (scan inputs of chains 3 to
+       23)
+     - driven
+     - driven
+     - scan data in shift, the functional value in capture
+     - as in function
    * - scan_out[2:0]
      - compared
      - compared
-     - compared
+     - compared in shift
      - low, not compared
+   * - the 21 shared outputs (scan outputs of chains 3 to 23)
+     - compared
+     - compared in shift
+     - compared as scan outputs in shift and as functional outputs in
+       capture
+     - as in function
    * - adc_clk, spi_sclk
      - low
      - low
@@ -835,12 +847,12 @@ after leaving test mode, at 120 MHz.
    * - other inputs
      - as the patterns give them
      - as the patterns give them
-     - applied after the load, held through capture
+     - applied in capture
      - as in function
    * - other outputs
-     - as the patterns give them
-     - as the patterns give them
-     - strobed in capture
+     - not compared
+     - not compared
+     - strobed in capture only
      - bist_done and bist_fail compared at the end of the pass
 
 .. list-table:: Pattern count and tester time
@@ -854,28 +866,34 @@ after leaving test mode, at 120 MHz.
      - 7 vectors, 0.35 us
    * - chain integrity shift
      - 1
-     - 1,261 vectors, 63.05 us
+     - 158 vectors, 7.90 us
    * - reset patterns
      - 2
-     - 2,528 vectors, 126.4 us
+     - 322 vectors, 16.1 us
    * - stuck-at patterns
-     - 3,776
-     - 4,766,573 vectors with the last unload, 238.33 ms
+     - 1,542
+     - 245,336 vectors with the last unload, 12.27 ms
    * - memory BIST
      - one pass
      - 5,126 clk cycles at 120 MHz, 42.7 us
    * - whole program
      - the four steps
-     - 238.56 ms
+     - 12.33 ms
 
-The STIL file (``make stuck-at-patterns``, and ``pienza_stw_stuck_at.stil``
-among the views) holds the test setup and the first three steps, 3,779
-patterns and 4,770,369 vectors at 50 ns. On the final netlist they reach
-96.95% stuck-at test coverage of 204,340 faults (97.62% of 148,382
-collapsed) and 93.29% fault coverage. Only the 589 faults proved redundant
-are left out of the test coverage's denominator; 358 faults stay not
-detected, 229 of them shown testable by the redundancy proof
-(``runs/18_release_2_3.rst``).
+The tester cycles of the first three steps are 7 + (patterns + 1) x 158 +
+captures + 3 x reset patterns, 245,823 cycles or 12.29 ms at 50 ns. The STIL
+file (``make stuck-at-patterns``, and ``pienza_stw_stuck_at.stil`` among the
+views) holds the test setup and those steps, 1,545 patterns. On the final
+netlist they reach 97.00% stuck-at test coverage of 210,364 faults (97.75%
+of 150,324 collapsed) and 93.35% fault coverage. Only the 736 faults proved
+redundant are left out of the test coverage's denominator
+(``runs/19_release_2_4.rst``).
+
+The patterns are generated per group of observed flops. The eight head
+channels are copies of one module, so head 0's patterns are applied to all
+eight heads at once, each head's own registers loaded from head 0's by name,
+with top-up patterns for what some head leaves undetected. The other groups'
+patterns are merged where the bits they were generated on agree.
 
 The stuck-at patterns come as STIL from the pattern generator, which writes
 this protocol into the file:
@@ -885,20 +903,25 @@ this protocol into the file:
   vector.
 - The test setup is the entry sequence of Test mode and scan: rst_n low,
   test_mode rising, bist_en low, the clocks started, then rst_n high.
-- A load is 158 shift cycles with scan_en high, one vector each. The
-  unload of one pattern overlaps the load of the next.
-- Capture is one vector with scan_en low, in which the functional inputs are
-  applied and the outputs strobed before the single clk edge.
+- A load is 158 shift cycles with scan_en high, one vector each, on all 24
+  chains at once. The unload of one pattern overlaps the load of the next.
+  Only the 24 scan outputs are compared in shift, and every other output is
+  unknown there.
+- Capture is one vector with scan_en low, in which the functional inputs
+  (the ADC data pins among them) are applied and the outputs (the shared
+  ones among them) strobed before the single clk edge.
 - A reset pattern pulses rst_n low between load and unload, with no clk edge.
 - adc_clk and spi_sclk are held low, since in test mode those domains run on
   clk through the test clock multiplexers, and bist_en is held at 0.
 - The macros stay on their function port and their outputs are unknown, so
   the 384 SRAM read registers are masked in every unload.
 
-Against the shift mode's budgets (Board timing budgets), scan_in and rst_n
-change 10 ns after the clk edge, inside their 12.5 ns input delay, and
-scan_out is strobed 45 ns after the edge that launched it, where the chip is
-timed to have it valid 37.5 ns after that edge.
+Against the shift mode's budgets (Board timing budgets), the scan inputs
+(scan_in and the ADC data pins) and rst_n change 10 ns after the clk edge,
+inside their 12.5 ns input delay, and the scan outputs (scan_out and the 21
+shared outputs) are strobed 45 ns after the edge that launched them, where
+the chip is timed to have them valid 37.5 ns after that edge. The shared
+outputs are timed in shift with their multiplexer in the path.
 
 Transition (at-speed) faults are not in this release, since every capture
 runs at the 20 MHz shift rate. An at-speed capture mode would need a launch
