@@ -686,6 +686,10 @@ the design.
        of 8,529. Each head channel needs about 580 patterns of its own.
      - minor
      - As stated; a generator with care bits would shorten the set.
+
+       Outcome (release 2.4): head patterns shared by the eight heads and
+       merging on care bits bring the set to 1,545 patterns, 12.29 ms at 20
+       MHz on 24 chains. Closed.
      - ``build/atpg/summary.rst``
    * - K2
      - quaigh 0.0.6 does not build on this machine, since its SAT solver's
@@ -987,3 +991,74 @@ input. Its lesser points went into the plan:
      - sign-off equiv and ``make final-equiv``; ``make port-compare``;
        ``make shared-pins-sim`` and ``make shared-pins-sim-fault``, in which
        a select of test_mode alone must fail in capture.
+
+Findings of release 2.4
+-----------------------
+
+These came up in the layout and the runs of release 2.4. X5 and X6 changed
+the stitch and the ECO step, the others stand as listed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - finding
+     - severity
+     - action
+     - covered by
+   * - X1
+     - Sign-off setup is +0.797 ns, 5 ps short of release 2.1's +0.802 ns,
+       on SRAM bank 1's read path (A_DOUT[38] to read_data[38]): the macro's
+       clock arrives at 2.305 ns and its read register's at 1.984 ns, and
+       the macro's clock-to-output is 6.80 ns. The ECO repairs setup to 0.85
+       ns in the router's view but cannot move a clock arrival.
+     - minor
+     - Named here and in run record 19; 2.1's own worst path was of the same
+       kind (a template macro clocked after its read register).
+     - sign-off slack
+   * - X2
+     - Patterns are merged on care bits taken as each group's generator
+       inputs. The three-valued simulation only counts the detections that
+       hold whatever the fill (148,970 of 152,620 on release 2.4's set), and
+       does not narrow the care bits, so fewer patterns merge than could.
+     - minor
+     - As stated; DT comes only from two-valued fault simulation of the
+       final filled set, so coverage is not overstated.
+     - ``build/atpg/summary.rst``
+   * - X3
+     - The shared head patterns' check fails a head that loses more than 1%
+       of head 0's detections. The limit lies between the correct copy's
+       worst loss (about 0.6%) and the planted copy's (about 1.7%), so it
+       was set from those two runs.
+     - minor
+     - As stated.
+     - ``make stuck-at-heads-fault``
+   * - X4
+     - The shared-pin bench runs at zero delay only; the shared outputs'
+       timing in shift rests on sign-off's shift mode and the chain test
+       with slow and fast SDF.
+     - minor
+     - As stated.
+     - ``make shared-pins-sim``; sign-off slack (shift); ``make scan-sim``
+   * - X5
+     - Chain 14 first ended at gate_out[3], the register that drives its
+       own shared pin head_gate[3], so both multiplexer inputs carried one
+       value and a select stuck at 0 could not show in the chain test.
+     - serious
+     - The stitch moves such a flop back one place, as it does a
+       synchronizer's first stage.
+     - ``flow/stitch.tcl`` (prints each move); ``make shared-pins-sim``
+   * - X6
+     - Sign-off reads hold at the scan links and the SRAM inputs 40 to 56 ps
+       tighter than the router's extraction (0.078 ns at sign-off on a scan
+       link seen above 0.1 ns). A wider hold margin for the whole ECO also
+       padded the paths into the SRAM inputs with 1,125 cells, whose 636
+       extra faults no pattern can observe, and test coverage fell to
+       96.78%.
+     - serious
+     - The ECO puts a delay cell of its own in front of each scan data pin
+       short of 0.12 ns and each SRAM input short of 0.16 ns, and keeps
+       0.03 ns for the rest: 107 cells, hold +0.091 ns, test coverage
+       97.00%.
+     - sign-off slack; ``make stuck-at-patterns``

@@ -41,6 +41,29 @@ open).
        held-value replays, redundant faults only by proof; release 2.1's
        layout
      - ``runs/18_release_2_3.rst``
+   * - 2.4
+     - the release commit named in the README
+     - production test time cut to 12.29 ms by twenty-four chains on shared
+       pins and head patterns shared by the eight heads; a new layout, RTL
+       unchanged
+     - ``runs/19_release_2_4.rst``
+
+Release 2.4
+-----------
+
+Release 2.4 keeps release 2.3's RTL and lays the chip out anew from release
+2.1's floorplan and scripts. The stitch step builds twenty-four chains of
+157 to 158 flops: chains 0 to 2 on scan_in and scan_out as before, and
+chains 3 to 23 from the 21 ADC data pins, each through a link buffer of its
+own to a FIFO entry bit that its pin already loads, to 21 head bus and DAC
+outputs, each through a multiplexer before its pad that test_mode AND
+scan_en selects. Outside scan shift every pin carries its function, capture
+included, and the final netlist is proved equal to the RTL with scan_en at
+0. Head patterns are generated once and applied to all eight heads, the
+other groups' patterns are merged on their care bits, and the witnesses of
+the faults that the redundancy proof finds testable are added. The set is
+1,545 patterns, 12.29 ms at 20 MHz against 238.5 ms, at 97.00% test
+coverage and 93.35% fault coverage. ``make release-2.3`` builds release 2.3.
 
 Release 2.3
 -----------
