@@ -83,7 +83,7 @@ $(FLOW_DIR)/7_cts.odb: $(FLOW_DIR)/6_stitch.odb flow/cts.tcl flow/scenes.tcl $(S
 $(FLOW_DIR)/8_route.odb: $(FLOW_DIR)/7_cts.odb flow/route.tcl flow/scenes.tcl
 	SDC=$(SDC_FUNC) $(call PNR_RUN,flow/route.tcl,$(FLOW_DIR)/8_route.log)
 
-.PHONY: eco finish gds scan-sim check-spares picture
+.PHONY: eco finish gds check-spares picture
 
 eco: $(FLOW_DIR)/8_eco.odb
 finish: $(FLOW_DIR)/9_final.odb
@@ -114,9 +114,6 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/9_final.odb scripts/stream_gds.py scripts/fil
 .PHONY: final-equiv
 final-equiv: $(FINAL_DIR)/9_final.odb $(NETLIST)
 	$(call EQUIV_RUN,$(FINAL_DIR)/final.v,$(SYNTH_DIR)/stages,$(RTL))
-
-scan-sim: $(FINAL_DIR)/9_final.odb
-	NETLIST_SIM="$(NETLIST_SIM)" scripts/scan_sim $(FINAL_DIR)/final.v $(FINAL_DIR)/scan
 
 check-spares: $(FINAL_DIR)/9_final.odb
 	DEF=$(FINAL_DIR)/final.def openroad -exit -no_splash scripts/check_spares.tcl
@@ -152,7 +149,7 @@ include $(sort $(wildcard mk/*.mk))
 # failed, and the target fails if any did. The SDF files are written before
 # the lanes start, since both lanes read them.
 SIGNOFF_FLAGS ?=
-PROJECT_CHECKS ?= final-equiv scan-sim scan-capture-sim scan-capture-fault scan-bist-enable-fault \
+PROJECT_CHECKS ?= final-equiv scan-sim scan-sim-fault scan-capture-sim scan-capture-fault scan-bist-enable-fault \
 	bist-sim bist-sim-fault xcheck xcheck-netlist check-floorplan check-floorplan-final \
 	check-spares fill-timing pinout-check scan-chains-check scan-chains-check-fault spi-margin \
 	drift-sim drift-sim-fault drift-sim-release-1.1 adc-mutants \

@@ -2,13 +2,14 @@
 # Each test runs with zero delay and with the final layout's delays at the
 # slow (maximum) and fast (minimum) corners.
 SDF_DIR        ?= build/sdf
+SCAN_DIR       ?= build/scan
 CAPTURE_DIR    ?= build/scan_capture
 BIST_DIR       ?= build/bist
 STITCH_NETLIST := $(CAPTURE_DIR)/stitch.v
 REFERENCE      := $(CAPTURE_DIR)/reference/response.txt
 SDF_FILES      := $(SDF_DIR)/final_slow.sdf $(SDF_DIR)/final_fast.sdf
 
-.PHONY: sdf scan-capture-sim scan-capture-fault bist-sim bist-sim-fault
+.PHONY: sdf scan-sim scan-sim-fault scan-capture-sim scan-capture-fault bist-sim bist-sim-fault
 
 # SDF PER CORNER
 sdf: $(SDF_FILES)
@@ -19,6 +20,46 @@ $(SDF_DIR)/final_%.sdf: $(FINAL_DIR)/9_final.odb scripts/write_sdf.tcl scripts/s
 	CORNER=$* FLOW_DIR=$(FINAL_DIR) SDF=$(SDF_DIR)/final_$*_layout.sdf \
 		$(call PNR_RUN,scripts/write_sdf.tcl,$(SDF_DIR)/final_$*.log)
 	python3 scripts/sdf_bist_clock.py $(SDF_DIR)/final_$*_layout.sdf $@
+
+# SCAN SHIFT
+# Flush, pattern and flop order of every chain. The chains traced from the
+# netlist must equal the stitch's list.
+SCAN_CHAINS_FILE ?= $(FINAL_DIR)/scan_chains.txt
+SCAN_SIM_RUN      = SCAN_CHAINS_FILE="$(SCAN_CHAINS_FILE)" scripts/scan_sim
+
+scan-sim: $(FINAL_DIR)/9_final.odb $(SDF_FILES)
+	NETLIST_SIM="$(NETLIST_SIM)" $(SCAN_SIM_RUN) $(FINAL_DIR)/final.v $(SCAN_DIR)/zero
+	mkdir -p $(SCAN_DIR)/slow $(SCAN_DIR)/fast
+	rm -f $(SCAN_DIR)/slow/timing_checks.txt $(SCAN_DIR)/fast/timing_checks.txt
+	NETLIST_SIM="$(call TIMED_SIM,max,scan_chain_tb.u_dut,$(SDF_DIR)/final_slow.sdf,$(SCAN_DIR)/slow/timing_checks.txt)" \
+		$(SCAN_SIM_RUN) $(FINAL_DIR)/final.v $(SCAN_DIR)/slow
+	$(call TIMING_CHECKS,$(SCAN_DIR)/slow/timing_checks.txt)
+	NETLIST_SIM="$(call TIMED_SIM,min,scan_chain_tb.u_dut,$(SDF_DIR)/final_fast.sdf,$(SCAN_DIR)/fast/timing_checks.txt)" \
+		$(SCAN_SIM_RUN) $(FINAL_DIR)/final.v $(SCAN_DIR)/fast
+	$(call TIMING_CHECKS,$(SCAN_DIR)/fast/timing_checks.txt)
+
+# Two neighbouring flops of the last chain exchanged in a copy of the final
+# netlist keep every length and pin, so they must fail the flop order check
+# against the final netlist, at those two positions and nowhere else.
+SCAN_SWAP_DIR := $(SCAN_DIR)/swapped
+
+scan-sim-fault: $(FINAL_DIR)/9_final.odb
+	rm -rf $(SCAN_SWAP_DIR)
+	mkdir -p $(SCAN_SWAP_DIR)
+	python3 scripts/scan_compare.py swap $(FINAL_DIR)/final.v $(SCAN_SWAP_DIR)/final_swapped.v > $(SCAN_SWAP_DIR)/swap.txt
+	cat $(SCAN_SWAP_DIR)/swap.txt
+	if NETLIST_SIM="$(NETLIST_SIM)" $(SCAN_SIM_RUN) $(SCAN_SWAP_DIR)/final_swapped.v $(SCAN_SWAP_DIR) $(FINAL_DIR)/final.v \
+		> $(SCAN_SWAP_DIR)/check.log 2>&1; then \
+	    echo "scan-sim-fault: the exchanged flops went unnoticed"; exit 1; \
+	fi
+	grep -q 'scan: 1 checks failed' $(SCAN_SWAP_DIR)/scan_sim.log
+	read word chain word first second rest < $(SCAN_SWAP_DIR)/swap.txt; \
+	grep -qE "chain $$chain: 2 of [0-9]+ flops hold another position's bit and 0 are unknown" $(SCAN_SWAP_DIR)/scan_sim.log && \
+	grep -qE "chain $$chain: position $$first \(.*\) holds the bit loaded for position $$second$$" $(SCAN_SWAP_DIR)/scan_sim.log && \
+	grep -qE "chain $$chain: position $$second \(.*\) holds the bit loaded for position $$first$$" $(SCAN_SWAP_DIR)/scan_sim.log || \
+	    { echo "scan-sim-fault: not a failure of the flop order at chain $$chain positions $$first and $$second alone"; exit 1; }
+	grep -E '^chain [0-9]+: position|checks failed' $(SCAN_SWAP_DIR)/scan_sim.log
+	@echo "scan-sim-fault: the exchanged flops failed the flop order check at their two positions, and nothing else did"
 
 # REFERENCE VIEW
 # The scan-stitched netlist ahead of the clock tree, timing repair, routing

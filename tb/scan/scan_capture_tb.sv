@@ -1,10 +1,11 @@
-// Loads patterns through the three scan chains, captures once in test mode and unloads the response.
+// Loads patterns through every scan chain, captures once in test mode and unloads the response.
 `timescale 1ns / 1ps
 
 module scan_capture_tb;
 
+`include "scan_chains.svh"
+
     localparam real PERIOD = 50.0;
-    localparam int CHAINS = 3;
     localparam int INPUTS = 26;
     localparam int OUTPUTS = 39;
 
@@ -77,6 +78,8 @@ module scan_capture_tb;
     wire [OUTPUTS-1:0] outputs = {scan_out, bist_fail, bist_done, host_irq, spi_miso, dac_din, dac_sync_n,
         dac_sclk, head_phase, head_clk, head_gate, head_data, adc_enc_clk};
 
+`include "scan_ports.svh"
+
     // PATTERN SOURCE
     // A xorshift generator keeps the sequence the same in every simulator and
     // for every view of the design.
@@ -124,7 +127,6 @@ module scan_capture_tb;
         u_dut.\u_core.u_banks.u_bank1.u_macro .i_SRAM_1P_behavioral_bm_bist.dr_r = preset_word(9, 512);
     end
 
-    int chain_length [CHAINS];
     int shift_length;
     int patterns;
     int sram_macros;
@@ -134,20 +136,21 @@ module scan_capture_tb;
 
     // LOAD AND UNLOAD
     // Every chain shifts shift_length bits, while the response of the last
-    // capture comes out. scan_out is sampled at the falling edge ahead of each
-    // shift, so sample j holds the flop j places from the chain end.
+    // capture comes out. A chain's output is sampled at the falling edge ahead
+    // of each shift, so sample j holds the flop j places from the chain end.
+    // The shared pins carry chain data only while scan_en is high.
     task automatic shift_pattern(input int kind);
         for (int chain = 0; chain < CHAINS; chain++) begin
             load_bits[chain].delete();
             unload_bits[chain].delete();
         end
         for (int cycle = 0; cycle < shift_length; cycle++) begin
-            logic [2:0] bits;
+            logic [CHAINS-1:0] bits;
             @(negedge clk);
             scan_en = 1'b1;
             macro_bist_enable_pkg::phase = "shift";
             for (int chain = 0; chain < CHAINS; chain++) begin
-                unload_bits[chain].push_back(scan_out[chain]);
+                unload_bits[chain].push_back(scan_out_of(chain));
                 case (kind)
                     0: bits[chain] = 1'b0;
                     1: bits[chain] = 1'b1;
@@ -156,7 +159,9 @@ module scan_capture_tb;
                 endcase
                 load_bits[chain].push_back(bits[chain]);
             end
-            scan_in = bits;
+            for (int chain = 0; chain < CHAINS; chain++) begin
+                drive_scan_in(chain, bits[chain]);
+            end
         end
     endtask
 
@@ -171,9 +176,10 @@ module scan_capture_tb;
     endtask
 
     // CAPTURE
-    // scan_en falls for one clock with the inputs of the pattern applied. The
-    // reset pattern also pulses rst_n, which reaches every internal reset
-    // through its test-mode multiplexer.
+    // scan_en falls for one clock with the inputs of the pattern applied, the
+    // shared ADC pins among them as free inputs. The reset pattern also pulses
+    // rst_n, which reaches every internal reset through its test-mode
+    // multiplexer.
     task automatic capture(input int pattern, input bit with_reset);
         logic [INPUTS-1:0] inputs;
         @(negedge clk);
@@ -196,9 +202,8 @@ module scan_capture_tb;
 
     initial begin
         string file_name;
-        if (!$value$plusargs("length0=%d", chain_length[0]) || !$value$plusargs("length1=%d", chain_length[1]) ||
-            !$value$plusargs("length2=%d", chain_length[2])) begin
-            $fatal(1, "chain lengths missing (+length0= +length1= +length2=)");
+        if (check_scan_pins()) begin
+            $fatal(1, "scan capture: the bench cannot drive or read every chain");
         end
         if (!$value$plusargs("response=%s", file_name)) begin
             $fatal(1, "response file missing (+response=)");
@@ -212,14 +217,17 @@ module scan_capture_tb;
         $timeformat(-9, 3, " ns", 12);
         shift_length = 0;
         for (int chain = 0; chain < CHAINS; chain++) begin
-            shift_length = chain_length[chain] > shift_length ? chain_length[chain] : shift_length;
+            shift_length = CHAIN_LENGTH[chain] > shift_length ? CHAIN_LENGTH[chain] : shift_length;
         end
         response = $fopen(file_name, "w");
         if (response == 0) begin
             $fatal(1, "cannot write %s", file_name);
         end
-        $fwrite(response, "lengths %0d %0d %0d patterns %0d\n", chain_length[0], chain_length[1], chain_length[2],
-            patterns);
+        $fwrite(response, "chains %0d lengths", CHAINS);
+        for (int chain = 0; chain < CHAINS; chain++) begin
+            $fwrite(response, " %0d", CHAIN_LENGTH[chain]);
+        end
+        $fwrite(response, " patterns %0d\n", patterns);
 
         // RESET
         repeat (4) @(negedge clk);
