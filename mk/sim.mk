@@ -40,12 +40,23 @@ scan-sim: $(FINAL_DIR)/9_final.odb $(SDF_FILES)
 
 # Two neighbouring flops of the last chain exchanged in a copy of the final
 # netlist keep every length and pin, so they must fail the flop order check
-# against the final netlist, at those two positions and nowhere else.
+# against the final netlist, at those two positions and nowhere else. A copy
+# of the stitch's list with one more flop in its first chain must fail the
+# trace's cross-check at that chain alone.
 SCAN_SWAP_DIR := $(SCAN_DIR)/swapped
 
 scan-sim-fault: $(FINAL_DIR)/9_final.odb
 	rm -rf $(SCAN_SWAP_DIR)
-	mkdir -p $(SCAN_SWAP_DIR)
+	mkdir -p $(SCAN_SWAP_DIR)/list
+	test -s "$(SCAN_CHAINS_FILE)" || { echo "scan-sim-fault: no stitch chain list at '$(SCAN_CHAINS_FILE)'"; exit 1; }
+	awk '!done && $$1 == "chain" { $$8 = $$8 + 1; done = 1 } { print }' $(SCAN_CHAINS_FILE) > $(SCAN_SWAP_DIR)/list/scan_chains.txt
+	if python3 scripts/scan_compare.py chains $(FINAL_DIR)/final.v $(SCAN_SWAP_DIR)/list \
+		--chains-file $(SCAN_SWAP_DIR)/list/scan_chains.txt > $(SCAN_SWAP_DIR)/list/check.log 2>&1; then \
+	    echo "scan-sim-fault: the changed chain list went unnoticed"; exit 1; \
+	fi
+	cat $(SCAN_SWAP_DIR)/list/check.log
+	grep -q "chains differ from .* in 1 places" $(SCAN_SWAP_DIR)/list/check.log
+	grep -qE '^scan_compare: chain [0-9]+: flops [0-9]+ in the list, [0-9]+ in the netlist$$' $(SCAN_SWAP_DIR)/list/check.log
 	python3 scripts/scan_compare.py swap $(FINAL_DIR)/final.v $(SCAN_SWAP_DIR)/final_swapped.v > $(SCAN_SWAP_DIR)/swap.txt
 	cat $(SCAN_SWAP_DIR)/swap.txt
 	if NETLIST_SIM="$(NETLIST_SIM)" $(SCAN_SIM_RUN) $(SCAN_SWAP_DIR)/final_swapped.v $(SCAN_SWAP_DIR) $(FINAL_DIR)/final.v \

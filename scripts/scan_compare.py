@@ -162,7 +162,7 @@ def trace_chains(path):
 
 
 def check_chain_list(chains, path):
-    """Hold the trace to the stitch's chain list."""
+    """Hold the trace to the stitch's chain list, whose names escape brackets as DEF does."""
     listed = {}
     with open(path) as listing:
         for number, line in enumerate(listing, 1):
@@ -182,7 +182,7 @@ def check_chain_list(chains, path):
         traced = (chain.scan_in, chain.scan_out, str(len(chain)), chain.flops[0][0], chain.flops[-1][0])
         for what, expected, found in zip(("input", "output", "flops", "first flop", "last flop"),
                                          (scan_in, scan_out, flops, first, last), traced):
-            if normal(expected) != found:
+            if expected.replace("\\", "") != found:
                 failures.append(f"chain {chain.number}: {what} {expected} in the list, {found} in the netlist")
     for failure in failures:
         print(f"scan_compare: {failure}")
