@@ -156,7 +156,8 @@ PROJECT_CHECKS ?= final-equiv scan-sim scan-sim-fault scan-capture-sim scan-capt
 	power-window power-window-fault power-window-duty-fault port-compare port-compare-fault equiv-2-0 equiv-2-0-fault \
 	gate-domains gate-domains-fault \
 	allheads-sim allheads-sim-fault allheads-gatesim allheads-power allheads-ir allheads-ir-fault
-STUCK_AT_CHECKS ?= stuck-at-patterns stuck-at-prove-fault stuck-at-sim stuck-at-sim-fault stuck-at-inject stuck-at-inject-fault \
+STUCK_AT_CHECKS ?= stuck-at-patterns stuck-at-prove-fault stuck-at-sim stuck-at-sim-fault stuck-at-stil-fault \
+	stuck-at-inject stuck-at-inject-fault \
 	stuck-at-replay-fault
 REPORT_CHECKS ?= ir-scaled views power-table power-table-fault allheads-power-table
 STUCK_AT_LANE_LOG = $(SIGNOFF_OUT).stuck_at.log

@@ -18,7 +18,7 @@ STUCK_AT_SIM_RUN     = scripts/stuck_at_sim --threads $(STUCK_AT_THREADS)
 STUCK_AT_CHECK_REPORTS = test -s $(1)/runs.txt || { echo "stuck-at: no run list in $(1)"; exit 1; }; \
 	for run in $$(cat $(1)/runs.txt); do $(call TIMING_CHECKS,$$run/timing_checks.txt); done
 
-.PHONY: stuck-at-sim stuck-at-sim-fault stuck-at-inject stuck-at-inject-fault stuck-at-replay-fault
+.PHONY: stuck-at-sim stuck-at-sim-fault stuck-at-stil-fault stuck-at-inject stuck-at-inject-fault stuck-at-replay-fault
 
 # PATTERN SIMULATION
 stuck-at-sim: $(FINAL_DIR)/9_final.odb $(SDF_FILES) $(STUCK_AT_STIL)
@@ -54,6 +54,28 @@ stuck-at-sim-fault: $(FINAL_DIR)/9_final.odb $(STUCK_AT_STIL)
 	grep -qE "MISMATCH pattern 1 cycle [0-9]+ bit $$bit expected" $(STUCK_AT_FLIP_DIR)/check.log || \
 	    { echo "stuck-at-sim-fault: the mismatch is not at the flipped bit $$bit"; exit 1; }
 	@echo "stuck-at-sim-fault: the flipped bit failed the check, and nothing else did"
+
+# STIL RULES
+# An output's expectation persists in STIL, so the player refuses a file in
+# which a known expectation runs on into a vector that does not assign it, or
+# in which a shift vector compares an output that no chain ends at. A copy of
+# the pattern file planted with each must be refused for that reason.
+STUCK_AT_STIL_FAULT_DIR := $(STUCK_AT_DIR)/stil_fault
+
+stuck-at-stil-fault: $(STUCK_AT_STIL)
+	rm -rf $(STUCK_AT_STIL_FAULT_DIR)
+	mkdir -p $(STUCK_AT_STIL_FAULT_DIR)
+	for kind in carry shift; do \
+	    python3 scripts/stil_vectors.py plant $(STUCK_AT_STIL) $(STUCK_AT_STIL_FAULT_DIR)/$$kind.stil --kind $$kind || exit 1; \
+	    if python3 scripts/stil_vectors.py vectors $(STUCK_AT_STIL_FAULT_DIR)/$$kind.stil $(STUCK_AT_STIL_FAULT_DIR)/$$kind \
+		--subset 2 > $(STUCK_AT_STIL_FAULT_DIR)/$$kind.log 2>&1; then \
+		echo "stuck-at-stil-fault: the planted $$kind went unnoticed"; exit 1; \
+	    fi; \
+	    cat $(STUCK_AT_STIL_FAULT_DIR)/$$kind.log; \
+	done
+	grep -q 'keeps its expectation of line [0-9]* into a vector that does not assign it' $(STUCK_AT_STIL_FAULT_DIR)/carry.log
+	grep -q "a shift vector compares .*, which is no chain's scan output" $(STUCK_AT_STIL_FAULT_DIR)/shift.log
+	@echo "stuck-at-stil-fault: the carried expectation and the compare in shift were both refused, each for its own reason"
 
 # FAULT INJECTION
 # A stratified sample of the fault list, each fault forced into an

@@ -158,6 +158,7 @@ class Stil:
         self.order = []
         self.groups = {}
         self.chains = {}
+        self.scan_chains = []
         self.tables = {}
         self.procedures = {}
         self.macros = {}
@@ -231,9 +232,12 @@ class Stil:
                     continue
                 else:
                     fail(statement, f"unknown scan chain statement {statement.keyword!r}")
-            if "ScanLength" not in fields or "ScanOut" not in fields:
-                fail(chain, "a scan chain without ScanLength or ScanOut")
+            if "ScanLength" not in fields or "ScanOut" not in fields or "ScanIn" not in fields:
+                fail(chain, "a scan chain without ScanLength, ScanIn or ScanOut")
+            if fields["ScanOut"] in self.chains:
+                fail(chain, f"two scan chains end at {fields['ScanOut']}")
             self.chains[fields["ScanOut"]] = int(fields["ScanLength"])
+            self.scan_chains.append((unquote(chain.words[1]), fields["ScanIn"], fields["ScanOut"]))
 
     # TIMING
     # Every waveform table must use the bench's one timing: inputs driven at
@@ -339,6 +343,18 @@ class Stil:
         scan_out = [name for name in self.order if self.signals[name][1] == "ScanOut"]
         if sorted(scan_out) != sorted(self.groups["_so"]):
             fail(1, "the _so group is not the set of ScanOut signals")
+        scan_in = [name for name in self.order if self.signals[name][1] == "ScanIn"]
+        if sorted(scan_in) != sorted(self.groups["_si"]):
+            fail(1, "the _si group is not the set of ScanIn signals")
+
+        # CHAINS
+        # Chain k is the k-th ScanChain block, and _si and _so list the chains'
+        # pins in that order. A pin shared with the function is also a member
+        # of _pi or _po.
+        if self.scan_chains:
+            if [chain[1] for chain in self.scan_chains] != self.groups["_si"] or \
+                    [chain[2] for chain in self.scan_chains] != self.groups["_so"]:
+                fail(1, "the _si and _so groups do not list the scan chains' pins in the chains' order")
         self.chain_of = {name: chain for chain, name in enumerate(self.groups["_so"])}
         timing = set()
         for name, (period, waveforms) in self.tables.items():
@@ -387,10 +403,14 @@ class Stil:
 
 # PLAYER
 # The statements are run as a tester would, with every input keeping its last
-# waveform and every output compared only in the vector that assigns it. Each
-# vector is handed to the sink with its pattern and place: t for the test
-# setup, s<k> for shift cycle k of a load and unload, c for the capture
-# procedure, - elsewhere.
+# waveform. An output's expectation persists in STIL as well, so a vector that
+# does not assign an output would still compare it: the file is refused where
+# a known expectation runs on into such a vector (capture's outputs into the
+# shift or reset vectors after it), and where a shift vector compares an
+# output that is no chain's scan output. The vectors compare each output only
+# where it is assigned. Each vector is handed to the sink with its pattern
+# and place: t for the test setup, s<k> for shift cycle k of a load and
+# unload, c for the capture procedure, - elsewhere.
 class Player:
 
     def __init__(self, stil, sink):
@@ -401,6 +421,10 @@ class Player:
         self.in_column = {name: index for index, name in enumerate(self.inputs)}
         self.out_column = {name: index for index, name in enumerate(self.outputs)}
         self.state = ["X"] * len(self.inputs)
+        self.expectation = ["X"] * len(self.outputs)
+        self.expectation_line = [0] * len(self.outputs)
+        self.known = set()
+        self.not_scan_out = {column for name, column in self.out_column.items() if name not in stil.chain_of}
         self.table = None
         self.block = -1
         self.pattern_class = {}
@@ -521,6 +545,7 @@ class Player:
         if self.table is None:
             fail(node, "a vector before any W statement")
         expected = ["-"] * len(self.outputs)
+        assigned = set()
         for statement, name, signals, text in self.assignments(node):
             if "#" in text or "%" in text:
                 text = self.substitute(name, signals, text, parameters, shift, statement)
@@ -535,6 +560,8 @@ class Player:
                     self.state[self.in_column[signal]] = value
                 else:
                     expected[self.out_column[signal]] = value
+                    assigned.add(self.out_column[signal])
+        self.persist(node, expected, assigned, role, shift)
         if not emit:
             return
         if role == "load_unload":
@@ -548,6 +575,26 @@ class Player:
         else:
             pattern, place = self.block, "-"
         self.sink.vector("".join(self.state), expected, pattern, place, role, self.block)
+
+    def persist(self, node, expected, assigned, role, shift):
+        carried = self.known - assigned
+        if carried:
+            column = min(carried)
+            others = f" and {len(carried) - 1} more outputs keep their expectations" if len(carried) > 1 else \
+                " keeps its expectation"
+            fail(node, f"{self.outputs[column]}{others} of line {self.expectation_line[column]} into a vector that "
+                       f"does not assign {'them' if len(carried) > 1 else 'it'}, in {role or 'the pattern'}")
+        for column in assigned:
+            self.expectation[column] = expected[column]
+            self.expectation_line[column] = node.line
+            if expected[column] in "01":
+                self.known.add(column)
+            else:
+                self.known.discard(column)
+        if role == "load_unload" and shift is not None and self.known & self.not_scan_out:
+            column = min(self.known & self.not_scan_out)
+            fail(node, f"a shift vector compares {self.outputs[column]}, which is no chain's scan output, "
+                       f"at {self.expectation[column]} (pattern {self.block}, shift {shift})")
 
     def assignments(self, node):
         """The parsed assignments of a vector, read once for a vector that a loop or shift repeats."""
@@ -802,6 +849,48 @@ def command_flip(args):
     sys.exit(f"stil_vectors: no cared scan-out bit in the unload of pattern {args.pattern}")
 
 
+def command_plant(args):
+    """Copy the file with a known expectation of one output that no chain ends at put into the shift."""
+    stil = load(args.stil)
+    tokens = tokenize(stil.text)
+    outputs = [name for name in stil.order if stil.signals[name][0] == "Out" and name not in stil.chain_of]
+    if not outputs:
+        sys.exit(f"stil_vectors: {args.stil} has no output outside the chains")
+    signal = outputs[0]
+    table = next(iter(stil.tables))
+    low = [character for (name, output, character), value in stil.forms.items()
+           if name == table and output == signal and value == "0"]
+    if not low:
+        sys.exit(f"stil_vectors: no waveform of {signal} in table {table} compares a 0")
+    procedures = [name for name, body in stil.procedures.items() if any(node.keyword == "Shift" for node in body)]
+    if not procedures:
+        sys.exit(f"stil_vectors: {args.stil} has no procedure with a Shift")
+    depth = 0
+    inside = None
+    for index, token in enumerate(tokens):
+        if token.kind == "string" and depth == 1 and inside is None and token.text[1:-1] in procedures:
+            inside = index
+        if token.kind == "punct" and token.text in "{}":
+            depth += 1 if token.text == "{" else -1
+        if inside is not None and token.kind == "word" and token.text == "Shift":
+            break
+    else:
+        sys.exit(f"stil_vectors: no Shift found in {args.stil}")
+    compare = f'"{signal}" = {low[0]};'
+    if args.kind == "carry":
+        offset = token.offset
+        inserted = f"C {{ {compare} }}\n        "
+    else:
+        opening = next(later for later in tokens[index + 1:] if later.kind == "punct" and later.text == "{"
+                       and tokens[tokens.index(later) - 1].text == "V")
+        offset = opening.offset + 1
+        inserted = f" {compare}"
+    with open(args.output, "w") as output:
+        output.write(stil.text[:offset] + inserted + stil.text[offset:])
+    print(f"{args.kind} {signal} 0 in procedure {procedures[0]} of {args.output}")
+    return 0
+
+
 def main():
     parser = argparse.ArgumentParser(description="Tester cycles of a STIL pattern file for the netlist bench.")
     commands = parser.add_subparsers(dest="command", required=True)
@@ -818,8 +907,14 @@ def main():
     flip.add_argument("stil")
     flip.add_argument("output")
     flip.add_argument("--pattern", type=int, default=1)
+    plant = commands.add_parser("plant", help="copy the file with an output outside the chains compared in shift")
+    plant.add_argument("stil")
+    plant.add_argument("output")
+    plant.add_argument("--kind", choices=("carry", "shift"), default="carry",
+                       help="carry: set ahead of the Shift and kept into it; shift: assigned in the shift vector")
     args = parser.parse_args()
-    return {"info": command_info, "vectors": command_vectors, "flip": command_flip}[args.command](args)
+    commands = {"info": command_info, "vectors": command_vectors, "flip": command_flip, "plant": command_plant}
+    return commands[args.command](args)
 
 
 if __name__ == "__main__":
