@@ -125,8 +125,8 @@ module stuck_at_tb;
 
     // COLUMNS
     // The vector file lists its columns by port name, and each is mapped to
-    // the bench's bit of that port. chain is the scan chain of a scan_out
-    // column and -1 for every other output.
+    // the bench's bit of that port. chain is the scan chain that ends at an
+    // output column, and -1 for an output that no chain ends at.
     int in_columns;
     int out_columns;
     int in_bit [INPUTS];
@@ -210,8 +210,9 @@ module stuck_at_tb;
     endtask
 
     // BIT NAMES
-    // A scan_out bit of a shift cycle is character k of its chain's unload
-    // (so<chain>:<k>), every other bit the port strobed (po:<port>).
+    // A chain's output bit in a shift cycle is character k of the chain's
+    // unload (so<chain>:<k>), every other bit the port strobed (po:<port>),
+    // a shared output in capture among them.
     function automatic string bit_name(input int column, input string place);
         int character;
         if (out_chain[column] >= 0 && $sscanf(place, "s%d", character) == 1) begin
