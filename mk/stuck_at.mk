@@ -110,10 +110,12 @@ stuck-at-inject-fault: $(FINAL_DIR)/9_final.odb $(STUCK_AT_STIL) $(STUCK_AT_FAUL
 	@echo "stuck-at-inject-fault: the fault with its detecting bit masked failed the injection, and nothing else did"
 
 # A DI fault at a read register's clock leaves its chain's unload unknown and
-# is replayed with the register held at 0 and at 1. With that chain's expected
-# unload planted at the level the held 0 gives, the replay at 0 must fail the
-# injection, and nothing else may.
+# is replayed with the register held at 0 and at 1, and one at a read
+# register's SCE stuck at 0 is replayed with the macro outputs at 0 and at 1.
+# With that chain's expected unload planted at the level that 0 gives, the
+# replay at 0 must fail the injection, each time, and nothing else may.
 STUCK_AT_REPLAY_DIR := $(STUCK_AT_DIR)/replay_fault
+STUCK_AT_MACRO_REPLAY_DIR := $(STUCK_AT_DIR)/macro_replay_fault
 
 stuck-at-replay-fault: $(FINAL_DIR)/9_final.odb $(STUCK_AT_STIL) $(STUCK_AT_FAULTS)
 	mkdir -p $(STUCK_AT_DIR)
@@ -126,4 +128,13 @@ stuck-at-replay-fault: $(FINAL_DIR)/9_final.odb $(STUCK_AT_STIL) $(STUCK_AT_FAUL
 	grep -qE '^stuck-at inject: fault [0-9]+ \(DI flop .*/CLK stuck at [01]\) held at 0: not detected on pattern [0-9]+$$' \
 		$(STUCK_AT_DIR)/replay_fault.log
 	grep -qE '^stuck-at inject: replay of .*held at 1: [1-9][0-9]* known mismatches' $(STUCK_AT_DIR)/replay_fault.log
-	@echo "stuck-at-replay-fault: the replay whose expected unload equals the held value failed the injection, and nothing else did"
+	if NETLIST_SIM="$(NETLIST_SIM)" $(STUCK_AT_INJECT_RUN) --plant-macro-replay $(FINAL_DIR)/final.v $(STUCK_AT_STIL) \
+		$(STUCK_AT_FAULTS) $(STUCK_AT_MACRO_REPLAY_DIR) > $(STUCK_AT_DIR)/macro_replay_fault.log 2>&1; then \
+	    cat $(STUCK_AT_DIR)/macro_replay_fault.log; echo "stuck-at-replay-fault: the planted macro replay went unnoticed"; exit 1; \
+	fi
+	cat $(STUCK_AT_DIR)/macro_replay_fault.log
+	grep -q '^stuck-at inject: FAIL, 1 failed checks' $(STUCK_AT_DIR)/macro_replay_fault.log
+	grep -qE '^stuck-at inject: fault [0-9]+ \(DI flop .*/SCE stuck at 0\) macro outputs at 0: not detected on pattern [0-9]+$$' \
+		$(STUCK_AT_DIR)/macro_replay_fault.log
+	grep -qE '^stuck-at inject: replay of .*macro outputs at 1: [1-9][0-9]* known mismatches' $(STUCK_AT_DIR)/macro_replay_fault.log
+	@echo "stuck-at-replay-fault: both replays whose expected unload equals the held level failed the injection, and nothing else did"

@@ -30,10 +30,9 @@ def file_list(work, netlist, macro_models=None):
     """The bench's sources; macro_models, where given, stands for the kit's SRAM models."""
     models = CELL_MODELS if macro_models is None else \
         [path for path in CELL_MODELS if "sg13g2_sram" not in path] + [os.path.abspath(macro_models)]
-    names = models + [
+    names = [os.path.join(ROOT, "tb/scan/stuck_at_fault_pkg.sv")] + models + [
         os.path.join(ROOT, "tb/scan/bondpad_70x70.v"),
         os.path.join(ROOT, "tb/scan/macro_bist_enable.sv"),
-        os.path.join(ROOT, "tb/scan/stuck_at_fault_pkg.sv"),
         os.path.abspath(netlist),
         os.path.join(ROOT, "tb/scan/stuck_at_tb.sv"),
     ]

@@ -25,4 +25,10 @@ package stuck_at_fault_pkg;
     // simulation may hold an unknown.
     int hold = from_plusarg("hold=%d");
 
+    // MACRO OUTPUTS
+    // +macro_hold=0 or +macro_hold=1 sets every output bit of the injection's
+    // macro models to that level from the start; without it they are unknown.
+    int macro_hold = from_plusarg("macro_hold=%d");
+    logic macro_level = macro_hold == 0 ? 1'b0 : macro_hold == 1 ? 1'b1 : 1'bx;
+
 endpackage

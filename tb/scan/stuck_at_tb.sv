@@ -240,6 +240,12 @@ module stuck_at_tb;
         if (!(stuck_at_fault_pkg::hold inside {-1, 0, 1})) begin
             $fatal(1, "stuck_at: +hold=%0d is not 0 or 1", stuck_at_fault_pkg::hold);
         end
+        if (!(stuck_at_fault_pkg::macro_hold inside {-1, 0, 1})) begin
+            $fatal(1, "stuck_at: +macro_hold=%0d is not 0 or 1", stuck_at_fault_pkg::macro_hold);
+        end
+        if (stuck_at_fault_pkg::macro_hold >= 0) begin
+            $display("stuck_at: macro outputs held at %0d", stuck_at_fault_pkg::macro_hold);
+        end
     end
 
     // A fault at v acts from the first checkpoint after the test setup's last
