@@ -59,7 +59,9 @@ stuck-at-sim-fault: $(FINAL_DIR)/9_final.odb $(STUCK_AT_STIL)
 # An output's expectation persists in STIL, so the player refuses a file in
 # which a known expectation runs on into a vector that does not assign it, or
 # in which a shift vector compares an output that no chain ends at. A copy of
-# the pattern file planted with each must be refused for that reason.
+# the pattern file without the shift procedure's reset of the outputs outside
+# the chains, and one with such an output compared in the shift vector, must
+# each be refused for that reason.
 STUCK_AT_STIL_FAULT_DIR := $(STUCK_AT_DIR)/stil_fault
 
 stuck-at-stil-fault: $(STUCK_AT_STIL)
@@ -73,7 +75,8 @@ stuck-at-stil-fault: $(STUCK_AT_STIL)
 	    fi; \
 	    cat $(STUCK_AT_STIL_FAULT_DIR)/$$kind.log; \
 	done
-	grep -q 'keeps its expectation of line [0-9]* into a vector that does not assign it' $(STUCK_AT_STIL_FAULT_DIR)/carry.log
+	grep -qE '(keeps its expectation|more outputs keep their expectations) of line [0-9]+ into a vector that does not assign (it|them), in load_unload' \
+		$(STUCK_AT_STIL_FAULT_DIR)/carry.log
 	grep -q "a shift vector compares .*, which is no chain's scan output" $(STUCK_AT_STIL_FAULT_DIR)/shift.log
 	@echo "stuck-at-stil-fault: the carried expectation and the compare in shift were both refused, each for its own reason"
 

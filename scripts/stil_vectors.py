@@ -561,7 +561,7 @@ class Player:
                 else:
                     expected[self.out_column[signal]] = value
                     assigned.add(self.out_column[signal])
-        self.persist(node, expected, assigned, role, shift)
+        self.persist(node, expected, assigned, role, shift, emit)
         if not emit:
             return
         if role == "load_unload":
@@ -576,8 +576,8 @@ class Player:
             pattern, place = self.block, "-"
         self.sink.vector("".join(self.state), expected, pattern, place, role, self.block)
 
-    def persist(self, node, expected, assigned, role, shift):
-        carried = self.known - assigned
+    def persist(self, node, expected, assigned, role, shift, cycle):
+        carried = self.known - assigned if cycle else set()
         if carried:
             column = min(carried)
             others = f" and {len(carried) - 1} more outputs keep their expectations" if len(carried) > 1 else \
@@ -591,7 +591,7 @@ class Player:
                 self.known.add(column)
             else:
                 self.known.discard(column)
-        if role == "load_unload" and shift is not None and self.known & self.not_scan_out:
+        if cycle and role == "load_unload" and shift is not None and self.known & self.not_scan_out:
             column = min(self.known & self.not_scan_out)
             fail(node, f"a shift vector compares {self.outputs[column]}, which is no chain's scan output, "
                        f"at {self.expectation[column]} (pattern {self.block}, shift {shift})")
@@ -850,44 +850,70 @@ def command_flip(args):
 
 
 def command_plant(args):
-    """Copy the file with a known expectation of one output that no chain ends at put into the shift."""
+    """Copy the file with the reset of the outputs outside the chains taken out of the shift procedure (carry),
+    or with one of them compared in its shift vector (shift)."""
     stil = load(args.stil)
     tokens = tokenize(stil.text)
     outputs = [name for name in stil.order if stil.signals[name][0] == "Out" and name not in stil.chain_of]
     if not outputs:
         sys.exit(f"stil_vectors: {args.stil} has no output outside the chains")
-    signal = outputs[0]
-    table = next(iter(stil.tables))
-    low = [character for (name, output, character), value in stil.forms.items()
-           if name == table and output == signal and value == "0"]
-    if not low:
-        sys.exit(f"stil_vectors: no waveform of {signal} in table {table} compares a 0")
     procedures = [name for name, body in stil.procedures.items() if any(node.keyword == "Shift" for node in body)]
     if not procedures:
         sys.exit(f"stil_vectors: {args.stil} has no procedure with a Shift")
+
+    # The tokens of the shift procedure, from its name to its closing brace.
     depth = 0
-    inside = None
+    first = last = None
     for index, token in enumerate(tokens):
-        if token.kind == "string" and depth == 1 and inside is None and token.text[1:-1] in procedures:
-            inside = index
+        if token.kind == "string" and depth == 1 and first is None and token.text[1:-1] == procedures[0]:
+            first = index
         if token.kind == "punct" and token.text in "{}":
             depth += 1 if token.text == "{" else -1
-        if inside is not None and token.kind == "word" and token.text == "Shift":
-            break
-    else:
-        sys.exit(f"stil_vectors: no Shift found in {args.stil}")
-    compare = f'"{signal}" = {low[0]};'
+            if first is not None and depth == 1 and token.text == "}":
+                last = index
+                break
+    if first is None or last is None:
+        sys.exit(f"stil_vectors: the procedure {procedures[0]} was not found in {args.stil}")
+
     if args.kind == "carry":
-        offset = token.offset
-        inserted = f"C {{ {compare} }}\n        "
+        # Every assignment of X alone to outputs outside the chains goes.
+        spans = []
+        index = first
+        while index < last:
+            token = tokens[index]
+            if token.kind == "string" and tokens[index + 1].text == "=":
+                end = index + 2
+                while tokens[end].text != ";":
+                    end += 1
+                name = token.text[1:-1]
+                members = stil.expand(name, token) if name in stil.signals or name in stil.groups else []
+                data = "".join(word.text for word in tokens[index + 2:end])
+                if members and set(data) == {"X"} and all(stil.signals[member][0] == "Out" for member in members) \
+                        and any(member in outputs for member in members):
+                    spans.append((token.offset, tokens[end].offset + 1))
+                index = end
+            index += 1
+        if not spans:
+            sys.exit(f"stil_vectors: the procedure {procedures[0]} resets no output outside the chains")
+        planted = stil.text
+        for start, end in reversed(spans):
+            planted = planted[:start] + planted[end:]
+        print(f"carry {len(spans)} resets taken out of procedure {procedures[0]} of {args.output}")
     else:
-        opening = next(later for later in tokens[index + 1:] if later.kind == "punct" and later.text == "{"
-                       and tokens[tokens.index(later) - 1].text == "V")
-        offset = opening.offset + 1
-        inserted = f" {compare}"
+        signal = outputs[0]
+        table = next(iter(stil.tables))
+        low = [character for (name, output, character), value in stil.forms.items()
+               if name == table and output == signal and value == "0"]
+        if not low:
+            sys.exit(f"stil_vectors: no waveform of {signal} in table {table} compares a 0")
+        shift = next(index for index in range(first, last) if tokens[index].text == "Shift")
+        vector = next(index for index in range(shift, last) if tokens[index].text == "V")
+        closing = next(index for index in range(vector + 2, last) if tokens[index].text == "}")
+        offset = tokens[closing].offset
+        planted = stil.text[:offset] + f'"{signal}" = {low[0]}; ' + stil.text[offset:]
+        print(f"shift {signal} 0 in the shift vector of procedure {procedures[0]} of {args.output}")
     with open(args.output, "w") as output:
-        output.write(stil.text[:offset] + inserted + stil.text[offset:])
-    print(f"{args.kind} {signal} 0 in procedure {procedures[0]} of {args.output}")
+        output.write(planted)
     return 0
 
 
@@ -907,11 +933,11 @@ def main():
     flip.add_argument("stil")
     flip.add_argument("output")
     flip.add_argument("--pattern", type=int, default=1)
-    plant = commands.add_parser("plant", help="copy the file with an output outside the chains compared in shift")
+    plant = commands.add_parser("plant", help="copy the file with an output outside the chains kept or compared in shift")
     plant.add_argument("stil")
     plant.add_argument("output")
     plant.add_argument("--kind", choices=("carry", "shift"), default="carry",
-                       help="carry: set ahead of the Shift and kept into it; shift: assigned in the shift vector")
+                       help="carry: their reset taken out of the shift procedure; shift: one compared in the shift vector")
     args = parser.parse_args()
     commands = {"info": command_info, "vectors": command_vectors, "flip": command_flip, "plant": command_plant}
     return commands[args.command](args)
