@@ -89,7 +89,7 @@ $(FLOW_DIR)/8_route.odb: $(FLOW_DIR)/7_cts.odb flow/route.tcl flow/scenes.tcl
 scan-wire: $(FINAL_DIR)/9_final.odb scripts/scan_wire.py
 	python3 scripts/scan_wire.py $(FINAL_DIR)/final.v $(FINAL_DIR)/final.def
 
-.PHONY: eco finish gds scan-sim check-spares picture
+.PHONY: eco finish gds check-spares picture
 
 eco: $(FLOW_DIR)/8_eco.odb
 finish: $(FLOW_DIR)/9_final.odb
@@ -120,9 +120,6 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/9_final.odb scripts/stream_gds.py scripts/fil
 .PHONY: final-equiv
 final-equiv: $(FINAL_DIR)/9_final.odb $(NETLIST)
 	$(call EQUIV_RUN,$(FINAL_DIR)/final.v,$(SYNTH_DIR)/stages,$(RTL))
-
-scan-sim: $(FINAL_DIR)/9_final.odb
-	NETLIST_SIM="$(NETLIST_SIM)" scripts/scan_sim $(FINAL_DIR)/final.v $(FINAL_DIR)/scan
 
 check-spares: $(FINAL_DIR)/9_final.odb
 	DEF=$(FINAL_DIR)/final.def openroad -exit -no_splash scripts/check_spares.tcl
@@ -158,7 +155,7 @@ include $(sort $(wildcard mk/*.mk))
 # failed, and the target fails if any did. The SDF files are written before
 # the lanes start, since both lanes read them.
 SIGNOFF_FLAGS ?=
-PROJECT_CHECKS ?= final-equiv scan-sim scan-capture-sim scan-capture-fault scan-bist-enable-fault \
+PROJECT_CHECKS ?= final-equiv scan-sim scan-sim-fault scan-capture-sim scan-capture-fault scan-bist-enable-fault \
 	bist-sim bist-sim-fault xcheck xcheck-netlist check-floorplan check-floorplan-final \
 	check-spares fill-timing pinout-check pinout-check-fault scan-chains-check scan-chains-check-fault spi-margin \
 	shared-pins-sim shared-pins-sim-fault scan-wire \
@@ -166,7 +163,8 @@ PROJECT_CHECKS ?= final-equiv scan-sim scan-capture-sim scan-capture-fault scan-
 	power-window power-window-fault power-window-duty-fault port-compare port-compare-fault equiv-2-0 equiv-2-0-fault \
 	gate-domains gate-domains-fault \
 	allheads-sim allheads-sim-fault allheads-gatesim allheads-power allheads-ir allheads-ir-fault
-STUCK_AT_CHECKS ?= stuck-at-patterns stuck-at-prove-fault stuck-at-heads-fault stuck-at-sim stuck-at-sim-fault stuck-at-inject stuck-at-inject-fault \
+STUCK_AT_CHECKS ?= stuck-at-patterns stuck-at-prove-fault stuck-at-heads-fault stuck-at-sim stuck-at-sim-fault \
+	stuck-at-stil-fault stuck-at-inject stuck-at-inject-fault \
 	stuck-at-replay-fault
 REPORT_CHECKS ?= ir-scaled views power-table power-table-fault allheads-power-table
 STUCK_AT_LANE_LOG = $(SIGNOFF_OUT).stuck_at.log

@@ -18,7 +18,7 @@ STUCK_AT_SIM_RUN     = scripts/stuck_at_sim --threads $(STUCK_AT_THREADS)
 STUCK_AT_CHECK_REPORTS = test -s $(1)/runs.txt || { echo "stuck-at: no run list in $(1)"; exit 1; }; \
 	for run in $$(cat $(1)/runs.txt); do $(call TIMING_CHECKS,$$run/timing_checks.txt); done
 
-.PHONY: stuck-at-sim stuck-at-sim-fault stuck-at-inject stuck-at-inject-fault stuck-at-replay-fault
+.PHONY: stuck-at-sim stuck-at-sim-fault stuck-at-stil-fault stuck-at-inject stuck-at-inject-fault stuck-at-replay-fault
 
 # PATTERN SIMULATION
 stuck-at-sim: $(FINAL_DIR)/9_final.odb $(SDF_FILES) $(STUCK_AT_STIL)
@@ -55,6 +55,31 @@ stuck-at-sim-fault: $(FINAL_DIR)/9_final.odb $(STUCK_AT_STIL)
 	    { echo "stuck-at-sim-fault: the mismatch is not at the flipped bit $$bit"; exit 1; }
 	@echo "stuck-at-sim-fault: the flipped bit failed the check, and nothing else did"
 
+# STIL RULES
+# An output's expectation persists in STIL, so the player refuses a file in
+# which a known expectation runs on into a vector that does not assign it, or
+# in which a shift vector compares an output that no chain ends at. A copy of
+# the pattern file without the shift procedure's reset of the outputs outside
+# the chains, and one with such an output compared in the shift vector, must
+# each be refused for that reason.
+STUCK_AT_STIL_FAULT_DIR := $(STUCK_AT_DIR)/stil_fault
+
+stuck-at-stil-fault: $(STUCK_AT_STIL)
+	rm -rf $(STUCK_AT_STIL_FAULT_DIR)
+	mkdir -p $(STUCK_AT_STIL_FAULT_DIR)
+	for kind in carry shift; do \
+	    python3 scripts/stil_vectors.py plant $(STUCK_AT_STIL) $(STUCK_AT_STIL_FAULT_DIR)/$$kind.stil --kind $$kind || exit 1; \
+	    if python3 scripts/stil_vectors.py vectors $(STUCK_AT_STIL_FAULT_DIR)/$$kind.stil $(STUCK_AT_STIL_FAULT_DIR)/$$kind \
+		--subset 2 > $(STUCK_AT_STIL_FAULT_DIR)/$$kind.log 2>&1; then \
+		echo "stuck-at-stil-fault: the planted $$kind went unnoticed"; exit 1; \
+	    fi; \
+	    cat $(STUCK_AT_STIL_FAULT_DIR)/$$kind.log; \
+	done
+	grep -qE '(keeps its expectation|more outputs keep their expectations) of line [0-9]+ into a vector that does not assign (it|them), in load_unload' \
+		$(STUCK_AT_STIL_FAULT_DIR)/carry.log
+	grep -q "a shift vector compares .*, which is no chain's scan output" $(STUCK_AT_STIL_FAULT_DIR)/shift.log
+	@echo "stuck-at-stil-fault: the carried expectation and the compare in shift were both refused, each for its own reason"
+
 # FAULT INJECTION
 # A stratified sample of the fault list, each fault forced into an
 # instrumented copy of the final netlist at zero delay: DT and DI faults on the
@@ -88,10 +113,12 @@ stuck-at-inject-fault: $(FINAL_DIR)/9_final.odb $(STUCK_AT_STIL) $(STUCK_AT_FAUL
 	@echo "stuck-at-inject-fault: the fault with its detecting bit masked failed the injection, and nothing else did"
 
 # A DI fault at a read register's clock leaves its chain's unload unknown and
-# is replayed with the register held at 0 and at 1. With that chain's expected
-# unload planted at the level the held 0 gives, the replay at 0 must fail the
-# injection, and nothing else may.
+# is replayed with the register held at 0 and at 1, and one at a read
+# register's SCE stuck at 0 is replayed with the macro outputs at 0 and at 1.
+# With that chain's expected unload planted at the level that 0 gives, the
+# replay at 0 must fail the injection, each time, and nothing else may.
 STUCK_AT_REPLAY_DIR := $(STUCK_AT_DIR)/replay_fault
+STUCK_AT_MACRO_REPLAY_DIR := $(STUCK_AT_DIR)/macro_replay_fault
 
 stuck-at-replay-fault: $(FINAL_DIR)/9_final.odb $(STUCK_AT_STIL) $(STUCK_AT_FAULTS)
 	mkdir -p $(STUCK_AT_DIR)
@@ -104,4 +131,13 @@ stuck-at-replay-fault: $(FINAL_DIR)/9_final.odb $(STUCK_AT_STIL) $(STUCK_AT_FAUL
 	grep -qE '^stuck-at inject: fault [0-9]+ \(DI flop .*/CLK stuck at [01]\) held at 0: not detected on pattern [0-9]+$$' \
 		$(STUCK_AT_DIR)/replay_fault.log
 	grep -qE '^stuck-at inject: replay of .*held at 1: [1-9][0-9]* known mismatches' $(STUCK_AT_DIR)/replay_fault.log
-	@echo "stuck-at-replay-fault: the replay whose expected unload equals the held value failed the injection, and nothing else did"
+	if NETLIST_SIM="$(NETLIST_SIM)" $(STUCK_AT_INJECT_RUN) --plant-macro-replay $(FINAL_DIR)/final.v $(STUCK_AT_STIL) \
+		$(STUCK_AT_FAULTS) $(STUCK_AT_MACRO_REPLAY_DIR) > $(STUCK_AT_DIR)/macro_replay_fault.log 2>&1; then \
+	    cat $(STUCK_AT_DIR)/macro_replay_fault.log; echo "stuck-at-replay-fault: the planted macro replay went unnoticed"; exit 1; \
+	fi
+	cat $(STUCK_AT_DIR)/macro_replay_fault.log
+	grep -q '^stuck-at inject: FAIL, 1 failed checks' $(STUCK_AT_DIR)/macro_replay_fault.log
+	grep -qE '^stuck-at inject: fault [0-9]+ \(DI flop .*/SCE stuck at 0\) macro outputs at 0: not detected on pattern [0-9]+$$' \
+		$(STUCK_AT_DIR)/macro_replay_fault.log
+	grep -qE '^stuck-at inject: replay of .*macro outputs at 1: [1-9][0-9]* known mismatches' $(STUCK_AT_DIR)/macro_replay_fault.log
+	@echo "stuck-at-replay-fault: both replays whose expected unload equals the held level failed the injection, and nothing else did"

@@ -158,6 +158,7 @@ class Stil:
         self.order = []
         self.groups = {}
         self.chains = {}
+        self.scan_chains = []
         self.tables = {}
         self.procedures = {}
         self.macros = {}
@@ -231,9 +232,12 @@ class Stil:
                     continue
                 else:
                     fail(statement, f"unknown scan chain statement {statement.keyword!r}")
-            if "ScanLength" not in fields or "ScanOut" not in fields:
-                fail(chain, "a scan chain without ScanLength or ScanOut")
+            if "ScanLength" not in fields or "ScanOut" not in fields or "ScanIn" not in fields:
+                fail(chain, "a scan chain without ScanLength, ScanIn or ScanOut")
+            if fields["ScanOut"] in self.chains:
+                fail(chain, f"two scan chains end at {fields['ScanOut']}")
             self.chains[fields["ScanOut"]] = int(fields["ScanLength"])
+            self.scan_chains.append((unquote(chain.words[1]), fields["ScanIn"], fields["ScanOut"]))
 
     # TIMING
     # Every waveform table must use the bench's one timing: inputs driven at
@@ -339,6 +343,18 @@ class Stil:
         scan_out = [name for name in self.order if self.signals[name][1] == "ScanOut"]
         if sorted(scan_out) != sorted(self.groups["_so"]):
             fail(1, "the _so group is not the set of ScanOut signals")
+        scan_in = [name for name in self.order if self.signals[name][1] == "ScanIn"]
+        if sorted(scan_in) != sorted(self.groups["_si"]):
+            fail(1, "the _si group is not the set of ScanIn signals")
+
+        # CHAINS
+        # Chain k is the k-th ScanChain block, and _si and _so list the chains'
+        # pins in that order. A pin shared with the function is also a member
+        # of _pi or _po.
+        if self.scan_chains:
+            if [chain[1] for chain in self.scan_chains] != self.groups["_si"] or \
+                    [chain[2] for chain in self.scan_chains] != self.groups["_so"]:
+                fail(1, "the _si and _so groups do not list the scan chains' pins in the chains' order")
         self.chain_of = {name: chain for chain, name in enumerate(self.groups["_so"])}
         timing = set()
         for name, (period, waveforms) in self.tables.items():
@@ -387,10 +403,14 @@ class Stil:
 
 # PLAYER
 # The statements are run as a tester would, with every input keeping its last
-# waveform and every output compared only in the vector that assigns it. Each
-# vector is handed to the sink with its pattern and place: t for the test
-# setup, s<k> for shift cycle k of a load and unload, c for the capture
-# procedure, - elsewhere.
+# waveform. An output's expectation persists in STIL as well, so a vector that
+# does not assign an output would still compare it: the file is refused where
+# a known expectation runs on into such a vector (capture's outputs into the
+# shift or reset vectors after it), and where a shift vector compares an
+# output that is no chain's scan output. The vectors compare each output only
+# where it is assigned. Each vector is handed to the sink with its pattern
+# and place: t for the test setup, s<k> for shift cycle k of a load and
+# unload, c for the capture procedure, - elsewhere.
 class Player:
 
     def __init__(self, stil, sink):
@@ -401,6 +421,10 @@ class Player:
         self.in_column = {name: index for index, name in enumerate(self.inputs)}
         self.out_column = {name: index for index, name in enumerate(self.outputs)}
         self.state = ["X"] * len(self.inputs)
+        self.expectation = ["X"] * len(self.outputs)
+        self.expectation_line = [0] * len(self.outputs)
+        self.known = set()
+        self.not_scan_out = {column for name, column in self.out_column.items() if name not in stil.chain_of}
         self.table = None
         self.block = -1
         self.pattern_class = {}
@@ -521,6 +545,7 @@ class Player:
         if self.table is None:
             fail(node, "a vector before any W statement")
         expected = ["-"] * len(self.outputs)
+        assigned = set()
         for statement, name, signals, text in self.assignments(node):
             if "#" in text or "%" in text:
                 text = self.substitute(name, signals, text, parameters, shift, statement)
@@ -535,6 +560,8 @@ class Player:
                     self.state[self.in_column[signal]] = value
                 else:
                     expected[self.out_column[signal]] = value
+                    assigned.add(self.out_column[signal])
+        self.persist(node, expected, assigned, role, shift, emit)
         if not emit:
             return
         if role == "load_unload":
@@ -548,6 +575,26 @@ class Player:
         else:
             pattern, place = self.block, "-"
         self.sink.vector("".join(self.state), expected, pattern, place, role, self.block)
+
+    def persist(self, node, expected, assigned, role, shift, cycle):
+        carried = self.known - assigned if cycle else set()
+        if carried:
+            column = min(carried)
+            others = f" and {len(carried) - 1} more outputs keep their expectations" if len(carried) > 1 else \
+                " keeps its expectation"
+            fail(node, f"{self.outputs[column]}{others} of line {self.expectation_line[column]} into a vector that "
+                       f"does not assign {'them' if len(carried) > 1 else 'it'}, in {role or 'the pattern'}")
+        for column in assigned:
+            self.expectation[column] = expected[column]
+            self.expectation_line[column] = node.line
+            if expected[column] in "01":
+                self.known.add(column)
+            else:
+                self.known.discard(column)
+        if cycle and role == "load_unload" and shift is not None and self.known & self.not_scan_out:
+            column = min(self.known & self.not_scan_out)
+            fail(node, f"a shift vector compares {self.outputs[column]}, which is no chain's scan output, "
+                       f"at {self.expectation[column]} (pattern {self.block}, shift {shift})")
 
     def assignments(self, node):
         """The parsed assignments of a vector, read once for a vector that a loop or shift repeats."""
@@ -802,6 +849,74 @@ def command_flip(args):
     sys.exit(f"stil_vectors: no cared scan-out bit in the unload of pattern {args.pattern}")
 
 
+def command_plant(args):
+    """Copy the file with the reset of the outputs outside the chains taken out of the shift procedure (carry),
+    or with one of them compared in its shift vector (shift)."""
+    stil = load(args.stil)
+    tokens = tokenize(stil.text)
+    outputs = [name for name in stil.order if stil.signals[name][0] == "Out" and name not in stil.chain_of]
+    if not outputs:
+        sys.exit(f"stil_vectors: {args.stil} has no output outside the chains")
+    procedures = [name for name, body in stil.procedures.items() if any(node.keyword == "Shift" for node in body)]
+    if not procedures:
+        sys.exit(f"stil_vectors: {args.stil} has no procedure with a Shift")
+
+    # The tokens of the shift procedure, from its name to its closing brace.
+    depth = 0
+    first = last = None
+    for index, token in enumerate(tokens):
+        if token.kind == "string" and depth == 1 and first is None and token.text[1:-1] == procedures[0]:
+            first = index
+        if token.kind == "punct" and token.text in "{}":
+            depth += 1 if token.text == "{" else -1
+            if first is not None and depth == 1 and token.text == "}":
+                last = index
+                break
+    if first is None or last is None:
+        sys.exit(f"stil_vectors: the procedure {procedures[0]} was not found in {args.stil}")
+
+    if args.kind == "carry":
+        # Every assignment of X alone to outputs outside the chains goes.
+        spans = []
+        index = first
+        while index < last:
+            token = tokens[index]
+            if token.kind == "string" and tokens[index + 1].text == "=":
+                end = index + 2
+                while tokens[end].text != ";":
+                    end += 1
+                name = token.text[1:-1]
+                members = stil.expand(name, token) if name in stil.signals or name in stil.groups else []
+                data = "".join(word.text for word in tokens[index + 2:end])
+                if members and set(data) == {"X"} and all(stil.signals[member][0] == "Out" for member in members) \
+                        and any(member in outputs for member in members):
+                    spans.append((token.offset, tokens[end].offset + 1))
+                index = end
+            index += 1
+        if not spans:
+            sys.exit(f"stil_vectors: the procedure {procedures[0]} resets no output outside the chains")
+        planted = stil.text
+        for start, end in reversed(spans):
+            planted = planted[:start] + planted[end:]
+        print(f"carry {len(spans)} resets taken out of procedure {procedures[0]} of {args.output}")
+    else:
+        signal = outputs[0]
+        table = next(iter(stil.tables))
+        low = [character for (name, output, character), value in stil.forms.items()
+               if name == table and output == signal and value == "0"]
+        if not low:
+            sys.exit(f"stil_vectors: no waveform of {signal} in table {table} compares a 0")
+        shift = next(index for index in range(first, last) if tokens[index].text == "Shift")
+        vector = next(index for index in range(shift, last) if tokens[index].text == "V")
+        closing = next(index for index in range(vector + 2, last) if tokens[index].text == "}")
+        offset = tokens[closing].offset
+        planted = stil.text[:offset] + f'"{signal}" = {low[0]}; ' + stil.text[offset:]
+        print(f"shift {signal} 0 in the shift vector of procedure {procedures[0]} of {args.output}")
+    with open(args.output, "w") as output:
+        output.write(planted)
+    return 0
+
+
 def main():
     parser = argparse.ArgumentParser(description="Tester cycles of a STIL pattern file for the netlist bench.")
     commands = parser.add_subparsers(dest="command", required=True)
@@ -818,8 +933,14 @@ def main():
     flip.add_argument("stil")
     flip.add_argument("output")
     flip.add_argument("--pattern", type=int, default=1)
+    plant = commands.add_parser("plant", help="copy the file with an output outside the chains kept or compared in shift")
+    plant.add_argument("stil")
+    plant.add_argument("output")
+    plant.add_argument("--kind", choices=("carry", "shift"), default="carry",
+                       help="carry: their reset taken out of the shift procedure; shift: one compared in the shift vector")
     args = parser.parse_args()
-    return {"info": command_info, "vectors": command_vectors, "flip": command_flip}[args.command](args)
+    commands = {"info": command_info, "vectors": command_vectors, "flip": command_flip, "plant": command_plant}
+    return commands[args.command](args)
 
 
 if __name__ == "__main__":
