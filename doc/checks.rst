@@ -32,10 +32,17 @@ and never start the flow, so a missing layout fails them.
        spare cells are covered as well
      -
    * - ``scan-sim``
-     - a flush and a pseudo-random pattern shift through every chain of the
-       final netlist; the bench changes the inputs and samples scan_out at
-       the falling edge of clk, and every macro's A_BIST_EN is watched
-     - ``scan-bist-enable-fault``
+     - a flush, a pseudo-random pattern and loads of position codes shift
+       through all 24 chains of the final netlist, traced from the netlist
+       and cross-checked with the stitch step's chain list, at zero delay and
+       with the slow and fast SDF; after each position load every flop is
+       read by name, so the flop order is held as well as the length; the
+       bench changes the inputs and samples the scan outputs at the falling
+       edge of clk, and every macro's A_BIST_EN is watched
+     - ``scan-bist-enable-fault``; ``scan-sim-fault``: a netlist copy with
+       two neighbouring flops of one chain swapped must fail the order check
+       at those two positions alone, and a chain list with one flop added
+       must fail the cross-check
    * - ``scan-capture-sim``
      - 32 patterns are loaded, captured once and unloaded on the final
        netlist at zero delay and with the slow and fast SDF, and every scan
@@ -221,7 +228,10 @@ and never start the flow, so a missing layout fails them.
        bit equals its expected value, the compare count equals the file's,
        and the A_BIST_EN watch passes
      - ``stuck-at-sim-fault``: a copy of the STIL file with one expected bit
-       of pattern 1's unload turned over must fail at that bit alone
+       of pattern 1's unload turned over must fail at that bit alone;
+       ``stuck-at-stil-fault``: a copy whose known output expectation runs on
+       into shift vectors, and one whose shift vector compares an output that
+       no chain ends at, must each be refused by the STIL reader
    * - ``stuck-at-inject``
      - a fixed-seed sample of 300 detected faults (DT and DI), at least 20 in
        each class and cell kind that has them, is forced one at a time into
@@ -232,7 +242,10 @@ and never start the flow, so a missing layout fails them.
        low phase of the first load, so that applying it makes no edge. A
        fault whose unload is unknown and that stops the clock of some flops
        (found from the netlist) is replayed with those flops held at 0 and at
-       1, and each replay must change a known bit. The macros are played as
+       1, and each replay must change a known bit; a fault at a read
+       register's scan enable stuck at 0, which loads the macro's unknown
+       word, is replayed with the macro outputs held at 0 and at 1. The
+       macros are played as
        models of their ports with unknown outputs, which the patterns
        assume. 50 faults of classes AU and ND are played on the fixed subset
        and any seen detected at a known bit is listed
