@@ -216,3 +216,15 @@ beside each run that decided something.
      - 0 (KLayout), LVS pass
      - 28,796 cells, 483,075 um2, 55.3%
      - ``18_release_2_3.rst``
+   * - 19
+     - 2b6ff88's RTL, HEADS 8 (release 2.4, layout of ``292a1c4``)
+     - twenty-four scan chains on shared pins, head patterns shared by the
+       eight heads, a layout anew from release 2.1's floorplan;
+       ``make signoff`` from a clean checkout, then the release run
+     - +0.797 (sign-off)
+     - 0
+     - +0.091 (sign-off)
+     - 0
+     - 0 (KLayout), LVS pass
+     - 30,086 cells, 494,992 um2, 55.8%
+     - ``19_release_2_4.rst``
