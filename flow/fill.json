@@ -35,7 +35,7 @@
           2.0
         ],
         "space_to_fill": 0.6,
-        "space_to_non_fill": 1.0
+        "space_to_non_fill": 0.6
       }
     },
     "Metal3": {
