@@ -86,8 +86,16 @@ cell area                              483,075 um2         494,992 um2
 routed nets                            28,619              30,250
 spare cells                            590, 2.16%          590, 2.06%
 power, tracking window (sign-off)      32.36 mW            32.88 mW
-SPI input margins (mosi, cs_n)         3.57, 3.21 ns       4.01, 4.45 ns
+core power, tracking window            15.84 mW            16.35 mW
+core power, all heads writing          17.87 mW            18.40 mW
+IR at 1.25 x, tracking window          0.220%              0.234%
+IR at 1.25 x, all heads writing        0.230%              0.248%
+SPI input need (mosi, cs_n)            3.57, 3.21 ns       3.66, 4.17 ns
 =====================================  ==================  ==================
+
+Core power stays 46.9% below release 2.0's 30.80 mW over the same window
+(the target is 25%). It rises 0.51 mW over release 2.3 with the upsized
+paths of the wider setup repair, the multiplexers and the links.
 
 Setup is 5 ps short of release 2.1's +0.802 ns on SRAM bank 1's read path
 (A_DOUT[38] to read_data[38]): the macro's clock arrives at 2.305 ns and its
