@@ -955,6 +955,11 @@ input. Its lesser points went into the plan:
      - ``make stuck-at-patterns`` (the test time and its formula in the
        summary); ``make stuck-at-heads-fault``, in which a copy that maps
        head 3's ``first_word`` onto head 4's bits must lose detections.
+
+       Outcome: estimated on release 2.3's netlist before the layout at
+       1,574 patterns and 12.52 ms; on release 2.4's final netlist 1,545
+       patterns and 12.29 ms at 97.00% test coverage. The planted copy loses
+       114 of head 0's 6,474 detections in head 3. Closed.
    * - W2
      - Counting only what fault simulation detects drops the chain-test
        credit of 36,818 DI faults, which would leave test coverage at
@@ -969,6 +974,9 @@ input. Its lesser points went into the plan:
      - ``make stuck-at-patterns`` (faults by cell kind); the fourth planted
        fault of ``make stuck-at-prove-fault``, a select stuck at 1, which
        must come out testable.
+
+       Outcome: DI 38,162 with the chain rule extended; the select stuck at
+       1 comes out testable and is detected in capture. Closed.
    * - W3
      - A link from an ADC pin to a clk-domain flop would be timed in the
        functional mode across the adc_clk to clk bound, with about 1.08 ns
@@ -979,6 +987,9 @@ input. Its lesser points went into the plan:
        and needs no exception.
      - sign-off slack and exceptions; ``flow/stitch.tcl`` fails when a pin
        loads no FIFO entry flop.
+
+       Outcome: 22 exceptions as before, setup +0.797 ns with no link among
+       the worst paths. Closed.
    * - W4
      - A test module in the RTL would break the pin comparison with release
        2.0 and the cell models of the power benches, and would leave
@@ -991,6 +1002,10 @@ input. Its lesser points went into the plan:
      - sign-off equiv and ``make final-equiv``; ``make port-compare``;
        ``make shared-pins-sim`` and ``make shared-pins-sim-fault``, in which
        a select of test_mode alone must fail in capture.
+
+       Outcome: the RTL files equal release 2.3's, the final netlist is
+       proved equal with scan_en at 0, the pin comparison passes, and the
+       planted select fails on every shared pin. Closed.
 
 Findings of release 2.4
 -----------------------
