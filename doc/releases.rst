@@ -42,7 +42,7 @@ open).
        layout
      - ``runs/18_release_2_3.rst``
    * - 2.4
-     - the release commit named in the README
+     - ``6d86da5``
      - production test time cut to 12.29 ms by twenty-four chains on shared
        pins and head patterns shared by the eight heads; a new layout, RTL
        unchanged

@@ -174,7 +174,45 @@ Sign-off
 
 Commit ``292a1c4`` was cloned into an empty folder with ``build/`` linked to
 an empty folder, and ``make signoff SIGNOFF_OUT=build/signoff/final`` ran
-there.
+there in 87 minutes. It ended in SIGNOFF FAIL on one density rule, with
+routing top_layer open and 28 checks passed:
+
+.. code-block:: text
+
+   FAIL  drc          3 of 4 items passed, 2662 s
+           fail rule/M2Fil.h: 1 of '5.18. M2Fil.h: Min. Metal2 and Metal2:filler coverage ratio for any 800.0 x 800.0 um2 chip area [%]: 25.00' at (1200.00, 1200.00) in pienza_stw
+
+The 24-chain routing left one 800 um window at 24.6% Metal2 and fill. The
+fill now comes to 0.6 um of other Metal2 instead of 1.0 um (the rule is 0.42
+um), which brings that window to 29.3% and changes nothing but the fill
+(commit ``6d86da5``; the netlist is byte for byte the same). Every project
+check of that run passed but ``views``, whose read-back of the hand-off
+views in shift at the slow corner came 5.8 ps from the router's run, over
+its 5 ps tolerance (below).
+
+Commit ``6d86da5`` was then cloned afresh in the same way and ``make
+signoff`` ran again:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 2954 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF OPEN pienza_stw (not signed off): 29 passed; open: routing; not applicable: lock, frozen, rebuilt, levels
+   figures: synth_cells=23448 cell_area_um2=4.9499e+05 power_mw=32.875 setup_slack_ns=0.79694 hold_slack_ns=0.091259 timed_endpoints=41745
+
+The clone lies where sign-off finds no locked limits beside it, so its lock
+check was not applicable; ``signoff run --only lock`` in the working tree of
+the same commit passed (3 of 3 items). The record check passed against
+``runs/signoff.csv``, which a run of its own (``--record --only
+bench,size,placement,routing,power,slack,constrained,exceptions``, 20
+minutes) had written from this layout before the release commit.
+
+The views check's worst shift path runs from scan_en through the scan_en
+tree, a select gate and its multiplexer, six hold delay cells and the
+head_gate[5] pad into the 5 pF board load (3.93 ns of pad delay at a 2.08
+ns slew). The router's run reads 9.714 ns of slack and the open timer
+reading the hand-off views 9.709 ns. The cause of the 5.8 ps between the two
+timers was not traced, and the check stays failed.
 
 Not run or still open
 ---------------------
@@ -191,3 +229,5 @@ Not run or still open
   the fixed subset, all of them clock gate test enables stuck at 0, which
   stay ND by rule (release 2.3 saw 10 of the same kind).
 - Release 2.3's tool rows (routing top_layer, fill_extraction) stay open.
+- ``make views`` fails on the 5.8 ps between the views' read-back and the
+  router's run in shift at the slow corner (above).
