@@ -80,7 +80,7 @@ test coverage (collapsed)              96.95% (97.62%)     97.00% (97.75%)
 fault coverage                         93.29%              93.35%
 setup, sign-off                        +0.802 ns           +0.797 ns
 hold, sign-off                         +0.084 ns           +0.091 ns
-setup and hold with fill               +0.580, +0.091 ns   +0.697, +0.105 ns
+setup and hold with fill               +0.580, +0.091 ns   +0.696, +0.105 ns
 cells placed and routed                28,794              30,086
 cell area                              483,075 um2         494,992 um2
 routed nets                            28,619              30,250
@@ -90,7 +90,7 @@ core power, tracking window            15.84 mW            16.35 mW
 core power, all heads writing          17.87 mW            18.40 mW
 IR at 1.25 x, tracking window          0.220%              0.234%
 IR at 1.25 x, all heads writing        0.230%              0.248%
-SPI input need (mosi, cs_n)            3.57, 3.21 ns       3.66, 4.17 ns
+SPI input need (mosi, cs_n)            3.57, 3.21 ns       3.67, 4.17 ns
 =====================================  ==================  ==================
 
 Core power stays 46.9% below release 2.0's 30.80 mW over the same window
@@ -191,7 +191,8 @@ views in shift at the slow corner came 5.8 ps from the router's run, over
 its 5 ps tolerance (below).
 
 Commit ``6d86da5`` was then cloned afresh in the same way and ``make
-signoff`` ran again:
+signoff`` ran again, in 96 minutes. Every project check passed but
+``views``, which failed as before:
 
 .. code-block:: text
 
@@ -210,8 +211,9 @@ minutes) had written from this layout before the release commit.
 The views check's worst shift path runs from scan_en through the scan_en
 tree, a select gate and its multiplexer, six hold delay cells and the
 head_gate[5] pad into the 5 pF board load (3.93 ns of pad delay at a 2.08
-ns slew). The router's run reads 9.714 ns of slack and the open timer
-reading the hand-off views 9.709 ns. The cause of the 5.8 ps between the two
+ns slew). On ``6d86da5`` the router's run reads 9.709 ns of slack and the
+open timer reading the hand-off views 9.703 ns (9.714 and 9.709 ns on
+``292a1c4``). The cause of the 5.8 ps between the two
 timers was not traced, and the check stays failed.
 
 Not run or still open
