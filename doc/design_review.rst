@@ -1077,3 +1077,14 @@ the stitch and the ECO step, the others stand as listed.
        0.03 ns for the rest: 107 cells, hold +0.091 ns, test coverage
        97.00%.
      - sign-off slack; ``make stuck-at-patterns``
+   * - X7
+     - ``make views`` fails on release 2.4's layout: read back in the open
+       timer, the hand-off views give 9.703 ns of shift-mode setup slack at
+       the slow corner where the router's run gives 9.709 ns, 5.8 ps apart
+       against the check's 5 ps. The path is new in this release: scan_en
+       through its tree, a select gate, a shared output's multiplexer and
+       six hold delay cells into the head_gate[5] pad and its 5 pF load.
+     - minor
+     - Open; the cause between the two timers is not traced, and the
+       tolerance is not changed.
+     - ``make views``
