@@ -201,6 +201,16 @@ signoff`` ran again, in 96 minutes. Every project check passed but
    SIGNOFF OPEN pienza_stw (not signed off): 29 passed; open: routing; not applicable: lock, frozen, rebuilt, levels
    figures: synth_cells=23448 cell_area_um2=4.9499e+05 power_mw=32.875 setup_slack_ns=0.79694 hold_slack_ns=0.091259 timed_endpoints=41745
 
+``signoff run signoff/pienza_stw.toml --release --out build/signoff/release``
+followed in the same checkout once the whole sign-off had ended, in 60
+minutes:
+
+.. code-block:: text
+
+   FAIL  routing      5 of 6 items passed, 1752 s
+   PASS  drc          3 of 3 items passed, 3108 s
+   SIGNOFF FAIL pienza_stw (not signed off): 29 passed; failed: routing; not applicable: lock, frozen, rebuilt, levels
+
 The clone lies where sign-off finds no locked limits beside it, so its lock
 check was not applicable; ``signoff run --only lock`` in the working tree of
 the same commit passed (3 of 3 items). The record check passed against
