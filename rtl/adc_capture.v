@@ -99,10 +99,11 @@ module adc_capture (
     sync_2ff #(
         .WIDTH (4)
     ) u_write_sync (
-        .clk   (clk),
-        .rst_n (rst_n),
-        .d     (write_gray),
-        .q     (write_gray_seen)
+        .clk     (clk),
+        .rst_n   (rst_n),
+        .d       (write_gray),
+        .q       (write_gray_seen),
+        .q_early ()
     );
 
     assign write_seen[3] = write_gray_seen[3];

@@ -2,7 +2,7 @@
 module dac_serializer (
     input  wire        clk,
     input  wire        rst_n,
-    input  wire        dp_rst_n,
+    input  wire        reset_request,
     input  wire        scan_en,
 
     input  wire [15:0] code,
@@ -30,26 +30,18 @@ module dac_serializer (
     end
 
     // DATAPATH RESET ENTRY
-    // Entering the datapath reset queues a mid-scale frame, so that the DAC
-    // never holds a loop code while the loop is down.
-    wire dp_running;
-    reg  dp_running_last;
-    wire dp_reset_entry;
+    // The request is already a clk-domain level, so the entry is taken at the
+    // first edge after it rises, together with the reset of the datapath.
+    reg  reset_request_last;
+    wire reset_entry;
 
-    sync_2ff u_dp_sync (
-        .clk   (clk),
-        .rst_n (rst_n),
-        .d     (dp_rst_n),
-        .q     (dp_running)
-    );
-
-    assign dp_reset_entry = dp_running_last & ~dp_running;
+    assign reset_entry = reset_request & ~reset_request_last;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n)
-            dp_running_last <= 1'b0;
+            reset_request_last <= 1'b1;
         else
-            dp_running_last <= dp_running;
+            reset_request_last <= reset_request;
     end
 
     // FRAME QUEUE
@@ -60,8 +52,8 @@ module dac_serializer (
     wire        frame_stop;
     wire [15:0] start_code;
 
-    assign frame_start = sclk_rise & ~frame_active & (frame_pending | code_valid);
-    assign start_code  = code_valid ? code : frame_code;
+    assign frame_start = sclk_rise & ~frame_active & (frame_pending | code_valid | reset_entry);
+    assign start_code  = reset_entry ? 16'h8000 : code_valid ? code : frame_code;
 
     wire        frame_code_clk;
 
@@ -69,13 +61,13 @@ module dac_serializer (
         if (!rst_n)
             frame_pending <= 1'b1;
         else
-            frame_pending <= (frame_pending | code_valid | dp_reset_entry) & ~frame_start;
+            frame_pending <= (frame_pending | code_valid | reset_entry) & ~frame_start;
     end
 
     clock_gate u_frame_code_gate (
         .clk         (clk),
         .rst_n       (rst_n),
-        .enable      (dp_reset_entry | code_valid),
+        .enable      (reset_entry | code_valid),
         .test_enable (scan_en),
         .gated_clk   (frame_code_clk)
     );
@@ -83,7 +75,7 @@ module dac_serializer (
     always @(posedge frame_code_clk or negedge rst_n) begin
         if (!rst_n)
             frame_code <= 16'h8000;
-        else if (dp_reset_entry)
+        else if (reset_entry)
             frame_code <= 16'h8000;
         else
             frame_code <= code;
@@ -95,7 +87,7 @@ module dac_serializer (
     reg [14:0] frame_shift;
     reg [3:0]  bits_left;
 
-    assign frame_stop = sclk_rise & frame_active & ((bits_left == 4'd0) | frame_pending);
+    assign frame_stop = sclk_rise & frame_active & ((bits_left == 4'd0) | frame_pending | reset_entry);
 
     wire frame_shift_clk;
 

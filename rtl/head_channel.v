@@ -52,12 +52,16 @@ module head_channel (
     wire [23:0] start_after = start_before + wedge_period;
     wire [9:0]  sector_after = sector + 10'd1;
 
-    wire        wedge_start = strobe & (rev_start ? offset_match : count_match);
-    wire [9:0]  wedge_sector = rev_start ? 10'd0 : sector;
+    // The first cycle after reset is a revolution start with its strobe.
+    wire        schedule_start = rev_start | schedule_reset;
+    wire        schedule_strobe = strobe | schedule_reset;
+
+    wire        wedge_start = schedule_strobe & (schedule_start ? offset_match : count_match);
+    wire [9:0]  wedge_sector = schedule_start ? 10'd0 : sector;
 
     // The count moves at each strobe, and the start and sector only at a
     // wedge or revolution start.
-    wire        schedule_step = strobe & (rev_start | count_match);
+    wire        schedule_step = schedule_strobe & (schedule_start | count_match);
     wire        count_clk;
     wire        start_clk;
     wire        sector_clk;
@@ -87,7 +91,7 @@ module head_channel (
     clock_gate u_start_gate (
         .clk         (clk),
         .rst_n       (rst_n),
-        .enable      (schedule_reset | schedule_step),
+        .enable      (schedule_step),
         .test_enable (scan_en),
         .gated_clk   (start_clk)
     );
@@ -95,9 +99,7 @@ module head_channel (
     always @(posedge start_clk or negedge rst_n) begin
         if (!rst_n)
             start_before <= 24'd0;
-        else if (schedule_reset)
-            start_before <= offset_before;
-        else if (rev_start)
+        else if (schedule_start)
             start_before <= offset_match ? offset_after : offset_before;
         else
             start_before <= start_after;
@@ -106,7 +108,7 @@ module head_channel (
     clock_gate u_sector_gate (
         .clk         (clk),
         .rst_n       (rst_n),
-        .enable      (schedule_step & ~schedule_reset),
+        .enable      (schedule_step),
         .test_enable (scan_en),
         .gated_clk   (sector_clk)
     );
@@ -114,7 +116,7 @@ module head_channel (
     always @(posedge sector_clk or negedge rst_n) begin
         if (!rst_n)
             sector <= 10'd0;
-        else if (rev_start)
+        else if (schedule_start)
             sector <= offset_match ? 10'd1 : 10'd0;
         else
             sector <= sector_after;

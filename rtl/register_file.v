@@ -63,6 +63,7 @@ module register_file #(
     input  wire                 fifo_early,
     input  wire [2:0]           fifo_fill,
     input  wire                 bist_active,
+    input  wire                 bist_pending,
     input  wire                 bist_done,
     input  wire [9:0]           bist_fail_flags,
 
@@ -127,10 +128,11 @@ module register_file #(
     reg  toggle_last;
 
     sync_2ff u_toggle_sync (
-        .clk   (clk),
-        .rst_n (rst_n),
-        .d     (request_toggle),
-        .q     (toggle_seen)
+        .clk     (clk),
+        .rst_n   (rst_n),
+        .d       (request_toggle),
+        .q       (toggle_seen),
+        .q_early ()
     );
 
     wire new_request = toggle_seen ^ toggle_last;
@@ -183,8 +185,9 @@ module register_file #(
     wire       in_registers = (request_addr[14:8] == 7'd0);
     wire       in_table = (request_addr[14:10] == 5'b10000);
     wire       in_templates = (request_addr[14:12] == 3'b110) && ({1'b0, template_head} < HEAD_COUNT);
-    wire       template_busy = enable_all[template_head] | bist_active;
-    wire       table_busy = swap_pending | bist_active;
+    wire       memory_busy = bist_active | bist_pending;
+    wire       template_busy = enable_all[template_head] | memory_busy;
+    wire       table_busy = swap_pending | memory_busy;
 
     wire       register_access = request_valid & in_registers;
     wire       register_write = register_access & request_write;

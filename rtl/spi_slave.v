@@ -3,6 +3,7 @@ module spi_slave (
     input  wire        spi_sclk,
     input  wire        rst_n,
     input  wire        spi_clear_n,
+    input  wire        spi_restart_n,
     input  wire        scan_en,
     input  wire        spi_mosi,
     output reg         spi_miso,
@@ -18,39 +19,41 @@ module spi_slave (
     reg         accepted;
     wire        ready_sync;
 
-    // The accept flag and the response also clear with rst_n, so that a frame
-    // which meets a chip reset loads nothing and reads zero.
+    // The response also clears with rst_n, so that a frame which meets a chip
+    // reset reads zero.
     wire        frame_rst_n = spi_clear_n & rst_n;
 
     // READY SYNCHRONIZER
     sync_2ff u_ready_sync (
-        .clk   (spi_sclk),
-        .rst_n (rst_n),
-        .d     (ready),
-        .q     (ready_sync)
+        .clk     (spi_sclk),
+        .rst_n   (rst_n),
+        .d       (ready),
+        .q       (ready_sync),
+        .q_early ()
     );
 
-    // BIT COUNTER AND RECEIVE SHIFT
-    always @(posedge spi_sclk or negedge spi_clear_n) begin
-        if (!spi_clear_n) begin
+    // BIT COUNTER AND ACCEPTANCE
+    // Both restart on the core clock's pulse between frames and never on
+    // spi_cs_n itself, so a rise of spi_cs_n at the 48th edge cannot reach
+    // the word gate's enable. The accept flag is taken at the third edge: the
+    // synchronizer output then holds what its second stage loaded at the
+    // second edge of the frame.
+    always @(posedge spi_sclk or negedge spi_restart_n) begin
+        if (!spi_restart_n) begin
             bit_count <= 6'd0;
-            receive_shift <= {47{1'b0}};
+            accepted <= 1'b0;
         end else begin
             if (bit_count != 6'd48)
                 bit_count <= bit_count + 6'd1;
-            receive_shift <= {receive_shift[45:0], spi_mosi};
+            if (bit_count == 6'd2)
+                accepted <= ready_sync;
         end
     end
 
-    // ACCEPTANCE
-    // Taken at the third edge: the synchronizer output then holds what its
-    // second stage loaded at the second edge of the frame.
-    always @(posedge spi_sclk or negedge frame_rst_n) begin
-        if (!frame_rst_n)
-            accepted <= 1'b0;
-        else if (bit_count == 6'd2)
-            accepted <= ready_sync;
-    end
+    // RECEIVE SHIFT
+    // 47 shifts fill it in every frame, so it takes no reset.
+    always @(posedge spi_sclk)
+        receive_shift <= {receive_shift[45:0], spi_mosi};
 
     // RESPONSE
     always @(posedge spi_sclk or negedge frame_rst_n) begin

@@ -39,7 +39,9 @@ module stw_core #(
     wire adc_rst_n;
     wire dp_rst_n;
     wire spi_clear_n;
+    wire spi_restart_n;
     wire bist_active;
+    wire bist_pending;
     wire dp_reset;
     wire adc_reset;
 
@@ -53,11 +55,13 @@ module stw_core #(
         .dp_reset      (dp_reset),
         .spi_cs_n      (spi_cs_n),
         .bist_active   (bist_active),
+        .bist_pending  (bist_pending),
         .clk_rst_n     (clk_rst_n),
         .adc_ptr_rst_n (adc_ptr_rst_n),
         .adc_rst_n     (adc_rst_n),
         .dp_rst_n      (dp_rst_n),
-        .spi_clear_n   (spi_clear_n)
+        .spi_clear_n   (spi_clear_n),
+        .spi_restart_n (spi_restart_n)
     );
 
     // ADC ENCODE CLOCK
@@ -79,6 +83,7 @@ module stw_core #(
         .rst_n          (rst_n),
         .scan_en        (scan_en),
         .spi_clear_n    (spi_clear_n),
+        .spi_restart_n  (spi_restart_n),
         .spi_mosi       (spi_mosi),
         .spi_miso       (spi_miso),
         .ready          (ready),
@@ -194,6 +199,7 @@ module stw_core #(
         .fifo_early          (fifo_early),
         .fifo_fill           (fifo_fill),
         .bist_active         (bist_active),
+        .bist_pending        (bist_pending),
         .bist_done           (bist_result_done),
         .bist_fail_flags     (bist_fail_flags),
         .template_enable     (template_enable),
@@ -370,16 +376,18 @@ module stw_core #(
     );
 
     // DAC SERIALIZER
+    wire dp_request = dp_reset | bist_active;
+
     dac_serializer u_dac (
-        .clk        (clk),
-        .rst_n      (clk_rst_n),
-        .scan_en    (scan_en),
-        .dp_rst_n   (dp_rst_n),
-        .code       (dac_code),
-        .code_valid (code_valid),
-        .dac_sclk   (dac_sclk),
-        .dac_sync_n (dac_sync_n),
-        .dac_din    (dac_din)
+        .clk           (clk),
+        .rst_n         (clk_rst_n),
+        .scan_en       (scan_en),
+        .reset_request (dp_request),
+        .code          (dac_code),
+        .code_valid    (code_valid),
+        .dac_sclk      (dac_sclk),
+        .dac_sync_n    (dac_sync_n),
+        .dac_din       (dac_din)
     );
 
     // HEAD CHANNELS

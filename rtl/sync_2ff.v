@@ -6,7 +6,8 @@ module sync_2ff #(
     input  wire             clk,
     input  wire             rst_n,
     input  wire [WIDTH-1:0] d,
-    output wire [WIDTH-1:0] q
+    output wire [WIDTH-1:0] q,
+    output wire [WIDTH-1:0] q_early
 );
 
     reg [WIDTH-1:0] stage1;
@@ -23,5 +24,6 @@ module sync_2ff #(
     end
 
     assign q = stage2;
+    assign q_early = stage1;
 
 endmodule
