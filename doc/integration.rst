@@ -756,9 +756,11 @@ loaded again before the heads are enabled.
    * - result
      - meaning
    * - bist_done (pin), STATUS[8]
-     - the pass has ended, low while bist_en is low
+     - the pass has ended. The pin is low while bist_en is low, and STATUS[8]
+       keeps the result until the next pass or rst_n.
    * - bist_fail (pin), STATUS[9]
-     - some macro failed, valid with bist_done
+     - some macro failed, valid with bist_done. The pin is low while bist_en
+       is low, and STATUS[9] keeps the result until the next pass or rst_n.
    * - BIST_RESULT[7:0]
      - fail flags of the head templates 0 to 7
    * - BIST_RESULT[9:8]

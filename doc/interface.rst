@@ -223,7 +223,8 @@ least 20 ns before the first rising edge.
 Response bit 47 stands on spi_miso from the fall of spi_cs_n. Response bit
 47 - j is launched at rising edge j (j from 1 to 47), so that the host samples
 each bit at the rising edge after its launch. The read buffer is copied into
-the response at rising edge 1. spi_miso is low while spi_cs_n is high.
+the response at rising edge 1. In function (test_mode low), spi_miso is low
+while spi_cs_n is high.
 
 A read therefore takes two frames: the first names the address, the second
 returns the data. spi_cs_n must stay high for at least 250 ns between frames,
@@ -272,7 +273,8 @@ Registers
 ---------
 
 Reset values apply after rst_n. Fields not listed read as zero and ignore
-writes.
+writes. W below is the clk edge at which a register write takes effect (see
+SPI).
 
 .. list-table::
    :header-rows: 1
@@ -302,7 +304,7 @@ writes.
      - --
      - [0] swap: requests a correction bank swap; [1] clear: clears
        the sticky bits of STATUS; [2] adc_restart: restarts the ADC FIFO's
-       read side as after reset, without a flag
+       read side as after reset, without a flag. COMMAND reads as zero.
    * - 0x03
      - STATUS
      - RO
@@ -439,6 +441,11 @@ writes.
 
 Writing 1 to a bit of IRQ_STATUS clears it. host_irq is registered: it is high
 one clk cycle after any bit of IRQ_STATUS is set together with its enable.
+Events of the core set their bits at the clk edge after the event. STATUS[2]
+and IRQ_STATUS[1] set at the edge after the one that loads a clamped
+increment, and STATUS[4], STATUS[5], STATUS[10] and IRQ_STATUS[3] at the edge
+after the read slot. IRQ_STATUS[2] sets with the bist_done pin, one edge after
+STATUS[8].
 A dropped read loads zero into the read buffer. A read of an unmapped address,
 of the template of an absent head, or of HEAD_OFFSET of an absent head returns
 zero without setting access_error.
@@ -460,7 +467,9 @@ A good chip gives bist_fail low and BIST_RESULT = 0x0001_0000. The pass
 leaves zero in every word of every macro and in the word 0 copies.
 BIST_RESULT and STATUS[9:8] keep the result of the last pass after bist_en
 falls, until the next pass starts or rst_n. A fall of bist_en during a pass
-aborts it, and done stays low.
+aborts it, and done stays low. With bist_en held high across an rst_n pulse, a
+pass starts after the release, and bist_done rises at the 5,128th clk edge
+after it.
 
 test_mode gates the BIST select, so bist_en acts only while test_mode is low:
 
@@ -535,9 +544,15 @@ Where requests meet
    * - swap request while a swap is pending
      - no further effect
    * - swap request
-     - taken at the next revolution start, or at once while the
-       datapath is in reset or when the request meets a revolution start
-       in the same cycle; sets IRQ_STATUS[0]
+     - acts at clk edge W + 1. While the datapath is in reset, active_bank
+       toggles at that edge. Otherwise it toggles at the first edge from
+       W + 1 on that lies two edges after an NCO step that wraps the bit
+       count to zero, and swap_pending is high until then. A swap pending
+       when the datapath enters reset is taken at the entry, at the
+       datapath's first edge in reset (W + 1 for a CONTROL.dp_reset write).
+       IRQ_STATUS[0] sets one edge after the toggle. After a pending swap,
+       a correction access that takes effect at the toggle's edge is still
+       refused as pending.
    * - head enabled in the middle of a revolution
      - the window opens at the next wedge start of that head, at the true
        bit count
@@ -587,9 +602,10 @@ Resets
        their rate
      - FIFO read side, datapath, registers
    * - COMMAND.adc_restart
-     - the FIFO read side: the entries not yet read are dropped, and reads
-       start again one clk edge after the synchronized write pointer shows
-       the next entry, on a new schedule; no flag is raised
+     - the FIFO read side, at clk edge W + 1: the entries not yet read are
+       dropped, and reads start again one clk edge after the synchronized
+       write pointer shows the next entry, on a new schedule; no flag is
+       raised
      - ADC capture and FIFO writes, datapath, registers
    * - CONTROL.dp_reset (or bist_en high with test_mode low)
      - demodulator, timebase, actuator loop, head channels and DAC frame

@@ -142,9 +142,11 @@ An invalid entry is read like any other but delivers no sample.
 
 A delivered sample carries the clock-head value h = adc_head - 128 (8-bit
 signed) and the interferometer value f = adc_fringe - 2048 (12-bit signed).
-Samples alternate sine (adc_sel low) and cosine (adc_sel high); a pair is a
-sine followed directly by a cosine. A cosine without its sine is dropped,
-which realigns the pairing after any gap.
+Samples alternate sine (adc_sel low) and cosine (adc_sel high). A pair is a
+sine and the cosine delivered at the next read slot, two clk edges after the
+sine's, so a slot with no sample (an invalid entry, a flag or a restart)
+breaks the pair. A cosine without its sine is dropped, which realigns the
+pairing after any gap.
 
 Demodulator
 -----------
@@ -156,6 +158,9 @@ Per pair, with offsets o and gains g from DEMOD_OFFSET and DEMOD_GAIN::
 
 The differences are 13-bit signed, the gains 16-bit unsigned (0x4000 is 1.0,
 which scales a sample by 16). One 13x16 multiplier serves both samples.
+Each sample takes o and g as they stand just before the edge that delivers it
+(the edge that loads its mixer product), so a write between the two samples
+of a pair mixes old and new values in that pair.
 
 The CORDIC works in vectoring mode on x = c, y = s, with 18-bit x and y and a
 16-bit angle z in units of a turn (65,536 is a full turn)::
@@ -204,8 +209,10 @@ Loop filter. One cycle after each product::
 
 The product register holds its value between samples, and inc is formed
 again in every cycle from TB_NOMINAL, the held product term and the
-integrator, which moves only in the cycle after a new product. A write to
-TB_NOMINAL so takes effect in the next cycle. TB_NOMINAL is unsigned, and raw
+integrator, which moves only in the cycle after a new product. raw takes the
+integ formed in the same cycle, which the integrator loads at the same edge
+as inc. A write to TB_NOMINAL so takes effect in the next cycle.
+TB_NOMINAL is unsigned, and raw
 wraps at 35 bits. With the loop open, integ is zero and raw = TB_NOMINAL. Whenever raw lies
 outside 0 to 2^31 (both ends allowed), clamped is high and lock_lost is set, which also sets
 IRQ_STATUS[1]. The clamp keeps the pattern bit rate at or below half the core
@@ -290,7 +297,9 @@ length 0 or 1 is taken as 2), and bits 15:0 the argument. The window's first
 bit starts at the strobe of the wedge start, and every strobe moves to the
 next bit. Between strobes the head emits the level of its current bit in every
 core cycle. The window closes at the strobe that ends the last field before
-an END. Word 0 has a register copy beside the SRAM, written with every load or BIST
+an END. A template with no END in its 512 words closes the window at the
+strobe that ends the field of word 511, as at an END.
+Word 0 has a register copy beside the SRAM, written with every load or BIST
 write to address 0, so that a window can open in the cycle in which the enable
 rises. The copy resets to END, so after rst_n word 0 must be loaded before a
 window can open. The sequencer reads the next word as soon as a field starts,
@@ -510,7 +519,7 @@ chain would otherwise reset the synchronizer.
 
 Every reset asserts at once and releases through its synchronizer, so the
 first cycle of each unit after a reset is fixed in edges of its own clock.
-Edges are counted from the release of rst_n, or from the clk edge at which a
+Edges are counted from the release of rst_n, or from the clk edge W at which a
 CONTROL write takes effect, which interface.rst gives for every register
 write. An adc_clk edge writes the sample that stands on the pins at that
 edge.
@@ -529,6 +538,11 @@ edge.
      - rising adc_clk edge 1 writes the first invalid entry
    * - CONTROL.adc_reset cleared
      - rising adc_clk edge 3 writes the first valid entry
+   * - CONTROL.dp_reset set
+     - the datapath is in reset from clk edge W on (it asserts right after
+       that edge, without the synchronizer)
+   * - CONTROL.dp_reset cleared
+     - rising clk edge W + 3 is the datapath's first, as edge 3 is for rst_n
 
 Outside test_mode, edges 1 and 2 are the synchronizer's. In test_mode the
 clk and ADC domains leave reset with rst_n itself, so edge 1 is the first
