@@ -81,3 +81,10 @@ set_false_path -hold -from [get_clocks adc_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks adc_clk]
 set_false_path -hold -from [get_clocks spi_sclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks spi_sclk]
+
+# The core clock also takes spi_cs_n through a two-flop synchronizer of its own
+# to restart the SPI frame counter between frames. The pin is asynchronous to
+# clk, so its path to the synchronizer is bounded to one clk period past the
+# 20 ns input delay and has no hold check.
+set_max_delay [expr {20.0 + $clk_period}] -ignore_clock_latency -from [get_ports spi_cs_n] -to [get_clocks clk]
+set_false_path -hold -from [get_ports spi_cs_n] -to [get_clocks clk]

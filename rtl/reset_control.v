@@ -146,13 +146,13 @@ module reset_control (
     // therefore never meets the last spi_sclk edge of a frame, and it ends
     // long before the next frame's first edge. In test mode the SPI flops run
     // on clk, so the pulse also follows the fall of test_mode with spi_cs_n
-    // high.
+    // high, and the synchronizer takes a high level in place of the pin.
     sync_2ff #(
         .RESET_VALUE (1)
     ) u_spi_high_sync (
         .clk     (clk),
         .rst_n   (clk_rst_n),
-        .d       (spi_cs_n),
+        .d       (spi_cs_n | test_mode),
         .q       (spi_high_synced),
         .q_early ()
     );

@@ -116,6 +116,20 @@ modes = ["func", "bist"]
 reason = "spi_sclk runs only inside a frame, so rst_n clears the SPI registers directly and is released while the clock is still; a frame that meets the release is refused, because the accept flag takes the synchronized out-of-reset level at its third edge"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["spi_cs_n"]
+to = ["u_core.u_reset.u_spi_high_sync.*"]
+modes = ["func", "bist"]
+reason = "the core clock takes spi_cs_n through a two-flop synchronizer of its own to restart the SPI frame counter between frames"
+
+[[crossing]]
+scheme = "other"
+from = ["u_core.u_reset.spi_restart"]
+to = ["u_core.u_spi.*"]
+modes = ["func", "bist"]
+reason = "a one-cycle pulse of the core clock clears the SPI frame counter and accept flag two to three clk edges after spi_cs_n rises and ends at most four clk edges (34 ns) after it; spi_cs_n stays high for at least 250 ns between frames, and spi_sclk has no edge while it is high, so the clear is asserted and released while spi_sclk is still"
+
+[[crossing]]
 scheme = "reset"
 from = ["rst_n", "u_core.u_registers.control[1]"]
 modes = ["func", "bist"]
