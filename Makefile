@@ -157,7 +157,7 @@ include $(sort $(wildcard mk/*.mk))
 SIGNOFF_FLAGS ?=
 PROJECT_CHECKS ?= final-equiv scan-sim scan-sim-fault scan-capture-sim scan-capture-fault scan-bist-enable-fault \
 	bist-sim bist-sim-fault xcheck xcheck-netlist check-floorplan check-floorplan-final \
-	check-spares fill-timing pinout-check pinout-check-fault scan-chains-check scan-chains-check-fault spi-margin \
+	check-spares fill-timing pinout-check pinout-check-fault scan-chains-check scan-chains-check-fault spi-margin spi-frame-end spi-frame-end-fault \
 	shared-pins-sim shared-pins-sim-fault scan-wire \
 	drift-sim drift-sim-fault drift-sim-release-1.1 adc-mutants \
 	power-window power-window-fault power-window-duty-fault port-compare port-compare-fault equiv-2-0 equiv-2-0-fault \

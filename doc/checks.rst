@@ -119,6 +119,15 @@ and never start the flow, so a missing layout fails them.
        the pins, in the func mode with the router's extraction, metal fill
        included
      -
+   * - ``spi-frame-end``
+     - with clear and preset arcs timed on the final layout, no path runs
+       from spi_cs_n to what the 48th spi_sclk edge samples for the word:
+       the D pins of the received word and request toggle and the word
+       gate's enable (release 2.4's layout has 48 such pins reached through
+       the clears of the receive shift register and bit counter)
+     - ``spi-frame-end-fault``: the bit counter and accept flag moved back
+       onto spi_cs_n's clear must fail, with the word gate's enable among
+       the pins reached
    * - ``drift-sim``
      - adc_clk's return drifts later past the underflow and earlier past the
        overflow on the final netlist with the slow and fast SDF, in steps
