@@ -457,8 +457,10 @@ bist_en rises only while test_mode and scan_en are low and rst_n is high.
 Edges below are rising edges of clk, counted from the change of the pin, so
 that edge 1 is the first after it.
 
-1. bist_en rises. The datapath enters reset, and template and table
-   accesses are refused (see Where requests meet).
+1. bist_en rises. The BIST select rises at edge 2, where the datapath enters
+   reset. Template and table accesses that take effect at edge 2 or later
+   are refused (see Where requests meet), and one that takes effect at edge
+   1 or earlier is performed.
 2. bist_done rises at edge 5,126 (42.7 us), and bist_fail is valid with it.
    BIST_RESULT and STATUS[9:8] hold the result by then.
 3. bist_en falls. bist_done and bist_fail fall at edge 3.
@@ -514,9 +516,15 @@ low for 16 dac_sclk periods, one bit each. The code is offset binary
 (0x8000 is zero output). While the actuator loop is open the code is 0x8000.
 The chip sends one 0x8000 frame after the release of rst_n and one each time
 the datapath enters reset, and no other frame while the datapath is in reset.
-A frame in progress when the datapath enters reset is cut at the next rise of
-dac_sclk (dac_sync_n rises early) and the 0x8000 frame follows. dac_din is low
-outside frames.
+The datapath enters reset at the clk edge E at which CONTROL.dp_reset or the
+BIST select rises (E = W for a CONTROL write). With no frame running, the
+0x8000 frame starts at the first rise of dac_sclk after E, and a code still
+waiting for its frame is dropped. A frame in progress is cut at that rise
+(dac_sync_n rises early), and the 0x8000 frame starts at the next rise, four
+clk edges later. When the datapath leaves reset while the 0x8000 frame still
+runs, that frame is cut at the rise at which the first update's frame is due,
+and the update's frame starts at the next rise. dac_din is low outside
+frames.
 
 The update counter starts at the release of the datapath reset. Position,
 target, slot and fraction are sampled in the first cycle of each update and
@@ -594,7 +602,9 @@ Resets
        its request toggle
      - nothing
    * - spi_cs_n high
-     - SPI shift register and bit counter, and the frame in progress
+     - the response and spi_miso at once; the bit counter and the frame in
+       progress two to three clk edges after spi_cs_n rises (at most 34 ns),
+       when the core clock has seen it high
      - the received word of the last frame, and all clk-domain logic
    * - CONTROL.adc_reset
      - ADC capture: new entries are written as invalid, so that the

@@ -254,8 +254,9 @@ that wedge is latched, then the sector number advances and the next start
 adds WEDGE_PERIOD. The write-gate compare is done in one cycle. A revolution start is itself a
 strobe with a new bit count of zero, so a HEAD_OFFSET of zero starts a wedge at
 bit 0. The scheduler takes HEAD_OFFSET at a revolution start and in the first cycle
-after the datapath reset, which it treats as a revolution start (copy and
-sector zero), so the first revolution after the release has its wedges too. A
+after the datapath reset, which it treats as a revolution start with its
+strobe (copy and sector zero), so the first revolution after the release has
+its wedges too, and a HEAD_OFFSET of zero opens the window in that cycle. A
 later write of HEAD_OFFSET counts from the next revolution start. A bit count
 that TB_REV_BITS no longer reaches, after that register was lowered, wraps at
 2^24 with no revolution start.
@@ -364,21 +365,37 @@ DAC serializer
 
 dac_sclk is a divide-by-4 register, high in two cycles of each four. A frame
 starts at the first rising edge of dac_sclk after its code is ready, and its
-bits change only in the cycle at which dac_sclk rises.
+bits change only in the cycle at which dac_sclk rises. The serializer takes
+the datapath reset request (CONTROL.dp_reset or the BIST select, both
+registers on clk) as it stands, not the synchronized datapath reset, so it
+acts in the cycle after the entry edge. There the 0x8000 code replaces any
+code waiting for its frame and wins over a code that loads in the same cycle,
+and a frame in progress stops at the next rise of dac_sclk.
 
 SPI slave and register file
 ---------------------------
 
-The shift register and bit counter of the SPI domain clear asynchronously
-while spi_cs_n is high. At the 48th rising edge the frame is copied into the
-received-word register and a request toggle flips; both reset with rst_n
-only. A two-stage synchronizer on spi_sclk carries the register file's
-out-of-reset level into the SPI domain. The accept flag takes its output at
-the third edge, which is the level seen at the first edge, and a frame whose
-flag is low loads no word and flips no toggle. The accept flag, the response
-register and spi_miso also clear with rst_n, while the bit counter and the
-receive shift register clear with spi_cs_n only, so a frame that meets a reset
-is never counted again from its middle.
+At the 48th rising edge the frame is copied into the received-word register
+and a request toggle flips; both reset with rst_n only. A two-stage
+synchronizer on spi_sclk carries the register file's out-of-reset level into
+the SPI domain. The accept flag takes its output at the third edge, which is
+the level seen at the first edge, and a frame whose flag is low loads no word
+and flips no toggle.
+
+Nothing that the 48th edge samples for the word is cleared by spi_cs_n, so a
+rise of spi_cs_n with that edge cannot reach it. The receive shift register
+takes no reset, since 47 shifts fill it in every frame. The bit counter and
+the accept flag restart between frames on a one-cycle pulse of the core
+clock: a two-flop synchronizer on clk sees spi_cs_n high, and the registered
+pulse clears both two to three clk edges after spi_cs_n rises, at most 34 ns
+after it and long before the 250 ns that spi_cs_n stays high have passed.
+The pulse also follows a fall of test_mode with spi_cs_n high, since the SPI
+flops run on clk in test mode. Both also clear with rst_n, so a frame that
+meets a reset has fewer than 48 edges left and loads no word. The response
+register and spi_miso clear while spi_cs_n is high and with rst_n.
+``make spi-frame-end`` times the clear arcs of the final layout and finds no
+path from spi_cs_n to the D pins of the received word and toggle or to the
+word gate's enable.
 
 The register file synchronizes the toggle with two flip-flops, takes the
 received word on each change, and performs the request. A read loads the read
@@ -413,7 +430,10 @@ every functional load:
      - its rise starts a pass and its fall aborts one; it also qualifies
        bist_done and bist_fail
    * - register file
-     - template and table busy terms, which refuse SPI accesses to the macros
+     - template and table busy terms, which refuse SPI accesses to the macros;
+       the synchronizer's first stage, gated the same way, refuses them one
+       edge earlier, so that no access is granted in the cycle before the
+       macros move to their BIST port
    * - word 0 copies of the heads
      - lets a BIST write to address 0 load the copy
    * - datapath reset request
