@@ -6,7 +6,7 @@
 # runs the metal-only ECO into build/eco/flow. Release 2.0 builds from its RTL
 # into build/flow, and so does release 2.1. Release 2.2 is release 2.1's
 # layout with its stuck-at patterns in build/atpg, and release 2.3 adds the
-# redundancy proof to them.
+# redundancy proof to them. Release 2.4 adds the 24 chains of its stitch step.
 RELEASE_1.0_COMMIT := 67f58db
 RELEASE_1.0_GOALS  ?= gds
 RELEASE_1.1_COMMIT := a67c681
@@ -19,8 +19,10 @@ RELEASE_2.2_COMMIT := 75ff610
 RELEASE_2.2_GOALS  ?= gds stuck-at-patterns
 RELEASE_2.3_COMMIT := 2b6ff88
 RELEASE_2.3_GOALS  ?= gds stuck-at-patterns
+RELEASE_2.4_COMMIT := 6d86da5
+RELEASE_2.4_GOALS  ?= gds stuck-at-patterns
 
-.PHONY: release-1.0 release-1.1 release-2.0 release-2.1 release-2.2 release-2.3
+.PHONY: release-1.0 release-1.1 release-2.0 release-2.1 release-2.2 release-2.3 release-2.4
 
 # The release's make is started afresh with its own settings (the router on 8
 # threads, as the release was laid out) and none of this make's flags or
@@ -28,7 +30,7 @@ RELEASE_2.3_GOALS  ?= gds stuck-at-patterns
 # builds. make -n therefore only lists it.
 RELEASE_MAKE ?= make
 
-release-1.0 release-1.1 release-2.0 release-2.1 release-2.2 release-2.3: release-%:
+release-1.0 release-1.1 release-2.0 release-2.1 release-2.2 release-2.3 release-2.4: release-%:
 	git rev-parse --quiet --verify "$(RELEASE_$*_COMMIT)^{commit}" > /dev/null \
 	    || { echo "release-$*: commit $(RELEASE_$*_COMMIT) is not in this clone's history, which a shallow clone lacks"; exit 1; }
 	if [ ! -d build/release-$*/.git ]; then \
