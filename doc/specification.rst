@@ -384,15 +384,15 @@ and flips no toggle.
 
 Nothing that the 48th edge samples for the word is cleared by spi_cs_n, so a
 rise of spi_cs_n with that edge cannot reach it. The receive shift register
-takes no reset, since 47 shifts fill it in every frame. The bit counter and
-the accept flag restart between frames on a one-cycle pulse of the core
-clock: a two-flop synchronizer on clk sees spi_cs_n high, and the registered
-pulse clears both two to three clk edges after spi_cs_n rises, at most 34 ns
-after it and long before the 250 ns that spi_cs_n stays high have passed.
-The pulse also follows a fall of test_mode with spi_cs_n high, since the SPI
-flops run on clk in test mode. Both also clear with rst_n, so a frame that
-meets a reset has fewer than 48 edges left and loads no word. The response
-register and spi_miso clear while spi_cs_n is high and with rst_n.
+clears with rst_n only, since 47 shifts fill it in every frame. The bit
+counter and the accept flag restart between frames on a one-cycle pulse of the
+core clock: a two-flop synchronizer on clk sees spi_cs_n high, and the
+registered pulse clears both two to three clk edges after spi_cs_n rises, at
+most 34 ns after it and long before the 250 ns that spi_cs_n stays high have
+passed. The pulse also follows a fall of test_mode with spi_cs_n high, since
+the SPI flops run on clk in test mode. Both also clear with rst_n, so a frame
+that meets a reset has fewer than 48 edges left and loads no word. The
+response register and spi_miso clear while spi_cs_n is high and with rst_n.
 ``make spi-frame-end`` times the clear arcs of the final layout and finds no
 path from spi_cs_n to the D pins of the received word and toggle or to the
 word gate's enable.

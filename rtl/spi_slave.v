@@ -51,9 +51,13 @@ module spi_slave (
     end
 
     // RECEIVE SHIFT
-    // 47 shifts fill it in every frame, so it takes no reset.
-    always @(posedge spi_sclk)
-        receive_shift <= {receive_shift[45:0], spi_mosi};
+    // 47 shifts fill it in every frame, so only the chip reset clears it.
+    always @(posedge spi_sclk or negedge rst_n) begin
+        if (!rst_n)
+            receive_shift <= {47{1'b0}};
+        else
+            receive_shift <= {receive_shift[45:0], spi_mosi};
+    end
 
     // RESPONSE
     always @(posedge spi_sclk or negedge frame_rst_n) begin
