@@ -121,10 +121,12 @@ and never start the flow, so a missing layout fails them.
      -
    * - ``spi-frame-end``
      - with clear and preset arcs timed on the final layout, no path runs
-       from spi_cs_n to what the 48th spi_sclk edge samples for the word:
-       the D pins of the received word and request toggle and the word
-       gate's enable (release 2.4's layout has 48 such pins reached through
-       the clears of the receive shift register and bit counter)
+       from spi_cs_n through a clear or preset pin to what the 48th
+       spi_sclk edge samples for the word: the D pins of the received word
+       and request toggle and the word gate's enable (release 2.4's layout
+       has 48 such pins reached through the clears of the receive shift
+       register and bit counter); the timed data paths from spi_cs_n to them
+       are listed, and sign-off holds them to the pin's hold budget
      - ``spi-frame-end-fault``: the bit counter and accept flag moved back
        onto spi_cs_n's clear must fail, with the word gate's enable among
        the pins reached

@@ -382,8 +382,12 @@ the SPI domain. The accept flag takes its output at the third edge, which is
 the level seen at the first edge, and a frame whose flag is low loads no word
 and flips no toggle.
 
-Nothing that the 48th edge samples for the word is cleared by spi_cs_n, so a
-rise of spi_cs_n with that edge cannot reach it. The receive shift register
+The bit counter and accept flag move, and the word's gate opens, only at
+edges that sample spi_cs_n low, as spi_mosi is sampled, so spi_sclk traffic
+for another device on the bus never counts. Nothing that the 48th edge
+samples for the word is cleared by spi_cs_n, so a rise of spi_cs_n with that
+edge reaches it only through paths that the timing constraints hold to the
+pin's hold budget. The receive shift register
 clears with rst_n only, since 47 shifts fill it in every frame. The bit
 counter and the accept flag restart between frames on a one-cycle pulse of the
 core clock: a two-flop synchronizer on clk sees spi_cs_n high, and the
@@ -394,8 +398,8 @@ the SPI flops run on clk in test mode. Both also clear with rst_n, so a frame
 that meets a reset has fewer than 48 edges left and loads no word. The
 response register and spi_miso clear while spi_cs_n is high and with rst_n.
 ``make spi-frame-end`` times the clear arcs of the final layout and finds no
-path from spi_cs_n to the D pins of the received word and toggle or to the
-word gate's enable.
+path from spi_cs_n through a clear pin to the D pins of the received word
+and toggle or to the word gate's enable.
 
 The register file synchronizes the toggle with two flip-flops, takes the
 received word on each change, and performs the request. A read loads the read

@@ -16,12 +16,13 @@ spi-margin:
 	cat $(SPI_MARGIN_DIR)/spi_margin.txt
 
 # SPI FRAME END
-# A rise of spi_cs_n with the 48th spi_sclk edge must not reach what that
-# edge samples for the word: the D pins of the received word and request
-# toggle, and the word gate's enable. With clear and preset arcs timed, no
-# path may run from spi_cs_n to those pins on the final layout. The fault run
-# moves the counter and accept flag back onto spi_cs_n's own clear, as they
-# were in release 2.4, and must fail on those paths.
+# A rise of spi_cs_n with the 48th spi_sclk edge must reach what that edge
+# samples for the word (the D pins of the received word and request toggle,
+# and the word gate's enable) only through timed data paths. With clear and
+# preset arcs timed, no path may run from spi_cs_n through a clear or preset
+# pin to those pins on the final layout. The fault run moves the counter and
+# accept flag back onto spi_cs_n's own clear, as they were in release 2.4,
+# and must fail on those paths.
 SPI_FRAME_END_DIR ?= build/check/spi_frame_end
 SPI_CLEAR_PIN ?= u_core.u_reset.u_spi_mux.u_mux/X
 .PHONY: spi-frame-end spi-frame-end-fault
@@ -33,7 +34,7 @@ spi-frame-end:
 	FLOW_DIR=$(SPI_FRAME_END_DIR) REPORT_DIR=$(SPI_FRAME_END_DIR) DATABASE=$(FINAL_DIR)/9_final.odb \
 	    SPEF=$(FINAL_DIR)/final.spef SDC=$(SDC_FUNC) PLANT= \
 	    $(call PNR_RUN,scripts/spi_frame_end.tcl,$(SPI_FRAME_END_DIR)/spi_frame_end.log) || { tail -5 $(SPI_FRAME_END_DIR)/spi_frame_end.log; exit 1; }
-	tail -1 $(SPI_FRAME_END_DIR)/spi_frame_end.txt
+	grep -E '^(paths found|timed data paths)' $(SPI_FRAME_END_DIR)/spi_frame_end.txt
 
 spi-frame-end-fault: PNR_THREADS := 4
 spi-frame-end-fault:
@@ -47,6 +48,6 @@ spi-frame-end-fault:
 	fi
 	grep -q '^planted: [0-9]* clear pins moved' $(SPI_FRAME_END_DIR)/fault/spi_frame_end.log
 	grep -qE 'spi frame end: spi_cs_n reaches [1-9][0-9]* word capture pins' $(SPI_FRAME_END_DIR)/fault/spi_frame_end.log
-	grep -q 'u_word_gate.u_gate/GATE' $(SPI_FRAME_END_DIR)/fault/spi_frame_end.txt
-	tail -1 $(SPI_FRAME_END_DIR)/fault/spi_frame_end.txt
+	grep -qE '^(hold|setup) .* u_core\.u_spi\.u_word_gate\.u_gate/GATE  via ' $(SPI_FRAME_END_DIR)/fault/spi_frame_end.txt
+	grep -E '^paths found' $(SPI_FRAME_END_DIR)/fault/spi_frame_end.txt
 	@echo "spi-frame-end-fault: the planted clear reached the word gate's enable and was found"

@@ -33,16 +33,20 @@ module spi_slave (
     );
 
     // BIT COUNTER AND ACCEPTANCE
-    // Both restart on the core clock's pulse between frames and never on
-    // spi_cs_n itself, so a rise of spi_cs_n at the 48th edge cannot reach
-    // the word gate's enable. The accept flag is taken at the third edge: the
+    // Both move only at edges that sample spi_cs_n low, as spi_mosi is
+    // sampled, so traffic for another device on the bus never counts. They
+    // restart between frames on the core clock's pulse and not on spi_cs_n's
+    // clear, so a rise of spi_cs_n with the 48th edge reaches the word only
+    // through timed paths. The accept flag is taken at the third edge: the
     // synchronizer output then holds what its second stage loaded at the
     // second edge of the frame.
+    wire selected = spi_clear_n;    // spi_cs_n low, or rst_n in test mode
+
     always @(posedge spi_sclk or negedge spi_restart_n) begin
         if (!spi_restart_n) begin
             bit_count <= 6'd0;
             accepted <= 1'b0;
-        end else begin
+        end else if (selected) begin
             if (bit_count != 6'd48)
                 bit_count <= bit_count + 6'd1;
             if (bit_count == 6'd2)
@@ -74,15 +78,15 @@ module spi_slave (
     end
 
     // RECEIVED WORD AND REQUEST TOGGLE
-    // The word's gate opens from this clock's own bit counter and accept flag.
-    // spi_sclk is still while the chip reset is asserted, so the gate takes
-    // no reset term.
+    // The word's gate opens from this clock's own bit counter and accept flag
+    // at an edge that samples spi_cs_n low. spi_sclk is still while the chip
+    // reset is asserted, so the gate takes no reset term.
     wire word_clk;
 
     clock_gate u_word_gate (
         .clk         (spi_sclk),
         .rst_n       (1'b1),
-        .enable      (bit_count == 6'd47 && accepted),
+        .enable      (bit_count == 6'd47 && accepted && selected),
         .test_enable (scan_en),
         .gated_clk   (word_clk)
     );

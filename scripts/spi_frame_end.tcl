@@ -81,10 +81,17 @@ if {[llength $shifted] == 0} {
     error "spi frame end: no spi_sclk path reaches the word capture pins"
 }
 
-# PATHS FROM spi_cs_n
-set found [find_timing_paths -from [get_ports spi_cs_n] -to $word_pins -path_delay min_max -group_path_count 10000 -endpoint_path_count 1]
+# PATHS FROM spi_cs_n THROUGH A CLEAR OR PRESET
+# spi_cs_n may reach the word through timed data paths, which the sign-off
+# holds to the pin's hold budget like spi_mosi; a path through an
+# asynchronous pin has no such check.
+set async_pins [concat [get_pins -quiet */RESET_B] [get_pins -quiet */SET_B]]
+if {[llength $async_pins] == 0} {
+    error "spi frame end: no clear or preset pins found"
+}
+set found [find_timing_paths -from [get_ports spi_cs_n] -through $async_pins -to $word_pins -path_delay min_max -group_path_count 10000 -endpoint_path_count 1]
 set record [open $report_dir/spi_frame_end.txt w]
-puts $record "paths from spi_cs_n to the pins that the 48th spi_sclk edge samples for the word, clear and preset arcs timed"
+puts $record "paths from spi_cs_n through a clear or preset pin to the pins that the 48th spi_sclk edge samples for the word"
 puts $record "word capture pins: [llength $word_pins]"
 foreach path $found {
     set endpoint [get_full_name [get_property $path endpoint]]
@@ -103,7 +110,17 @@ foreach path $found {
 }
 puts $record "paths found: [llength $found], word capture pins reached: [llength $reached]"
 close $record
-report_checks -from [get_ports spi_cs_n] -to $word_pins -path_delay min -format full
+report_checks -from [get_ports spi_cs_n] -through $async_pins -to $word_pins -path_delay min -format full
+
+# The timed paths, for the record
+set sta_preset_clear_arcs_enabled 0
+set timed [find_timing_paths -from [get_ports spi_cs_n] -to $word_pins -path_delay min -group_path_count 10000 -endpoint_path_count 1]
+set record [open $report_dir/spi_frame_end.txt a]
+foreach path $timed {
+    puts $record [format "timed hold %+8.3f  %s" [get_property $path slack] [get_full_name [get_property $path endpoint]]]
+}
+puts $record "timed data paths from spi_cs_n to word capture pins: [llength $timed]"
+close $record
 if {[llength $reached] > 0} {
     error "spi frame end: spi_cs_n reaches [llength $reached] word capture pins"
 }
