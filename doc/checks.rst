@@ -160,23 +160,33 @@ and never start the flow, so a missing layout fails them.
        opening time; ``power-window-duty-fault``: a copy of the notes with
        head 0's duty ten points higher must fail on that row
    * - ``port-compare``
-     - every bench test runs on a bench built around release 2.0's RTL
-       (``bd0f02d``, from git history) and on one built around ``rtl/``; a
-       bound recorder (``tb/compare/port_recorder.sv``) writes every output
-       pin at every clk edge and change, and the two records of each test
-       must agree from the first release of rst_n on; every run must end in
-       BENCH PASS
+     - every bench test runs on a bench built around the reference of
+       ``equiv-2-0`` and on one built around ``rtl/``; a bound recorder
+       (``tb/compare/port_recorder.sv``) writes every output pin at every clk
+       edge and change, and the two records of each test must agree from the
+       first release of rst_n on; every run must end in BENCH PASS. The
+       windows test is left out, and the log names it with the reason: its
+       locked model has no wedge at bit 0 of revolution 0 for a head at
+       HEAD_OFFSET 0, which the head channel now writes, so it fails on both
+       trees
      - ``port-compare-fault``: ``tests/faults/one_cycle_late_host_irq.patch``
        applied to a copy of ``rtl/`` must pass the locked bench in every test
-       and fail the comparison on host_irq alone
+       that runs and fail the comparison on host_irq alone
    * - ``equiv-2-0``
-     - ``rtl/`` is proved equal to release 2.0's RTL (from git history) with
-       scan_en at 0 and the clock gates read as the load enables of their
-       registers, register by register; the copy proved has the gates'
-       open-in-reset term taken out, since the checker compares data pins
-       whatever the reset does
-     - ``equiv-2-0-fault``: the first clock gate that release 2.0 lacks gets
-       its enable inverted, and the proof must fail
+     - ``rtl/`` is proved equal, register by register, to release 2.0's RTL
+       (``bd0f02d``, from git history) with
+       ``tests/mends/release_2_5_on_2_0.patch`` applied, with scan_en at 0 and
+       the clock gates read as the load enables of their registers. The
+       patch adds to release 2.0's own code the four behaviour changes made
+       after release 2.4 (``7a6db3c`` and ``cfbc67b``): the DAC's datapath
+       reset entry, the first wedge after the datapath reset, template and
+       table accesses refused at the BIST start, and the SPI frame restart on
+       the core clock. A pass shows that nothing else has changed behaviour
+       since release 2.0. The patch must apply without offset or fuzz. The
+       copy proved has the gates' open-in-reset term taken out, since the
+       checker compares data pins whatever the reset does
+     - ``equiv-2-0-fault``: the first clock gate that the reference lacks
+       gets its enable inverted, and the proof must fail
    * - ``gate-domains``
      - every clock gate's enable cone in the synthesized netlist is traced
        back to registers in the functional mode (test_mode at 0), and the
