@@ -231,8 +231,8 @@ returns the data. spi_cs_n must stay high for at least 250 ns between frames,
 which leaves the core time to complete the request of the earlier frame.
 
 A frame is complete at its 48th rising edge. Fewer than 48 edges before
-spi_cs_n rises abort the frame without effect; edges beyond the 48th are
-ignored. Raising spi_cs_n right after the 48th edge is allowed and never tears
+spi_cs_n rises abort the frame without effect; edges beyond the 48th, and
+edges while spi_cs_n is high, are ignored. Raising spi_cs_n right after the 48th edge is allowed and never tears
 the frame.
 
 A frame is accepted only if the register file was already out of reset at
