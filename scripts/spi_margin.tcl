@@ -33,10 +33,12 @@ if {[llength $clock] != 1} {
 set period [get_property $clock period]
 set_input_delay -clock spi_sclk -max 0.0 [get_ports $inputs]
 
-# Worst setup or recovery path from a port, as {slack check endpoint}
+# Worst setup or recovery path from a port, as {slack check endpoint}. Only
+# spi_sclk's endpoints count: spi_cs_n's path into the core clock's restart
+# synchronizer has a bound of its own.
 proc worst_from {port} {
     set worst {}
-    foreach path [find_timing_paths -from [get_ports $port] -path_delay max -group_path_count 10000 -endpoint_path_count 1] {
+    foreach path [find_timing_paths -from [get_ports $port] -to [get_clocks spi_sclk] -path_delay max -group_path_count 10000 -endpoint_path_count 1] {
         set edge [$path target_clk_edge]
         if {[get_name [$edge clock]] ne "spi_sclk" || [$edge transition] ne "^"} {
             error "spi margin: $port reaches [get_full_name [get_property $path endpoint]] on another edge than the rising spi_sclk"
