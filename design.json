@@ -68,7 +68,7 @@
   "seconds": 40,
   "plusargs": [
    "+test=workload",
-   "+test=latency",
+   "+test=regression",
    "+test=resets",
    "+test=spi",
    "+test=tables",

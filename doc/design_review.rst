@@ -95,7 +95,8 @@ First review
      - serious
      - Capture straight into the FIFO entries, one distribution register;
        the bench measures the latency from the pins, limit 13.
-     - test=latency (FIGURE sample_latency_cycles)
+     - test=regression, which opens with the latency test (FIGURE
+       sample_latency_cycles)
    * - R12
      - An unrolled CORDIC and two multipliers cost a head channel.
      - serious
