@@ -1089,3 +1089,56 @@ the stitch and the ECO step, the others stand as listed.
      - Open; the cause between the two timers is not traced, and the
        tolerance is not changed.
      - ``make views``
+
+Findings of release 2.5
+-----------------------
+
+These came up in the mends and the runs of release 2.5. Y2 changed the SPI
+mend, the others stand as listed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - finding
+     - severity
+     - action
+     - covered by
+   * - Y1
+     - The locked bench's windows run puts head 1 at HEAD_OFFSET 0, and the
+       locked model has no wedge at bit 0 of revolution 0, against the
+       specification's Head channel rule that the mended RTL follows. The
+       run stops at head 1's first window, and sign-off's coverage and
+       mutant checks, which need every run to pass, do not run.
+     - serious
+     - Open rows in ``signoff/pending`` (bench, gate-level runs, coverage,
+       mutants); the regression run checks the specified windows. The pin
+       comparison leaves the run out after both trees were seen to stop at
+       the same cycle.
+     - ``+test=regression``; ``make port-compare``
+   * - Y2
+     - The first SPI mend counted spi_sclk edges while spi_cs_n was high once
+       the restart pulse had ended, so 48 edges of traffic for another
+       device on a shared bus made a frame (seen in a simulation of the SPI
+       slave and reset control alone).
+     - serious
+     - The bit counter and accept flag move, and the word's gate opens,
+       only at edges that sample spi_cs_n low.
+     - interface.rst, SPI; ``make spi-frame-end`` (timed paths listed)
+   * - Y3
+     - The SPI frame restart needs the core clock and spi_cs_n high for
+       about four clk edges (34 ns); a shorter high pulse between frames
+       would leave the counter where the last frame left it. The host rule
+       is 250 ns.
+     - minor
+     - As stated in the specification.
+     - ``doc/integration.rst``, SPI host rules
+   * - Y4
+     - Sign-off times no clear or preset arc, so the frame-end check, which
+       times them in the router's session, is the project's own. The
+       restart pulse into the SPI domain is a crossing listed with its
+       reason, which sign-off does not verify.
+     - minor
+     - As stated.
+     - ``make spi-frame-end``; sign-off crossings

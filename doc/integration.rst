@@ -460,8 +460,11 @@ first. The frame layout and address map are in ``interface.rst``, SPI.
   48th edge.
 - spi_cs_n stays high for at least 250 ns between frames. The register file
   completes a request at most 20 clk cycles (167 ns) after the 48th edge, and
-  the next frame copies the read buffer at its first edge. The bench runs
+  the next frame copies the read buffer at its first edge, and the core
+  clock restarts the bit counter within 34 ns of the rise. The bench runs
   frames at this minimum gap.
+- Edges of spi_sclk while spi_cs_n is high are ignored, so the clock may be
+  shared with other devices on the bus.
 - A read takes two frames. The response of the second frame carries the data
   of the first.
 - The first frame after rst_n starts at least 55 ns after rst_n rises (see
@@ -475,7 +478,7 @@ sampling edge (20 ns after the edge before it), but the chip needs far less.
 The table gives how long before the sampling rising edge of spi_sclk each
 input must arrive at its pin, at the slow corner with the func mode's
 uncertainty and derates, from the router's extraction of the final layout
-with its metal fill (``make spi-margin`` on release 2.0's layout, run 15).
+with its metal fill (``make spi-margin`` on release 2.5's layout, run 20).
 
 .. list-table::
    :header-rows: 1
@@ -486,17 +489,17 @@ with its metal fill (``make spi-margin`` on release 2.0's layout, run 15).
      - worst endpoint
    * - spi_mosi
      - setup
-     - 3.93 ns
-     - ``u_core.u_spi.received_word[0]``
+     - 3.92 ns
+     - ``u_core.u_spi.receive_shift[0]``
    * - spi_cs_n
-     - recovery
-     - 3.58 ns
-     - ``u_core.u_spi.receive_shift[17]``
+     - setup
+     - 3.31 ns
+     - ``u_core.u_spi.u_word_gate`` (enable)
 
 A mode 0 host that changes spi_mosi at the falling edge of spi_sclk must
 therefore keep the period at or above 2 x (4.0 ns + its clock-to-output and
 board delay), which leaves it 21 ns at 20 MHz. The 20 ns lead of spi_cs_n
-covers its recovery.
+covers its setup.
 
 Test mode and scan
 ------------------
