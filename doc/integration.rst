@@ -504,7 +504,7 @@ covers its setup.
 Test mode and scan
 ------------------
 
-Every flop of the design is a mux-D scan flop, and the 3,782 scan flops are
+Every flop of the design is a mux-D scan flop, and the 3,784 scan flops are
 stitched by location into twenty-four chains. Chains 0 to 2 have scan pins of
 their own. Every other chain takes its scan input from an ADC data pin and
 drives its scan output on a head bus or DAC output, through a multiplexer
@@ -525,13 +525,13 @@ fails when they no longer match.
    * - 0
      - ``scan_in[0]``
      - ``scan_out[0]``
-     - 158
+     - 157
      - 158
      - 7.90 us
    * - 1
      - ``scan_in[1]``
      - ``scan_out[1]``
-     - 157
+     - 158
      - 158
      - 7.90 us
    * - 2
@@ -579,7 +579,7 @@ fails when they no longer match.
    * - 9
      - ``adc_fringe[6]``
      - ``head_data[4]``
-     - 158
+     - 157
      - 158
      - 7.90 us
    * - 10
@@ -639,19 +639,19 @@ fails when they no longer match.
    * - 19
      - ``adc_head[3]``
      - ``head_data[11]``
-     - 157
+     - 158
      - 158
      - 7.90 us
    * - 20
      - ``adc_head[4]``
      - ``head_data[10]``
-     - 157
+     - 158
      - 158
      - 7.90 us
    * - 21
      - ``adc_head[5]``
      - ``head_gate[4]``
-     - 157
+     - 158
      - 158
      - 7.90 us
    * - 22
