@@ -239,8 +239,10 @@ and never start the flow, so a missing layout fails them.
        SRAM write-data bit, one seen only with scan_en high and one shared
        output's select stuck at 1, must come out ND (testable), AU, AU and
        ND (testable); ``stuck-at-heads-fault``: a pattern set in which head
-       3's ``first_word`` is copied from head 4's bits must lose more than 1%
-       of head 0's detections in head 3 alone
+       3's ``first_word`` is copied from head 4's bits must fail the copy
+       check in head 3 alone (every head's bits, found from register names
+       apart from the copy, must equal head 0's in every shared pattern;
+       beside it each head may lose at most 1% of head 0's detections)
    * - ``stuck-at-sim``
      - every pattern of the STIL file is loaded, captured and unloaded on the
        final netlist with unknown SRAM contents at zero delay, in parallel
@@ -263,9 +265,12 @@ and never start the flow, so a missing layout fails them.
        low phase of the first load, so that applying it makes no edge. A
        fault whose unload is unknown and that stops the clock of some flops
        (found from the netlist) is replayed with those flops held at 0 and at
-       1, and each replay must change a known bit; a fault at a read
-       register's scan enable stuck at 0, which loads the macro's unknown
-       word, is replayed with the macro outputs held at 0 and at 1. The
+       1, and so is one that holds some flops' scan enable at 0, with those
+       flops set at 0 and at 1 when it is applied; each replay must change a
+       known bit. A fault that holds the scan enable of read registers alone
+       at 0 (at a register's pin or on a branch of the scan_en tree), which
+       loads the macro's unknown word, is replayed with the macro outputs
+       held at 0 and at 1. The
        macros are played as
        models of their ports with unknown outputs, which the patterns
        assume. 50 faults of classes AU and ND are played on the fixed subset

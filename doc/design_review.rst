@@ -1142,3 +1142,35 @@ mend, the others stand as listed.
      - minor
      - As stated.
      - ``make spi-frame-end``; sign-off crossings
+   * - Y5
+     - X3 came true: on release 2.5's netlist the planted head copy lost 53
+       of head 0's 6,576 detections (0.8%), under the 1% limit, while the
+       correct copies lost 9 to 23, and ``stuck-at-heads-fault`` failed in
+       the first whole sign-off of release 2.5.
+     - serious
+     - The generator also checks the copy itself: each head's counterpart of
+       head 0's bits is found from register names apart from the copy, and
+       every shared pattern must hold equal bits there. The planted copy
+       fails it in head 3 alone; the 1% detection limit stays beside it.
+     - ``make stuck-at-patterns``; ``make stuck-at-heads-fault``
+   * - Y6
+     - The injection drew a fault on the scan_en tree (a buffer input stuck
+       at 0) that holds the scan enable of eight of head 4's template read
+       registers at 0. They take the macro's unknown word in shift, and the
+       chain test's unload was unknown at 157 bits with no known bit
+       differing, so ``stuck-at-inject`` failed in the first whole
+       sign-off of release 2.5.
+     - minor
+     - A fault that holds the scan enable of read registers alone at 0 is
+       replayed with the macro outputs at 0 and at 1, as one at a read
+       register's own pin was (78 and 79 known mismatches); other flops
+       whose scan enable a fault holds at 0 are replayed set at 0 and at 1,
+       which no fault of this sample needed.
+     - ``make stuck-at-inject``
+   * - Y7
+     - Test coverage is 96.91% of 207,682 faults (97.74% collapsed) and
+       fault coverage 93.19%, against release 2.4's 97.00% and 93.35% on
+       2,682 more faults; AU is 6,040 (5,949) and BL 2,072 (1,947).
+     - minor
+     - As stated; the requirement's 95% is met.
+     - ``build/atpg/summary.rst``

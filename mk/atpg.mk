@@ -54,8 +54,10 @@ stuck-at-prove-fault: stuck-at-patterns
 # SHARED HEAD PATTERNS
 # The head patterns are generated for the first head and copied to the
 # others by register name. A copy that writes one head's register to the
-# next head's bits must fail the generator's head check, which compares each
-# head's detections by the shared patterns with the first head's. The group
+# next head's bits must fail the generator's copy check, which finds each
+# head's counterpart of the first head's bits from register names apart from
+# the copy and compares them in every shared pattern. The detection table
+# beside it compares each head's detections with the first head's. The group
 # patterns are copied so that the generator does not run again.
 HEADS_PLANT_DIR := $(ATPG_DIR)/heads_planted
 
@@ -71,8 +73,8 @@ stuck-at-heads-fault: stuck-at-patterns
 	grep -E '^stuck_at: (planted copy|head [0-9]+:)' $(HEADS_PLANT_DIR)/generate.log
 	tail -1 $(HEADS_PLANT_DIR)/generate.log
 	victim=$$(sed -n 's/^stuck_at: planted copy: head \([0-9]*\) .*/\1/p' $(HEADS_PLANT_DIR)/generate.log); \
-	failed=$$(tail -1 $(HEADS_PLANT_DIR)/generate.log | grep '^stuck_at: shared head patterns:' | \
-		grep -oE 'head [0-9]+ loses' | tr '\n' ' '); \
-	test -n "$$victim" -a "$$failed" = "head $$victim loses " || \
-	    { echo "stuck-at-heads-fault: expected head $$victim alone to fail the head check, found '$$failed'"; exit 1; }
-	@echo "stuck-at-heads-fault: the planted copy lost detections in its head and failed the head check"
+	failed=$$(tail -1 $(HEADS_PLANT_DIR)/generate.log | grep '^stuck_at: shared head copy:' | \
+		grep -oE 'head [0-9]+ differs' | tr '\n' ' '); \
+	test -n "$$victim" -a "$$failed" = "head $$victim differs " || \
+	    { echo "stuck-at-heads-fault: expected head $$victim alone to fail the copy check, found '$$failed'"; exit 1; }
+	@echo "stuck-at-heads-fault: the planted copy differs from the first head in its head alone and failed the copy check"

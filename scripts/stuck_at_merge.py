@@ -53,6 +53,9 @@ class HeadCopy:
                     if head == self.first + 1:
                         self.registers[REGISTER_BIT.sub(r"\1", register_bit(model.scan_flops[index]))] += 1
             self.pairs[head] = pairs
+        self.first_state = {position: index for position, (kind, index, _) in enumerate(first_sources)
+                            if kind == "state"}
+        self.expected = {head: list(pairs) for head, pairs in self.pairs.items()}
         self.planted = None
         if plant:
             self.plant()
@@ -98,6 +101,20 @@ class HeadCopy:
                 pairs.append((position, target))
         self.pairs[victim] = pairs
         self.planted = (victim, thief, register, moved)
+
+    # The copy itself, found from register names apart from the pairs that
+    # apply uses: in every shared pattern each head holds the first head's
+    # bits. Returns {head: {register: differing bits}}.
+    def verify(self, candidates):
+        model = self.sim.model
+        differing = collections.defaultdict(collections.Counter)
+        for candidate in candidates:
+            for head, pairs in self.expected.items():
+                for position, target in pairs:
+                    if candidate.state[target] != candidate.state[self.first_state[position]]:
+                        register = REGISTER_BIT.sub(r"\1", register_bit(model.scan_flops[target]))
+                        differing[head][register] += 1
+        return differing
 
     def apply(self, state, care_state, row):
         for head, pairs in self.pairs.items():
