@@ -3,9 +3,9 @@ Pienza-STW releases
 
 Every release of Pienza-STW is one commit of this repository, laid out and
 signed off from a clean checkout of that commit. None is signed off: each
-ended its whole sign-off in SIGNOFF OPEN and its release run in SIGNOFF FAIL
-on the same tool row, the routing check's top-layer item (README, What is
-open).
+ended its whole sign-off in SIGNOFF OPEN on the same tool row, the routing
+check's top-layer item (README, What is open), and release 2.5 also on the
+rows of the locked windows run.
 
 .. list-table::
    :header-rows: 1
@@ -47,6 +47,39 @@ open).
        pins and head patterns shared by the eight heads; a new layout, RTL
        unchanged
      - ``runs/19_release_2_4.rst``
+   * - 2.5
+     - ``4b11e61``
+     - four RTL mends (DAC frames at a datapath reset entry, offset-0
+       wedges in the first revolution, macro accesses at the BIST start, the
+       SPI word at a spi_cs_n rise on the 48th edge); a new layout
+     - ``runs/20_release_2_5.rst``
+
+Release 2.5
+-----------
+
+Release 2.5 mends four faults of release 2.4's RTL and lays the chip out
+anew from release 2.4's floorplan and scripts.
+
+- The DAC serializer takes the datapath reset request (CONTROL.dp_reset or
+  the BIST select) at the first edge after it rises, so the 0x8000 frame
+  always follows an entry and a frame in progress is cut at the next rise
+  of dac_sclk.
+- The first cycle after the datapath reset is a revolution start with its
+  strobe for every head's scheduler, so a head at HEAD_OFFSET 0 writes its
+  first wedge at bit 0 of revolution 0.
+- The register file refuses template and table accesses from the edge at
+  which the BIST synchronizer's first stage is high, one edge before the
+  macros move to their BIST port.
+- spi_cs_n clears nothing that the 48th spi_sclk edge samples for the word.
+  The bit counter and accept flag restart on a pulse of the core clock
+  between frames and move only at edges that sample spi_cs_n low.
+
+The bench's regression run (``+test=regression``, which also runs the
+latency test) and ``make spi-frame-end`` fail on release 2.4 and pass on
+release 2.5. The locked windows run fails on release 2.5, since its model
+has no wedge at bit 0 of revolution 0, and sign-off's coverage and mutant
+checks need it to pass; all three are open rows. ``make release-2.4``
+builds release 2.4.
 
 Release 2.4
 -----------

@@ -228,3 +228,14 @@ beside each run that decided something.
      - 0 (KLayout), LVS pass
      - 30,086 cells, 494,992 um2, 55.8%
      - ``19_release_2_4.rst``
+   * - 20
+     - release 2.5 RTL, HEADS 8 (layout of ``4b11e61``)
+     - four RTL mends, a layout anew from release 2.4's scripts; ``make
+       signoff`` from a clean checkout, three times
+     - +0.829 (sign-off)
+     - 0
+     - +0.098 (sign-off)
+     - 0
+     - 0 (KLayout), LVS pass
+     - 28,090 instances, 491,428 um2, 55.6%
+     - ``20_release_2_5.rst``
