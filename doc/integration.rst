@@ -876,23 +876,23 @@ after leaving test mode, at 120 MHz.
      - 2
      - 322 vectors, 16.1 us
    * - stuck-at patterns
-     - 1,542
-     - 245,336 vectors with the last unload, 12.27 ms
+     - 1,528
+     - 243,110 vectors with the last unload, 12.16 ms
    * - memory BIST
      - one pass
      - 5,126 clk cycles at 120 MHz, 42.7 us
    * - whole program
      - the four steps
-     - 12.33 ms
+     - 12.22 ms
 
 The tester cycles of the first three steps are 7 + (patterns + 1) x 158 +
-captures + 3 x reset patterns, 245,823 cycles or 12.29 ms at 50 ns. The STIL
+captures + 3 x reset patterns, 243,597 cycles or 12.18 ms at 50 ns. The STIL
 file (``make stuck-at-patterns``, and ``pienza_stw_stuck_at.stil`` among the
-views) holds the test setup and those steps, 1,545 patterns. On the final
-netlist they reach 97.00% stuck-at test coverage of 210,364 faults (97.75%
-of 150,324 collapsed) and 93.35% fault coverage. Only the 736 faults proved
+views) holds the test setup and those steps, 1,531 patterns. On the final
+netlist they reach 96.91% stuck-at test coverage of 207,682 faults (97.74%
+of 149,283 collapsed) and 93.19% fault coverage. Only the 683 faults proved
 redundant are left out of the test coverage's denominator
-(``runs/19_release_2_4.rst``).
+(``runs/20_release_2_5.rst``).
 
 The patterns are generated per group of observed flops. The eight head
 channels are copies of one module, so head 0's patterns are applied to all
