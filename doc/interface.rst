@@ -522,9 +522,10 @@ BIST select rises (E = W for a CONTROL write). With no frame running, the
 waiting for its frame is dropped. A frame in progress is cut at that rise
 (dac_sync_n rises early), and the 0x8000 frame starts at the next rise, four
 clk edges later. When the datapath leaves reset while the 0x8000 frame still
-runs, that frame is cut at the rise at which the first update's frame is due,
-and the update's frame starts at the next rise. dac_din is low outside
-frames.
+runs, that frame is cut at the first rise of dac_sclk at least two clk edges
+after the first update's code loads, unless it has ended by then, and the
+update's frame starts at the first rise after both its code load and the end
+of the 0x8000 frame. dac_din is low outside frames.
 
 The update counter starts at the release of the datapath reset. Position,
 target, slot and fraction are sampled in the first cycle of each update and

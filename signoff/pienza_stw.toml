@@ -113,7 +113,7 @@ scheme = "other"
 from = ["rst_n"]
 to = ["u_core.u_spi.*"]
 modes = ["func", "bist"]
-reason = "spi_sclk runs only inside a frame, so rst_n clears the SPI registers directly and is released while the clock is still; a frame that meets the release is refused, because the accept flag takes the synchronized out-of-reset level at its third edge"
+reason = "rst_n clears the SPI registers directly, and spi_sclk may run for another device on the bus when it is released; at an edge while spi_cs_n is high the response is held clear and the word gate stays shut, the receive shift register is filled anew by the 47 shifts of every frame, and the ready synchronizer settles before a frame takes it; a frame that meets the release is refused, because the accept flag takes the synchronized out-of-reset level at its third edge"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -127,7 +127,7 @@ scheme = "other"
 from = ["u_core.u_reset.spi_restart"]
 to = ["u_core.u_spi.*"]
 modes = ["func", "bist"]
-reason = "a one-cycle pulse of the core clock clears the SPI frame counter and accept flag two to three clk edges after spi_cs_n rises and ends at most four clk edges (34 ns) after it; spi_cs_n stays high for at least 250 ns between frames, and spi_sclk has no edge while it is high, so the clear is asserted and released while spi_sclk is still"
+reason = "a one-cycle pulse of the core clock clears the SPI frame counter and accept flag two to three clk edges after spi_cs_n rises and ends at most four clk edges (34 ns) after it; spi_cs_n stays high for at least 250 ns between frames; the counter and the flag move only at spi_sclk edges that sample spi_cs_n low, so at an edge while spi_cs_n is high they hold, and a release of the clear at such an edge leaves them at zero"
 
 [[crossing]]
 scheme = "reset"
