@@ -9,11 +9,9 @@ PORT_COMPARE_JOBS  ?= 6
 PORT_COMPARE_FAULT := tests/faults/one_cycle_late_host_irq.patch
 PLANTED_RTL_DIR    := $(PORT_COMPARE_DIR)/planted
 
-# Tests left out, each with the reason that the log shows. The windows test
-# fails on rtl/ and on the reference alike.
-PORT_COMPARE_SKIP_TESTS := windows
-PORT_COMPARE_SKIP_REASON_windows := the locked model of this test opens no wedge at bit 0 of revolution 0 \
-	for a head at HEAD_OFFSET 0, which the head channel writes since 7a6db3c, so the bench fails it on both trees
+# Tests left out, each with the reason that the log shows (none at present;
+# PORT_COMPARE_SKIP_REASON_<test> holds the reason of a test added here).
+PORT_COMPARE_SKIP_TESTS :=
 PORT_COMPARE_SKIPS = $(foreach test,$(PORT_COMPARE_SKIP_TESTS),--skip $(test) "$(PORT_COMPARE_SKIP_REASON_$(test))")
 PORT_COMPARE_RUN   = scripts/port_compare --jobs $(PORT_COMPARE_JOBS) --reference $(RTL_2_0_DIR)/rtl $(PORT_COMPARE_SKIPS)
 
