@@ -166,11 +166,9 @@ and never start the flow, so a missing layout fails them.
        ``equiv-2-0`` and on one built around ``rtl/``; a bound recorder
        (``tb/compare/port_recorder.sv``) writes every output pin at every clk
        edge and change, and the two records of each test must agree from the
-       first release of rst_n on; every run must end in BENCH PASS. The
-       windows test is left out, and the log names it with the reason: its
-       locked model has no wedge at bit 0 of revolution 0 for a head at
-       HEAD_OFFSET 0, which the head channel now writes, so it fails on both
-       trees
+       first release of rst_n on; every run must end in BENCH PASS. All
+       twelve tests run; a test left out (``PORT_COMPARE_SKIP_TESTS`` in
+       ``mk/compare.mk``) is named in the log with its reason
      - ``port-compare-fault``: ``tests/faults/one_cycle_late_host_irq.patch``
        applied to a copy of ``rtl/`` must pass the locked bench in every test
        that runs and fail the comparison on host_irq alone
