@@ -1112,11 +1112,11 @@ mend, the others stand as listed.
        run stops at head 1's first window, and sign-off's coverage and
        mutant checks, which need every run to pass, do not run.
      - serious
-     - Open rows in ``signoff/pending`` (bench, gate-level runs, coverage,
-       mutants); the regression run checks the specified windows. The pin
-       comparison leaves the run out after both trees were seen to stop at
-       the same cycle.
-     - ``+test=regression``; ``make port-compare``
+     - The locked model has that wedge (in step 0 the wedge compare
+       acts as at a revolution start). The windows run passes on the RTL
+       and both netlists, sign-off measures coverage and mutants, and the
+       pin comparison runs all twelve tests. Closed.
+     - sign-off bench, gatesim, coverage, mutants; ``make port-compare``
    * - Y2
      - The first SPI mend counted spi_sclk edges while spi_cs_n was high once
        the restart pulse had ended, so 48 edges of traffic for another
@@ -1169,8 +1169,12 @@ mend, the others stand as listed.
      - ``make stuck-at-inject``
    * - Y7
      - Test coverage is 96.91% of 207,682 faults (97.74% collapsed) and
-       fault coverage 93.19%, against release 2.4's 97.00% and 93.35% on
-       2,682 more faults; AU is 6,040 (5,949) and BL 2,072 (1,947).
-     - minor
-     - As stated; the requirement's 95% is met.
+       fault coverage 93.19%, under release 2.4's floor of 96.95% and
+       93.29%, with release 2.4's pattern steps. AU is 6,040 (release 2.4
+       5,949 on 2,682 more faults), 3,138 of them on cells that the layout
+       added on nets that reach only the SRAMs; BL is 2,072 (1,947).
+     - serious
+     - Stated as a miss in the README's target row and under What is open;
+       the requirement's 95% is met. Closing it needs patterns through the
+       macros or observe points at their inputs.
      - ``build/atpg/summary.rst``

@@ -4,8 +4,7 @@ Pienza-STW releases
 Every release of Pienza-STW is one commit of this repository, laid out and
 signed off from a clean checkout of that commit. None is signed off: each
 ended its whole sign-off in SIGNOFF OPEN on the same tool row, the routing
-check's top-layer item (README, What is open), and release 2.5 also on the
-rows of the locked windows run.
+check's top-layer item (README, What is open).
 
 .. list-table::
    :header-rows: 1
@@ -48,7 +47,7 @@ rows of the locked windows run.
        unchanged
      - ``runs/19_release_2_4.rst``
    * - 2.5
-     - ``4b11e61``
+     - ``76a3264``
      - four RTL mends (DAC frames at a datapath reset entry, offset-0
        wedges in the first revolution, macro accesses at the BIST start, the
        SPI word at a spi_cs_n rise on the 48th edge); a new layout
@@ -76,10 +75,11 @@ anew from release 2.4's floorplan and scripts.
 
 The bench's regression run (``+test=regression``, which also runs the
 latency test) and ``make spi-frame-end`` fail on release 2.4 and pass on
-release 2.5. The locked windows run fails on release 2.5, since its model
-has no wedge at bit 0 of revolution 0, and sign-off's coverage and mutant
-checks need it to pass; all three are open rows. ``make release-2.4``
-builds release 2.4.
+release 2.5, and so does the locked windows run, whose model writes the
+wedge at bit 0 of revolution 0. The RTL, constraints and layout are those of
+``4b11e61``. Stuck-at coverage, 96.91% test and 93.19% fault coverage,
+misses release 2.4's floor of 96.95% and 93.29% (README, What is open).
+``make release-2.4`` builds release 2.4.
 
 Release 2.4
 -----------

@@ -239,3 +239,14 @@ beside each run that decided something.
      - 0 (KLayout), LVS pass
      - 28,090 instances, 491,428 um2, 55.6%
      - ``20_release_2_5.rst``
+   * - 21
+     - release 2.5 RTL, HEADS 8 (layout of ``4b11e61``)
+     - the corrected bench model; ``make signoff`` from a clean checkout of
+       ``76a3264``
+     - +0.829 (sign-off)
+     - 0
+     - +0.098 (sign-off)
+     - 0
+     - 0 (KLayout), LVS pass
+     - 28,090 instances, 491,428 um2, 55.6%
+     - ``21_release_2_5_signoff.rst``
