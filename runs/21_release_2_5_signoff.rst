@@ -148,7 +148,12 @@ buffers), from ``build/atpg/faults.txt``:
 An AU fault reaches no observed point but the SRAMs' inputs, clocks or read
 registers (12 only with scan_en high in capture). Synthesis gives each head
 the same count; the layout's repair on the template macros' nets differs
-from head to head, and heads 0 and 4 carry most. Release 2.4 had 5,949 AU
+from head to head, and heads 0 and 4 carry most. Of the layout's AU cells,
+those that drive a macro pin drive its functional pins (A_DIN 772 faults,
+A_ADDR 296, A_BM 120, A_REN 40, A_MEN 28, A_WEN 16, and clock buffers on
+A_CLK with A_BIST_CLK 20), the rest drive further repair cells; none drives
+a BIST pin, so the memory BIST, which writes and reads through the macros'
+own BIST pins, does not exercise them. Release 2.4 had 5,949 AU
 and 1,947 BL on 2,682 more faults; release 2.5 has 6,040 and 2,072. The 129
 clock gate test enables stuck at 0 stay ND by rule. Neither a pattern that
 writes a macro and reads it back nor an observe point at the macro inputs
