@@ -79,7 +79,10 @@ release 2.5, and so does the locked windows run, whose model writes the
 wedge at bit 0 of revolution 0. The RTL, constraints and layout are those of
 ``4b11e61``. Stuck-at coverage, 96.91% test and 93.19% fault coverage,
 misses release 2.4's floor of 96.95% and 93.29% (README, What is open).
-``make release-2.4`` builds release 2.4.
+``make signoff`` on a clean checkout of ``76a3264`` ended in SIGNOFF OPEN
+(29 checks passed, only routing top_layer open) with every project check
+passing, and the release run in SIGNOFF FAIL on that row alone. ``make
+release-2.4`` builds release 2.4.
 
 Release 2.4
 -----------

@@ -50,6 +50,11 @@ Each in the working tree or a clean clone on this machine, as named.
      - SIGNOFF OPEN, 29 checks passed, only routing top_layer open (its
        'tool:' row); record 19 of 19; every project check passed
      - 44 min
+   * - ``signoff run --release`` (same clone, own ``--out``, after the
+       whole sign-off ended)
+     - SIGNOFF FAIL, 29 checks passed; only routing failed, on its
+       top_layer item
+     - 28 min
    * - ``signoff run --only lock`` (working tree)
      - 3 of 3 items passed
      - 0 s
@@ -162,6 +167,5 @@ exists, so the floor is stated as a miss.
 Not run
 -------
 
-- ``signoff run --release``: the release bars fail the open routing row.
 - No injection of the 129 ND clock gate faults into the shift; they stay ND
   by rule.
