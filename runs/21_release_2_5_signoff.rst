@@ -55,6 +55,13 @@ Each in the working tree or a clean clone on this machine, as named.
      - SIGNOFF FAIL, 29 checks passed; only routing failed, on its
        top_layer item
      - 28 min
+   * - ``signoff run --only bench`` on a copy of the tree with release
+       2.4's ``rtl/`` (``6d86da5``)
+     - 15 of 17 items; the windows run fails at head 1's first window (no
+       model alignment matches the head pins at cycle 32,078: gate 03
+       expected, 01 seen) and then stops on the bench's null model; the
+       regression run fails with 9 errors as in run record 20
+     - 91 s
    * - ``signoff run --only lock`` (working tree)
      - 3 of 3 items passed
      - 0 s
