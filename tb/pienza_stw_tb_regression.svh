@@ -377,6 +377,130 @@
     bist_race("table write", TABLE_BASE + 2 * 200, 1, 32'h0BAD_CAFE, 32'h7654_3210);
   endtask
 
+  // BANK SWAP AT EVERY EDGE OF THE UPDATE PERIOD
+  // Seven cycles a bit (TB_NOMINAL 0x2492_4925 with the timebase loop open) and 137 bits make a
+  // revolution of 959 cycles, one edge less than eight updates, so the swaps taken at successive
+  // revolution starts meet the update schedule one edge earlier each time and 120 of them meet
+  // every edge of it. Slot 0 is the only slot read (TB_SLOT_INC 0) and holds a different offset
+  // in each bank; slot 511, which no update reads, holds a third. Before each swap request the
+  // host reads slot 511 of the inactive bank, so that the word at that macro's output is one
+  // that no update may use. With a constant position, every update frame then carries
+  // LOOP_CODE plus the offset of one bank at slot 0, and the code changes once at each swap.
+  // Head 0 at offset 0 opens a window at each revolution start, whose spacing on the pins
+  // shows that the revolutions take 959 cycles.
+  localparam int SWAP_BITS      = 137;
+  localparam int SWAP_CYCLES    = 7 * SWAP_BITS;
+  localparam int SWAP_COUNT     = 120;
+  localparam int SWAP_OFFSET_0  = 'h0100;   // bank 0, slot 0
+  localparam int SWAP_OFFSET_1  = 'h0200;   // bank 1, slot 0
+  localparam int SWAP_OFFSET_RD = 'h0400;   // both banks, slot 511
+
+  task automatic regression_swap();
+    int    words [$] = '{32'h1010_A5C3, 32'h0000_0000};
+    int    release_edge, first, last, code, changes, bank, expected_bank, starts, gap;
+    int    count [3];
+    string faults;
+
+    reset_chip(4);
+    src.fr_amp = 0.0;
+    reg_write(TB_NOMINAL, 32'h2492_4925);
+    reg_write(TB_REV_BITS, SWAP_BITS);
+    reg_write(TB_SLOT_INC, 0);
+    reg_write(WEDGE_PERIOD, 100);
+    reg_write(WEDGE_COUNT, 1);
+    load_template(0, words);
+    reg_write(HEAD_ENABLE, 1);
+    reg_write(TARGET, 'h1234);
+    reg_write(ACT_KP, 1);
+    // bank 1 is loaded first, then taken at once in reset, and bank 0 is loaded
+    reg_write(TABLE_BASE, 0);
+    reg_write(TABLE_BASE + 1, SWAP_OFFSET_1);
+    reg_write(TABLE_BASE + 2 * 511, 0);
+    reg_write(TABLE_BASE + 2 * 511 + 1, SWAP_OFFSET_RD);
+    reg_write(COMMAND, 1);
+    reg_write(TABLE_BASE, 0);
+    reg_write(TABLE_BASE + 1, SWAP_OFFSET_0);
+    reg_write(TABLE_BASE + 2 * 511, 0);
+    reg_write(TABLE_BASE + 2 * 511 + 1, SWAP_OFFSET_RD);
+    reg_check(STATUS, 1, 'h3);
+    start_records();
+
+    // The update counter and the first revolution start at the first datapath edge, three
+    // edges after the CONTROL write. Each revolution takes a read of slot 511 400 edges after
+    // its start and a swap request 750 edges after it; the swap is taken at the next
+    // revolution start.
+    release_edge = cyc + access_lead() + 1;
+    quiet_to = release_edge - 1;
+    access_at(release_edge, 1, CONTROL, 'h8);
+    release_edge = release_edge + 3;
+    for (int k = 0; k < SWAP_COUNT; k++) begin
+      access_at(release_edge + SWAP_CYCLES * k + 400, 0, TABLE_BASE + 2 * 511 + 1, 0);
+      access_at(release_edge + SWAP_CYCLES * k + 750, 1, COMMAND, 1);
+    end
+    while (cyc < release_edge + SWAP_CYCLES * SWAP_COUNT + 300) @(posedge clk);
+    last = cyc - 80;
+
+    // Revolution starts: the release, then the 120 at which the swaps are taken. From the first
+    // of those on, every gap is 959 cycles within the head word's two cycles, and 959 on average
+    // over the run. (The first revolution is longer: the NCO takes its increment after the
+    // release.)
+    faults = "";
+    starts = 0;
+    foreach (gate_rise[0][i]) begin
+      if (gate_rise[0][i] <= release_edge || gate_rise[0][i] > last) continue;
+      starts++;
+      if (starts > 2) begin
+        gap = gate_rise[0][i] - gate_rise[0][i - 1];
+        if (gap < SWAP_CYCLES - 1 || gap > SWAP_CYCLES + 1)
+          add_fault(faults, $sformatf("revolution start at cycle %0d comes %0d cycles after the last", gate_rise[0][i], gap));
+      end
+      if (starts == SWAP_COUNT + 1) begin
+        gap = gate_rise[0][i] - gate_rise[0][i - SWAP_COUNT + 1];
+        if (gap < SWAP_CYCLES * (SWAP_COUNT - 1) - 1 || gap > SWAP_CYCLES * (SWAP_COUNT - 1) + 1)
+          add_fault(faults, $sformatf("the %0d revolutions between swaps take %0d cycles, not %0d", SWAP_COUNT - 1, gap,
+                                      SWAP_CYCLES * (SWAP_COUNT - 1)));
+      end
+    end
+    if (starts != SWAP_COUNT + 1)
+      add_fault(faults, $sformatf("head 0 shows %0d revolution starts, not %0d", starts, SWAP_COUNT + 1));
+
+    // Frames of the updates after the first, which has no position yet: bank 1 until the first
+    // swap, then one bank per revolution.
+    count = '{0, 0, 0};
+    changes = 0;
+    expected_bank = 1;
+    bank = 1;
+    first = -1;
+    foreach (frame_start[i]) begin
+      if (frame_start[i] <= release_edge + ACT_PERIOD || frame_start[i] > last) continue;
+      if (frame_bits[i] != 16) begin
+        add_fault(faults, $sformatf("frame at cycle %0d has %0d bits", frame_start[i], frame_bits[i]));
+        continue;
+      end
+      code = frame_value[i];
+      if (first < 0) first = i;
+      if (code == LOOP_CODE + SWAP_OFFSET_0) bank = 0;
+      else if (code == LOOP_CODE + SWAP_OFFSET_1) bank = 1;
+      else begin
+        count[2]++;
+        add_fault(faults, $sformatf("frame at cycle %0d carries 0x%04h, neither bank's slot 0 (0x%04h, 0x%04h)",
+                                    frame_start[i], code, LOOP_CODE + SWAP_OFFSET_0, LOOP_CODE + SWAP_OFFSET_1));
+        if (code == LOOP_CODE + SWAP_OFFSET_RD) add_fault(faults, "that is slot 511, the word last read by the host");
+        continue;
+      end
+      count[bank]++;
+      if (i == first && bank != 1) add_fault(faults, "first update frame does not read bank 1");
+      if (bank != expected_bank) changes++;
+      expected_bank = bank;
+    end
+    if (changes != SWAP_COUNT)
+      add_fault(faults, $sformatf("the code changes bank %0d times, not once for each of %0d swaps", changes, SWAP_COUNT));
+    $display("bank swaps: %0d revolution starts; %0d update frames from bank 0, %0d from bank 1, %0d from neither; %0d changes of bank",
+             starts, count[0], count[1], count[2], changes);
+    if (faults != "") fail($sformatf("bank swap at every edge of the update period: %s", faults));
+    src.fr_amp = 1500.0;
+  endtask
+
   // RUN: REGRESSION
   task automatic test_regression();
     // latency run, folded in here from its own entry
@@ -384,4 +508,5 @@
     regression_dac();
     regression_heads();
     regression_bist_start();
+    regression_swap();
   endtask
