@@ -1178,3 +1178,40 @@ mend, the others stand as listed.
        the requirement's 95% is met. Closing it needs patterns through the
        macros or observe points at their inputs.
      - ``build/atpg/summary.rst``
+
+Findings after release 2.5
+--------------------------
+
+These came up in a mutant run on release 2.5's RTL (``dd53bfb``) outside
+sign-off's draw. The design did not change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - finding
+     - severity
+     - action
+     - covered by
+   * - Z1
+     - A one-line mutant of the correction banks' read return,
+       ``if (!(table_request))`` in place of ``if (table_request)`` at
+       ``rtl/correction_banks.v`` line 133, passed every CI test. It
+       remembers the active bank on every cycle but the request's, so an
+       update whose table read is issued in the cycle before a swap's toggle
+       takes its word from the other macro's output, which holds that
+       macro's last read. That is one edge of the 120 of the update period;
+       the DAC scoreboard allows either bank within ten cycles of a swap,
+       and the tables run takes one swap, at a phase that does not meet that
+       edge.
+     - serious
+     - The regression run ends with 120 swaps, one per revolution of 959
+       cycles, one edge less than eight updates, so they meet every edge of
+       the update period. Before each swap request the host reads slot 511
+       of the inactive bank, which no update reads, and every update frame
+       must carry the code of slot 0 of one bank, changing bank at each
+       swap; head 0's windows must show revolution starts 959 cycles apart.
+       The mutant fails at the first swap with slot 511's word; a revolution
+       of 138 bits fails the spacing check.
+     - test=regression (bank swap at every edge of the update period)

@@ -250,3 +250,14 @@ beside each run that decided something.
      - 0 (KLayout), LVS pass
      - 28,090 instances, 491,428 um2, 55.6%
      - ``21_release_2_5_signoff.rst``
+   * - 22
+     - release 2.5 RTL, HEADS 8 (layout of ``4b11e61``)
+     - the bench's bank swap sweep; ``make signoff`` from a clean checkout
+       of ``94204eb``
+     - +0.829 (sign-off)
+     - 0
+     - +0.098 (sign-off)
+     - 0
+     - 0 (KLayout), LVS pass
+     - 28,090 instances, 491,428 um2, 55.6%
+     - ``22_bank_swap_sweep.rst``
